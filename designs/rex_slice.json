@@ -1,0 +1,25 @@
+{
+  "top": "rex_slice",
+  "files": ["rtl/lib/*.sv", "rtl/slice/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.8889, "target_ns": 0.8889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "chemung_rex_tb",
+    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_slice0",
+    "plusargs": ["+test=workload", "+test=reset_clk", "+test=reset_axil", "+test=reset_pulse", "+test=order", "+test=burst",
+                 "+test=table_write", "+test=keep", "+test=repeat", "+test=shared", "+test=backpressure", "+test=hold"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sim.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/rex_slice_func.sdc"]},
+  "goal": {"figure": "bench_payload_bytes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

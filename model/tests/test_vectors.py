@@ -1,0 +1,141 @@
+import shutil
+
+import pytest
+
+from model import gen_vectors, hexfiles
+from model.payload import FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_MARKER, FLAG_NULL_LAST, payload
+from model.sim import DEFAULT_SLICE_TABLE, Simulator, decode_event
+from model.tables import Tables
+
+CASES = gen_vectors.CASES
+RUNS = list(gen_vectors.BUILDERS)
+RESTARTING = {"reset_clk", "reset_pulse"}
+MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write"}
+
+
+@pytest.fixture(scope="module")
+def outcomes():
+    return {outcome.run.name: outcome for outcome in gen_vectors.generate()}
+
+
+def read_run(name):
+    folder = CASES / name
+    packets = hexfiles.read_packets((folder / "packets.hex").read_text(), (folder / "inserts.hex").read_text())
+    configs = [hexfiles.read_config((folder / "config.hex").read_text())]
+    if (folder / "config2.hex").exists():
+        configs.append(hexfiles.read_config((folder / "config2.hex").read_text()))
+    return packets, configs, hexfiles.read_events((folder / "events.hex").read_text())
+
+
+# REPRODUCTION
+@pytest.mark.parametrize("name", RUNS)
+def test_files_reproduce(outcomes, name):
+    for file_name, text in outcomes[name].files.items():
+        assert (CASES / name / file_name).read_bytes() == text.encode("ascii"), file_name
+
+
+def test_check_option_finds_a_changed_file(tmp_path):
+    shutil.copytree(CASES / "keep", tmp_path / "keep")
+    assert gen_vectors.main(["keep", "--check", "--out", str(tmp_path)]) == 0
+    path = tmp_path / "keep" / "events.hex"
+    text = path.read_text()
+    path.write_text(text.replace("0", "1", 1))
+    assert gen_vectors.main(["keep", "--check", "--out", str(tmp_path)]) == 1
+
+
+def test_generator_is_deterministic():
+    first = gen_vectors.evaluate(gen_vectors.BUILDERS["order"]())
+    second = gen_vectors.evaluate(gen_vectors.BUILDERS["order"]())
+    assert first.files == second.files
+
+
+# EXPECTED EVENTS FROM THE FILES ALONE
+@pytest.mark.parametrize("name", RUNS)
+def test_events_follow_from_files(name):
+    packets, configs, events = read_run(name)
+    tables = [Tables.from_writes(configs[0])]
+    if len(configs) > 1:
+        tables.append(Tables.from_writes(configs[1], tables[0]))
+    markers = [index for index, packet in enumerate(packets) if packet.flags & FLAG_MARKER]
+    assert len(markers) == (1 if name in MARKED else 0)
+    assert (len(configs) == 2) == (name == "table_write")
+    simulators = [Simulator(table) for table in tables]
+
+    expected = []
+    for index, packet in enumerate(packets):
+        after = bool(markers) and index >= markers[0]
+        sequence = index - markers[0] if after and name in RESTARTING else index
+        simulator = simulators[-1] if after else simulators[0]
+        result = simulator.packet(payload(packet), sequence, DEFAULT_SLICE_TABLE[packet.tuser & 63])
+        expected.extend((index, event) for event in result.events)
+    assert events == expected
+
+
+@pytest.mark.parametrize("name", RUNS)
+def test_event_lists_keep_the_contract(name):
+    packets, _, events = read_run(name)
+    by_packet = {}
+    for index, event in events:
+        by_packet.setdefault(index, []).append(decode_event(event))
+    assert [index for index, _ in events] == sorted(index for index, _ in events)
+    assert sorted(by_packet) == list(range(len(packets)))
+    for index, packet in enumerate(packets):
+        fields = by_packet[index]
+        assert [field["last"] for field in fields] == [0] * (len(fields) - 1) + [1]
+        assert all(field["slice"] == (packet.tuser & 63) % 8 and field["zero"] == 0 for field in fields)
+        if not fields[0]["match"]:
+            assert len(fields) == 1
+            assert (fields[0]["rule"], fields[0]["start"], fields[0]["end"]) == (0, packet.length, 0)
+        else:
+            assert all(field["match"] and field["start"] <= field["end"] < packet.length for field in fields)
+
+
+def test_wrong_event_fails_the_comparison():
+    packets, configs, events = read_run("order")
+    simulator = Simulator(Tables.from_writes(configs[0]))
+    index, event = events[0]
+    result = simulator.packet(payload(packets[index]), index, DEFAULT_SLICE_TABLE[packets[index].tuser & 63])
+    assert event in result.events
+    assert event ^ 1 << 19 not in result.events
+
+
+# RUN CONTENTS
+def test_workload_shape(outcomes):
+    packets = outcomes["workload"].run.packets
+    assert 250 <= len(packets) <= 400
+    assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
+    assert {packet.tuser & 7 for packet in packets} == set(range(8))
+    work, payload_bytes = gen_vectors.work_summary(outcomes["workload"])
+    assert 2 * sum(work) < sum(payload_bytes)
+
+
+def test_keep_run_covers_every_flag(outcomes):
+    packets = outcomes["keep"].run.packets
+    for flag in (FLAG_HOLE, FLAG_NULL_LAST, FLAG_KEEP_ERROR):
+        assert any(packet.flags & flag for packet in packets)
+    assert sum(packet.length == 0 for packet in packets) >= 3
+    # seven holes and six non-last beats with a zero, two packets having both
+    assert sum(packet.keep_errors() for packet in packets) == 13
+
+
+def test_repeat_run_has_long_repeated_payloads(outcomes):
+    repeated = [packet for packet in outcomes["repeat"].run.packets
+                if len(set(payload(packet)[:4064])) == 1 and packet.length >= 4064]
+    assert len(repeated) >= 6
+    assert len({packet.tuser & 7 for packet in repeated}) == 1
+
+
+def test_self_check_catches_a_short_hold_job():
+    run = gen_vectors.BUILDERS["hold"]()
+    offset, value = run.packets[0].inserts[1]
+    run.packets[0].inserts[1] = (offset - 1, value)
+    with pytest.raises(AssertionError, match="hold job"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_heavy_workload():
+    run = gen_vectors.BUILDERS["workload"]()
+    for packet in run.packets:
+        packet.inserts = [(0, b"POST /form HTTP/1.1\r\n")]
+    with pytest.raises(AssertionError, match="cover half"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
