@@ -42,7 +42,7 @@ The main parameters are fixed here. Only ENGINES is a parameter of the RTL.
      - value
      - reason
    * - ENGINES
-     - 3 to 6, default 4, set once from the first synthesis
+     - 4, set from the first synthesis (range 3 to 6)
      - confirmation rate of ENGINES bytes per cycle against 8 scanned
    * - window
      - 256 rows of 64 bytes (16 KB) in 4 banks of 256 x 128 bits
@@ -66,8 +66,8 @@ The main parameters are fixed here. Only ENGINES is a parameter of the RTL.
      - 8,128 bytes (reverse span plus forward span)
      - half the window always stays free for arriving beats
    * - packet length
-     - at most 16,383 bytes
-     - 14-bit offsets; a longer packet is cut at that length
+     - at most 16,383 bytes in 256 beats
+     - 14-bit offsets and a 256-row window; a longer packet is cut
    * - event FIFO
      - 8 entries per slice in the collector
      - covers the event credit round trip of 7 cycles
@@ -180,8 +180,10 @@ byte count of a beat is:
 A beat whose ``tkeep`` is not a run of ones from bit 0 (a hole, or a non-last
 beat with any zero) counts one KEEP_ERRORS. A last beat of zero bytes closes
 its packet, and a single beat with ``tlast`` = 1 and ``tkeep`` = 0 is a
-zero-length packet. Bytes beyond offset 16,382 of a packet are dropped, and the
-packet is closed at its ``tlast`` as usual.
+zero-length packet. A packet takes at most 256 beats, the whole window. Its
+256th beat goes to the slice as its last beat with at most 63 bytes, so the
+length stays within 16,383, and the beats after it up to ``tlast`` are accepted
+and dropped.
 
 Ingress keeps a row credit count (256 at reset) and a packet credit count (16 at
 reset) for each slice. The first beat of a packet leaves ingress only when its

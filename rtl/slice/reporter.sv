@@ -1,0 +1,198 @@
+// Per-slot held matches, packet-ordered events and credit returns.
+module reporter #(
+  parameter int ENGINES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic [2:0]                  slice_id,
+
+  input  logic [ENGINES-1:0]          res_valid,
+  input  logic [ENGINES-1:0][3:0]     res_slot,
+  input  logic [ENGINES-1:0][7:0]     res_rule,
+  input  logic [ENGINES-1:0][13:0]    res_start,
+  input  logic [ENGINES-1:0][13:0]    res_end,
+  output logic [ENGINES-1:0]          res_ack,
+
+  input  logic [ENGINES-1:0]          eng_busy,
+  input  logic [ENGINES-1:0][3:0]     eng_slot,
+  input  logic                        pf_head_busy,
+  input  logic                        sched_head_busy,
+
+  input  logic [15:0][15:0]           slot_seq,
+  input  logic [15:0][13:0]           slot_len,
+  input  logic [4:0]                  alloc_ptr,
+  output logic [4:0]                  head_ptr,
+
+  input  logic                        evt_credit,
+  output logic                        evt_valid,
+  output logic [63:0]                 evt_data,
+  output logic                        credit_packet
+);
+
+  localparam int EW = (ENGINES > 1) ? $clog2(ENGINES) : 1;
+
+  // HELD MATCHES
+  logic [15:0]          held_valid_q;
+  logic [15:0][7:0]     held_rule;
+  logic [15:0][13:0]    held_start;
+  logic [15:0][13:0]    held_end;
+
+  // EVENT FIFO
+  logic [3:0][63:0]     fifo;
+  logic [1:0]           fifo_wr_q;
+  logic [1:0]           fifo_rd_q;
+  logic [2:0]           fifo_count_q;
+  logic                 fifo_space;
+
+  assign fifo_space = (fifo_count_q != 3'd4);
+
+  // HEAD COMPLETION
+  // The activity flags are registered against the head slot, so they are
+  // ignored for one cycle after the head moves on.
+  logic [3:0] head_slot;
+  logic       head_open;
+  logic       settle_q;
+  logic       eng_head_busy_q;
+  logic       complete;
+
+  assign head_slot = head_ptr[3:0];
+  assign head_open = (head_ptr != alloc_ptr);
+  assign complete  = head_open && !settle_q && fifo_space &&
+                     !pf_head_busy && !sched_head_busy && !eng_head_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eng_head_busy_q <= 1'b0;
+    end else begin
+      eng_head_busy_q <= 1'b0;
+      for (int e = 0; e < ENGINES; e++) begin
+        if (eng_busy[e] && (eng_slot[e] == head_slot)) eng_head_busy_q <= 1'b1;
+      end
+    end
+  end
+
+  // RESULT SELECTION
+  // A result is taken when its slot holds nothing, or when it is for the
+  // head slot and the held match can be sent. The lowest such engine wins.
+  logic [ENGINES-1:0] for_head;
+  logic [ENGINES-1:0] slot_held;
+  logic [ENGINES-1:0] can_take;
+  logic               take;
+  logic [EW-1:0]      pick;
+  logic [3:0]         take_slot;
+  logic               take_sends;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      for_head[e]  = (res_slot[e] == head_slot);
+      slot_held[e] = held_valid_q[res_slot[e]];
+      can_take[e]  = res_valid[e] && !(complete && for_head[e]) &&
+                     (!slot_held[e] || (for_head[e] && head_open && fifo_space));
+    end
+    res_ack = can_take & ~(can_take - ENGINES'(1));
+    take    = (can_take != '0);
+    pick    = '0;
+    for (int e = 0; e < ENGINES; e++) begin
+      if (res_ack[e]) pick = pick | EW'(e);
+    end
+    take_slot  = res_slot[pick];
+    take_sends = |(res_ack & slot_held);
+  end
+
+  // EVENT BUILD
+  // Only the head slot ever sends, either on completion or when a second
+  // match for it arrives, so the event is built from the head slot alone.
+  logic        push;
+  logic [63:0] push_data;
+
+  assign push = complete || take_sends;
+
+  always_comb begin
+    if (held_valid_q[head_slot]) begin
+      push_data = {slot_seq[head_slot], complete, 1'b1, slice_id, held_rule[head_slot],
+                   2'b00, held_start[head_slot], 2'b00, held_end[head_slot], 3'b000};
+    end else begin
+      push_data = {slot_seq[head_slot], 1'b1, 1'b0, slice_id, 8'd0,
+                   2'b00, slot_len[head_slot], 16'd0, 3'b000};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid_q <= '0;
+      head_ptr     <= '0;
+      settle_q     <= 1'b0;
+    end else begin
+      settle_q <= complete;
+      if (complete) begin
+        held_valid_q[head_slot] <= 1'b0;
+        head_ptr                <= head_ptr + 5'd1;
+      end
+      if (take) held_valid_q[take_slot] <= 1'b1;
+    end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_held
+    logic        held_clk;
+    logic [35:0] match_q;
+
+    rex_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take && (take_slot == 4'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      match_q <= {res_rule[pick], res_start[pick], res_end[pick]};
+    end
+
+    assign {held_rule[i], held_start[i], held_end[i]} = match_q;
+  end
+
+  // EVENT FIFO AND OUTPUT REGISTER
+  logic [3:0] credits_q;
+  logic       send;
+
+  assign send = (fifo_count_q != 3'd0) && (credits_q != 4'd0);
+
+  for (genvar i = 0; i < 4; i++) begin : g_event
+    logic        event_clk;
+    logic [63:0] event_q;
+
+    rex_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (push && (fifo_wr_q == 2'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (event_clk)
+    );
+
+    always_ff @(posedge event_clk) begin
+      event_q <= push_data;
+    end
+
+    assign fifo[i] = event_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifo_wr_q     <= '0;
+      fifo_rd_q     <= '0;
+      fifo_count_q  <= '0;
+      credits_q     <= 4'd8;
+      evt_valid     <= 1'b0;
+      evt_data      <= '0;
+      credit_packet <= 1'b0;
+    end else begin
+      if (push) fifo_wr_q <= fifo_wr_q + 2'd1;
+      if (send) fifo_rd_q <= fifo_rd_q + 2'd1;
+      fifo_count_q  <= fifo_count_q + 3'(push) - 3'(send);
+      credits_q     <= credits_q + 4'(evt_credit) - 4'(send);
+      evt_valid     <= send;
+      credit_packet <= send && fifo[fifo_rd_q][47];
+      if (send) evt_data <= fifo[fifo_rd_q];
+    end
+  end
+
+endmodule
