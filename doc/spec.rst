@@ -117,9 +117,12 @@ ahead of the logic and never complete a transfer at an edge where the logic
 behind them is in reset. ``test_mode`` bypasses all three stages, and the
 synchronizers are kept off the scan chains.
 
-In the ``clk`` domain, stage 3 starts a reset stretch of 32 cycles. The top's
-ingress, collector and register storage stay in reset for the whole stretch,
-and the port registers are cleared while stage 2 is low or the stretch runs.
+In the ``clk`` domain, stage 3 starts a reset stretch of 32 cycles, held in a
+register, so the logic enters reset one edge after stage 3. The top's ingress,
+collector and register storage stay in reset for the whole stretch, and the
+port registers are cleared while stage 2 or stage 3 is asserted or the stretch
+runs. A one-cycle pulse on the pin therefore leaves no edge between stage 2
+and the stretch at which a port could complete a transfer.
 The slices get the stretched reset through a registered pipeline of three
 stages, so they enter reset at most three edges after the top and leave it three
 edges after the top's logic. The stretch (32) exceeds the slice reset pipeline
@@ -282,8 +285,9 @@ as a figure of its own.
      -
 
 Column ``c`` holds slices ``c`` (north) and ``c + 4`` (south). The credit
-returns and event credits of columns 2 and 3 have one station, so do the
-configuration bus and the slice reset for those columns.
+returns of columns 2 and 3 have one station, and so do the configuration bus and
+the slice reset for those columns. The event credits need none: a collector
+register drives them and each slice counts them at the edge after.
 
 Collector
 ~~~~~~~~~
