@@ -73,6 +73,42 @@ def place_chains(keyed_entries):
     return table
 
 
+# SHARED STATES
+def merge_states(rows, starts):
+    """Merge states whose rows are equal, until none are, and number the rest from FIRST_STATE.
+
+    Rules on one fragment, or on fragments that end alike, then share the
+    states of their common part. A row holds next states only, so two states
+    with equal rows act alike under any class map.
+    """
+    fixed = (DEAD_STATE, ACCEPT_STATE)
+    while True:
+        seen = {}
+        renamed = {}
+        for state in sorted(rows):
+            key = tuple(rows[state])
+            if state not in fixed and key in seen:
+                renamed[state] = seen[key]
+            elif state not in fixed:
+                seen[key] = state
+        if not renamed:
+            break
+        rows = {state: [renamed.get(target, target) for target in row]
+                for state, row in rows.items() if state not in renamed}
+        starts = [tuple(renamed.get(state, state) for state in pair) for pair in starts]
+
+    if len(rows) - len(fixed) > LAST_STATE - FIRST_STATE + 1:
+        raise CompileError(f"rule set needs {len(rows) - len(fixed)} states, the table holds "
+                           f"{LAST_STATE - FIRST_STATE + 1}")
+    numbers = {state: state for state in fixed}
+    for state in sorted(rows):
+        if state not in fixed:
+            numbers[state] = FIRST_STATE + len(numbers) - len(fixed)
+    rows = {numbers[state]: [numbers[target] for target in row] for state, row in rows.items()}
+    starts = [tuple(numbers[state] for state in pair) for pair in starts]
+    return rows, starts
+
+
 @dataclass
 class Program:
     literal: list                                   # LiteralEntry or None per index
@@ -153,14 +189,11 @@ def compile_rules(ruleset, maps=CLASS_MAPS):
                              dfa_module.build(rule.forward_atoms(), representatives[map_number])))
         except dfa_module.StateError as error:
             raise CompileError(f"{rule.where}: rule {rule.ident}: {error}") from None
-    needed = sum(len(reverse) + len(forward) for reverse, forward in machines)
-    if needed > LAST_STATE - FIRST_STATE + 1:
-        raise CompileError(f"rule set needs {needed} states, the table holds "
-                           f"{LAST_STATE - FIRST_STATE + 1}")
 
     # TRANSITION TABLE
+    # Machines are first numbered above the table and then merged and packed.
     rows = {DEAD_STATE: [DEAD_STATE] * CLASSES, ACCEPT_STATE: [ACCEPT_STATE] * CLASSES}
-    next_free = FIRST_STATE
+    next_free = ACCEPT_STATE + 1
 
     def allocate(machine):
         nonlocal next_free
@@ -181,6 +214,7 @@ def compile_rules(ruleset, maps=CLASS_MAPS):
         return number(machine.start)
 
     starts = [(allocate(reverse), allocate(forward)) for reverse, forward in machines]
+    rows, starts = merge_states(rows, starts)
 
     # LITERAL ENTRIES
     keyed = []
@@ -193,10 +227,20 @@ def compile_rules(ruleset, maps=CLASS_MAPS):
     literal = place_chains(keyed)
 
     # FIRST-STAGE FILTER
-    filters = [0, 0, 0]
-    for fragment in ruleset.fragments():
+    setters = {}
+    hiders = {}
+    users = [(rule.fragment, rule) for rule in rules] + [(fragment, None) for fragment in ruleset.filter_fragments]
+    for fragment, rule in users:
         for bank, bit in enumerate(hashing.filter_indices(int.from_bytes(fragment, "big"))):
-            filters[bank] |= 1 << bit
+            hidden = rule is not None and "ABC"[bank] in rule.hidden
+            (hiders if hidden else setters).setdefault((bank, bit), []).append(rule)
+    for (bank, bit), rules_hiding in hiders.items():
+        if (bank, bit) in setters:
+            raise CompileError(f"{rules_hiding[0].where}: bit {bit} of filter bitmap {'ABC'[bank]} "
+                               f"is also set by another fragment")
+    filters = [0, 0, 0]
+    for bank, bit in setters:
+        filters[bank] |= 1 << bit
 
     return Program(
         literal=literal, rows=rows, class_maps=class_maps, filters=filters,

@@ -6,10 +6,10 @@ from pathlib import Path
 
 from . import hexfiles
 from .compiler import compile_rules
-from .hashing import literal_key
-from .payload import (FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_MARKER, FLAG_NULL_LAST,
-                      LONGEST_INSERT, Packet)
-from .rules import load_rules
+from .hashing import filter_indices, literal_key
+from .payload import (BEAT_BYTES, FLAG_GAPS, FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_MARKER, FLAG_NULL_LAST,
+                      LONGEST_INSERT, LONGEST_PACKET, Packet, payload)
+from .rules import RuleError, RuleSet, load_rules, parse_rules
 from .sim import DEFAULT_SLICE_TABLE, Simulator, decode_event, packet_result
 from .tables import Tables
 
@@ -20,6 +20,7 @@ RULES = CASES / "rules"
 MASK32 = 0xFFFFFFFF
 MASK64 = (1 << 64) - 1
 SLICES = 8
+WINDOW_ROWS = 256
 
 
 class Stream:
@@ -81,6 +82,8 @@ class Run:
     packets: list = field(default_factory=list)
     update_files: tuple = ()
     restart: bool = False
+    rule_text: str = ""                 # generated rules, added to those of rule_files
+    text_first: bool = False            # generated rules take the first class maps
 
     def marker(self):
         marked = [index for index, packet in enumerate(self.packets) if packet.flags & FLAG_MARKER]
@@ -89,18 +92,55 @@ class Run:
         return marked[0] if marked else None
 
 
+def rule_paths(names):
+    return [RULES / f"{name}.rules" for name in names]
+
+
+def run_rules(run):
+    ruleset = load_rules(rule_paths(run.rule_files))
+    if run.rule_text:
+        extra = parse_rules(run.rule_text, f"{run.name} generated")
+        taken = {rule.ident for rule in ruleset.rules}
+        for rule in extra.rules:
+            if rule.ident in taken:
+                raise RuleError(f"{rule.where}: rule {rule.ident} is also in {', '.join(run.rule_files)}")
+        parts = [extra, ruleset] if run.text_first else [ruleset, extra]
+        ruleset = RuleSet([rule for part in parts for rule in part.rules],
+                          [fragment for part in parts for fragment in part.filter_fragments])
+    return ruleset
+
+
 class Builder:
     def __init__(self, name, rule_files, **options):
         self.stream = Stream(zlib.crc32(name.encode()))
         self.run = Run(name, tuple(rule_files), **options)
+        self.simulator = None
+
+    def jobs(self, packet):
+        """Jobs of a packet under the run's first tables."""
+        if self.simulator is None:
+            program = compile_rules(run_rules(self.run))
+            self.simulator = Simulator(Tables.from_writes(program.writes()))
+        return self.simulator.packet(payload(packet), 0, 0).jobs
 
     def tuser(self, slice_number=None):
         if slice_number is None:
             return self.stream.next64() & MASK32
         return (self.stream.next64() & MASK32 & ~0x3F) | (SLICES * self.stream.below(8) + slice_number)
 
-    def add(self, length, slice_number=None, placed=(), scattered=(), idle=0, flags=0):
-        """Append a packet; placed pieces go at fixed offsets, scattered ones anywhere free."""
+    def add(self, length, slice_number=None, placed=(), scattered=(), idle=0, flags=0, jobs=None):
+        """Append a packet; placed pieces go at fixed offsets, scattered ones anywhere free.
+
+        With jobs given, seeds are drawn until the packet gives exactly that many jobs.
+        """
+        for _ in range(100):
+            packet = self.draw(length, slice_number, placed, scattered, idle, flags)
+            if jobs is None or len(self.jobs(packet)) == jobs:
+                self.run.packets.append(packet)
+                return packet
+        raise ValueError(f"{self.run.name}: no seed gives a {length}-byte packet {jobs} jobs")
+
+    def draw(self, length, slice_number, placed, scattered, idle, flags):
         taken = []
         inserts = []
 
@@ -123,7 +163,6 @@ class Builder:
                 raise ValueError(f"{self.run.name}: no room for {value!r} in {length} bytes")
         packet = Packet(self.tuser(slice_number), length, self.stream.seed32(), idle, flags, inserts)
         packet.check()
-        self.run.packets.append(packet)
         return packet
 
     def random_traffic(self, count, low, high, slice_number=None, idle=(0, 0), percent=60):
@@ -186,8 +225,18 @@ def build_reset(name, restart):
 
 
 def build_order():
-    builder = Builder("order", ["main"])
+    builder = Builder("order", ["main", "fill"])
     stream = builder.stream
+    rules = sweeps(inverse=True)
+    builder.run.rule_text = "".join(rule.text() for rule in rules)
+
+    # The only job of each packet is found in its last bytes, sixteen packets
+    # a slice, so that every job FIFO entry of every slice once holds the last
+    # job of the head packet while nothing else in the slice is busy.
+    for _ in range(16):
+        for slice_number in range(SLICES):
+            piece = stream.choice([MAGIC, b"GET /x ", b"{DATA}"])
+            builder.add(64, slice_number, placed=[(64 - len(piece), piece)], idle=3, jobs=1)
 
     # younger packet done first
     builder.add(1400, 1, placed=[(60, b"POST /big HTTP/1.1\r\n"), (1370, POST_END)])
@@ -208,6 +257,14 @@ def build_order():
     builder.add(500, 2, placed=[(40, b"{"), (100, b"DATA"), (200, b"DATA"), (300, b"}")])
     builder.add(128, 2, placed=[(0, b"{x DATA y DATA z}")])
 
+    # a match at every offset of a run, in every slice, so that the job FIFO fills
+    for slice_number in range(SLICES):
+        builder.add(96, slice_number, placed=[(stream.between(0, 24), b"T" * 64)], idle=2)
+
+    # sweeps of the last two class maps, with every class bit the inverse of the shared run's
+    for _ in range(3):
+        add_sweep_round(builder, rules)
+
     # no matches but jobs, and one of each kind of miss
     for miss in MISSES:
         builder.add(stream.between(64, 300), scattered=[miss], idle=stream.between(0, 2))
@@ -219,33 +276,45 @@ def build_order():
 
 def build_burst():
     builder = Builder("burst", ["main", "burst"])
-    slice_number = 5
     builder.random_traffic(2, 100, 400)
 
-    def tagged(length, head, anchor, end):
-        placed = [(anchor - 3, b"MIDL")]
-        if head is not None:
-            placed.append((head, b"HEAD"))
-        if end is not None:
-            placed.append((end - 3, b"STOP"))
+    def tagged(slice_number, length, heads, anchors, ends):
+        placed = [(offset, b"HEAD") for offset in heads]
+        placed += [(anchor - 3, b"MIDL") for anchor in anchors]
+        placed += [(end - 3, b"STOP") for end in ends]
         builder.add(length, slice_number, placed=placed)
 
-    # reverse span limits: HEAD starts 4,095 and 4,096 bytes back from the anchor
-    tagged(4200, 40, 40 + 4094, 40 + 4094 + 16)
-    tagged(4300, 40, 40 + 4095, 40 + 4095 + 16)
+    # The span cases, one a slice: the longest job; HEAD 4,095 and 4,096 bytes
+    # back from the anchor; STOP ending 4,033 and 4,034 bytes after it; a tag
+    # with no head and one with no stop; several tags sharing one head, the
+    # last too far from it.
+    cases = [
+        (8200, [10], [10 + 4094], [10 + 4094 + 4033]),
+        (4200, [40], [40 + 4094], [40 + 4094 + 16]),
+        (4300, [40], [40 + 4095], [40 + 4095 + 16]),
+        (8300, [100], [3003], [3003 + 4033]),
+        (8300, [100], [3003], [3003 + 4034]),
+        (6000, [], [3003], [5003]),
+        (6000, [500], [2503], []),
+        (9000, [1000], [2003, 3003, 4503, 8999], [6003]),
+    ]
 
-    # forward span limits: STOP ends 4,033 and 4,034 bytes after the anchor
-    tagged(8300, 100, 3003, 3003 + 4033)
-    tagged(8300, 100, 3003, 3003 + 4034)
+    # Each slice in turn first gets a packet whose only hit lies in its last
+    # bytes, 4,092 bytes after its head, then its span case. Once the prefilter
+    # has left the first packet, the longest reverse span alone holds its rows
+    # until the job is queued. A plain packet then fills the window to its 256
+    # rows, and a short one, sent after those of the slices before, would
+    # overwrite the first rows while the job still reads them.
+    edge = 4160
+    for slice_number, case in enumerate(cases):
+        tagged(slice_number, edge, [64], [edge - 5], [edge - 1])
+        tagged(slice_number, *case)
+    for slice_number, case in enumerate(cases):
+        rows = WINDOW_ROWS - edge // BEAT_BYTES - -(-case[0] // BEAT_BYTES)
+        builder.add(rows * BEAT_BYTES, slice_number, jobs=0)
+    for slice_number in range(SLICES):
+        builder.add(4 * BEAT_BYTES, slice_number, jobs=0)
 
-    # longest job, a tag with no head and one with no stop
-    tagged(8200, 10, 10 + 4094, 10 + 4094 + 4033)
-    tagged(6000, None, 3003, 5003)
-    tagged(6000, 500, 2503, None)
-
-    # longest packet, several tags sharing one head
-    builder.add(16383, slice_number, placed=[(1000, b"HEAD"), (2000, b"MIDL"), (3000, b"MIDL"),
-                                             (4500, b"MIDL"), (6000, b"STOP"), (16379, b"MIDL")])
     builder.random_traffic(2, 100, 400)
     return builder.run
 
@@ -281,12 +350,30 @@ def build_keep():
     ]
     for length, flags, placed in cases:
         builder.add(length, stream.below(SLICES), placed=placed, flags=flags, idle=stream.between(0, 2))
+
+    # A zero-length packet in every slice, and packets with idle cycles between
+    # their beats, so the prefilter and the engines catch up with the write
+    # pointer before the packet closes, with a null last beat or with one that
+    # carries bytes.
+    for slice_number in range(SLICES):
+        builder.add(0, slice_number, idle=1)
+        builder.add(192, slice_number, placed=[(stream.between(0, 120), MAGIC)],
+                    flags=FLAG_GAPS | FLAG_NULL_LAST, idle=14)
+        builder.add(230, slice_number, placed=[(10, b"POST /gap HTTP/1.1\r\n"), (stream.between(130, 220), POST_END)],
+                    flags=FLAG_GAPS | FLAG_HOLE, idle=14)
+
+    # Oversize packets: ingress cuts each at its 256th beat, back to back and
+    # with a gap before every beat. Only the first match lies before the cut.
+    cut = LONGEST_PACKET
+    builder.add(17000, 3, placed=[(900, b"exec ls;"), (cut - len(MAGIC), MAGIC), (cut + 100, MAGIC)])
+    builder.add(16900, 6, placed=[(3000, MAGIC), (cut - len(MAGIC) + 1, MAGIC), (cut + 60, b"exec ls;")],
+                flags=FLAG_GAPS | FLAG_HOLE, idle=1)
     return builder.run
 
 
 def build_repeat():
     builder = Builder("repeat", ["main", "repeat"])
-    slice_number = 6
+    slice_number = 0                    # the instance that the slice-level bench checks
     builder.random_traffic(3, 200, 800, percent=100)
     for _ in range(6):
         builder.add(4096, slice_number, placed=[(0, b"A" * 4096)])
@@ -295,29 +382,196 @@ def build_repeat():
     return builder.run
 
 
-def build_shared():
-    builder = Builder("shared", ["main", "words"])
+# TABLE SWEEPS
+SWEEP_RULES = (30, 31)
+SWEEP_BYTE = 0x05
+SWEEP_FRAGMENT = bytes([SWEEP_BYTE] * 4)
+HIDDEN_FIRST = 80
+HIDDEN_LETTERS = b"acdeiklnopstuw"      # bytes that the first class map of the words keeps apart
+FILTER_FILL = 355                       # fragments that set about half of each bitmap
+FILTER_WORDS = 16
+
+
+def shuffled(stream, items):
+    items = list(items)
+    for index in range(len(items) - 1, 0, -1):
+        other = stream.below(index + 1)
+        items[index], items[other] = items[other], items[index]
+    return items
+
+
+def byte_text(values):
+    return "".join(f"\\x{value:02x}" for value in values)
+
+
+def sweep_splits():
+    """Class splits of the two sweep maps, and their complements.
+
+    Byte j below 16 is the lowest member of class j, so the compiler numbers
+    the classes as drawn here. Every byte from 16 up goes to one of fourteen
+    classes at random, and in the complement to the class whose number is the
+    bitwise inverse. The fragment byte and its inverse are classes of one byte.
+    """
+    stream = Stream(zlib.crc32(b"sweep"))
+    spread = [k for k in range(16) if k not in (SWEEP_BYTE, 15 - SWEEP_BYTE)]
+    splits = []
+    for _ in SWEEP_RULES:
+        drawn = list(range(256))
+        for number, value in enumerate(shuffled(stream, range(16, 256))):
+            drawn[value] = spread[number % len(spread)]
+        splits.append(drawn)
+    orders = [(shuffled(stream, spread + [15 - SWEEP_BYTE]), shuffled(stream, spread + [15 - SWEEP_BYTE]))
+              for _ in SWEEP_RULES]
+    return splits, orders
+
+
+class Sweep:
+    """A rule that takes one byte of every other class of its own map in each phase.
+
+    A wrong class for any byte that the rule takes ends its job without a match.
+    """
+
+    def __init__(self, ident, classes, before, after):
+        self.ident = ident
+        self.members = [[value for value in range(256) if classes[value] == k] for k in range(16)]
+        self.before = before
+        self.after = after
+        self.turns = {}
+
+    def text(self):
+        prefix = "".join(f"[{byte_text(self.members[k])}]" for k in self.before)
+        suffix = "".join(f"[{byte_text(self.members[k])}]" for k in self.after)
+        return f"{self.ident} {prefix}<{byte_text(SWEEP_FRAGMENT)}>{suffix}\n"
+
+    def member(self, slice_number, k):
+        # each slice steps through the members of each class in turn
+        turn = self.turns.get((slice_number, k), 0)
+        self.turns[slice_number, k] = turn + 1
+        members = self.members[k]
+        return members[(turn + 3 * slice_number) % len(members)]
+
+    def hit(self, slice_number):
+        return (bytes(self.member(slice_number, k) for k in self.before) + SWEEP_FRAGMENT
+                + bytes(self.member(slice_number, k) for k in self.after))
+
+
+def sweeps(inverse):
+    splits, orders = sweep_splits()
+    result = []
+    for ident, split, (before, after) in zip(SWEEP_RULES, splits, orders):
+        classes = [k if value < 16 or not inverse else 15 - k for value, k in enumerate(split)]
+        result.append(Sweep(ident, classes, before, after))
+    return result
+
+
+def add_sweep_round(builder, rules, hits=20):
+    # 0 to 7 bytes between the hits, so that the fragment falls in every lane
     stream = builder.stream
+    for slice_number in range(SLICES):
+        placed = []
+        offset = 0
+        for number in range(hits):
+            offset += stream.below(8)
+            placed.append((offset, rules[number % len(rules)].hit(slice_number)))
+            offset += len(placed[-1][1])
+        builder.add(offset + stream.below(8), slice_number, placed=placed)
+
+
+def hidden_rules(stream, visible):
+    """Letter fragments for rules left out of one filter bitmap each, one in every word of every bitmap.
+
+    A word whose write never happens then shows. The fragments begin with two
+    letters in common, so their rules share the states of those letters. No
+    other fragment may share a left-out bit, and the literal index of each
+    stays clear of the chains of the others.
+    """
+    chosen = []
+    indices = {literal_key(int.from_bytes(fragment, "big"))[0] for fragment in visible}
+    clear = [set(), set(), set()]
+    while len(chosen) < 3 * FILTER_WORDS:
+        head = bytes(stream.choice(HIDDEN_LETTERS) for _ in range(2))
+        for tail in shuffled(stream, [bytes([x, y]) for x in HIDDEN_LETTERS for y in HIDDEN_LETTERS]):
+            fragment = head + tail
+            index = literal_key(int.from_bytes(fragment, "big"))[0]
+            bits = filter_indices(int.from_bytes(fragment, "big"))
+            if {(index + step) % 256 for step in (-1, 0, 1)} & indices:
+                continue
+            if any(bits[bank] in clear[bank] for bank in range(3)):
+                continue
+            others = list(visible) + [other for other, _ in chosen]
+            for bank in range(3):
+                if any(bits[bank] // 32 == bit // 32 for bit in clear[bank]):
+                    continue
+                if any(bits[bank] == filter_indices(int.from_bytes(other, "big"))[bank] for other in others):
+                    continue
+                chosen.append((fragment, bank))
+                indices.add(index)
+                clear[bank].add(bits[bank])
+                break
+    return chosen, clear
+
+
+def filter_fill(stream, clear):
+    lines = []
+    while len(lines) < FILTER_FILL:
+        fragment = bytes(stream.below(256) for _ in range(4))
+        bits = filter_indices(int.from_bytes(fragment, "big"))
+        if all(bits[bank] not in clear[bank] for bank in range(3)):
+            lines.append(f"filter {byte_text(fragment)}\n")
+    return "".join(lines)
+
+
+def build_shared():
+    builder = Builder("shared", ["words"])
+    stream = builder.stream
+
+    # The two sweep rules share one fragment, a chain of two entries, and take
+    # the two class maps that the words leave free. Hidden rules and a filter
+    # about half full check that a lookup needs all three filter bits.
+    rules = sweeps(inverse=False)
+    hidden, clear = hidden_rules(stream, [word[:4] for word in WORDS] + [SWEEP_FRAGMENT])
+    text = "".join(rule.text() for rule in rules)
+    for number, (fragment, bank) in enumerate(hidden):
+        text += f"{HIDDEN_FIRST + number} <{fragment.decode()}> hide={'ABC'[bank]}\n"
+    builder.run.rule_text = text + filter_fill(stream, clear)
+
     for index in range(30):
         pieces = [stream.choice(WORDS) for _ in range(stream.between(1, 3))]
         if stream.chance(40):
             pieces.append(stream.choice(NEAR_WORDS))
-        if stream.chance(40):
-            pieces.append(stream.choice([b"exec ls;", EXECVE, b"exec LS;"]))
         if index < 5:
             pieces = [WORDS[index], NEAR_WORDS[index]]
         builder.add(stream.between(64, 700), scattered=pieces, idle=stream.between(0, 2))
     builder.add(64, placed=[(0, b"attackselectunionpasswdchmod")])
-    builder.add(64, placed=[(0, b"exec ls;execve(")])
+    for _ in range(4):
+        add_sweep_round(builder, rules)
+
+    # each hidden fragment in every lane of every slice, twelve bytes apart
+    for lane in range(8):
+        for slice_number in range(SLICES):
+            placed = []
+            for slot, number in enumerate(shuffled(stream, range(len(hidden)))):
+                anchor = 12 * slot + 3
+                anchor += (lane - anchor) % 8
+                placed.append((anchor - 3, hidden[number][0]))
+            builder.add(12 * len(hidden), slice_number, placed=placed)
     return builder.run
 
 
 def build_backpressure():
-    builder = Builder("backpressure", ["main"])
+    builder = Builder("backpressure", ["main"], text_first=True)
     stream = builder.stream
-    for _ in range(96):
+    rules = sweeps(inverse=False)
+    builder.run.rule_text = "".join(rule.text() for rule in rules)
+
+    # Half the packets take one beat, so the last packet that fills a slice's
+    # slots is often a single beat. Rounds of sweep hits, every one a match,
+    # take the first two class maps and back the events up quickly.
+    for index in range(96):
+        if index % 32 == 0:
+            add_sweep_round(builder, rules)
         slice_number = stream.choice([0, 0, 5, 5, None])
-        length = stream.between(64, 256)
+        length = stream.between(32, 64) if stream.chance(50) else stream.between(65, 256)
         pieces = [short_pieces(stream) for _ in range(stream.between(1, 3 if length >= 160 else 1))]
         builder.add(length, slice_number, scattered=pieces)
     return builder.run
@@ -366,12 +620,8 @@ class Outcome:
     programs: list
 
 
-def rule_paths(names):
-    return [RULES / f"{name}.rules" for name in names]
-
-
 def evaluate(run, slice_table=DEFAULT_SLICE_TABLE):
-    programs = [compile_rules(load_rules(rule_paths(run.rule_files)))]
+    programs = [compile_rules(run_rules(run))]
     writes = [programs[0].writes()]
     if run.update_files:
         programs.append(compile_rules(load_rules(rule_paths(run.update_files))))
@@ -413,6 +663,27 @@ def work_summary(outcome):
 
 
 # SELF-CHECKS OF THE WORKLOADS
+SWEPT_MAPS = {"shared": [2, 3], "order": [2, 3], "backpressure": [0, 1]}
+
+
+def check_sweeps(outcome, inverse, maps):
+    program = outcome.programs[0]
+    for rule in sweeps(inverse):
+        number = program.rule_maps[rule.ident]
+        drawn = [next(k for k in range(16) if value in rule.members[k]) for value in range(256)]
+        if program.class_maps[number] != drawn:
+            raise AssertionError(f"{outcome.run.name}: class map {number} is not the drawn split")
+    if sorted(program.rule_maps[ident] for ident in SWEEP_RULES) != maps:
+        raise AssertionError(f"{outcome.run.name}: sweep rules are not on class maps {maps}")
+    counts = {}
+    for result in outcome.results:
+        for job in result.jobs:
+            if job.rule in SWEEP_RULES and job.matched:
+                counts[result.slice, job.rule] = counts.get((result.slice, job.rule), 0) + 1
+    if len(counts) != SLICES * len(SWEEP_RULES) or min(counts.values()) < 20:
+        raise AssertionError(f"{outcome.run.name}: too few sweep matches in some slice")
+
+
 def check_outcome(outcome):
     run = outcome.run
     results = outcome.results
@@ -443,13 +714,20 @@ def check_outcome(outcome):
         longest = max(job.work for result in results for job in result.jobs)
         if longest != 8128:
             raise AssertionError(f"burst longest job is {longest} bytes, not 8128")
+    if run.name in SWEPT_MAPS:
+        check_sweeps(outcome, inverse=run.name == "order", maps=SWEPT_MAPS[run.name])
     if run.name == "shared":
         rules_seen = {decode_event(event)["rule"] for result in results for event in result.events
                       if decode_event(event)["match"]}
-        if not {4, 5, 20, 21, 22, 23, 24} <= rules_seen:
+        if not {20, 21, 22, 23, 24} <= rules_seen:
             raise AssertionError(f"shared run matches only rules {sorted(rules_seen)}")
         if len(outcome.programs[0].class_counts) < 2:
             raise AssertionError("shared run fits one class map")
+        hidden = [entry for entry in outcome.programs[0].literal if entry and entry.rule >= HIDDEN_FIRST]
+        if len(hidden) != 3 * FILTER_WORDS:
+            raise AssertionError(f"shared run has {len(hidden)} hidden rules, not {3 * FILTER_WORDS}")
+        if any(job.rule >= HIDDEN_FIRST for result in results for job in result.jobs):
+            raise AssertionError("a hidden rule gave a job")
 
 
 def generate(names=None):

@@ -3,6 +3,7 @@ from dataclasses import dataclass, field
 MASK32 = 0xFFFFFFFF
 BEAT_BYTES = 64
 LONGEST_PACKET = 16383
+LONGEST_SENT = 0xFFFF
 LONGEST_INSERT = 32
 MOST_INSERTS = 255
 
@@ -10,6 +11,8 @@ FLAG_HOLE = 0x01
 FLAG_NULL_LAST = 0x02
 FLAG_KEEP_ERROR = 0x04
 FLAG_MARKER = 0x08
+FLAG_GAPS = 0x10
+FLAGS = FLAG_HOLE | FLAG_NULL_LAST | FLAG_KEEP_ERROR | FLAG_MARKER | FLAG_GAPS
 
 
 @dataclass
@@ -24,6 +27,10 @@ class Packet:
     def beats(self):
         return max(1, -(-self.length // BEAT_BYTES))
 
+    def kept_length(self):
+        """Bytes that reach the slice: ingress cuts a packet at its 256th beat."""
+        return min(self.length, LONGEST_PACKET)
+
     def keep_errors(self):
         return int(bool(self.flags & FLAG_HOLE)) + int(bool(self.flags & FLAG_KEEP_ERROR))
 
@@ -32,11 +39,11 @@ class Packet:
             raise ValueError(f"seed {self.seed:#x} must be a nonzero 32-bit value")
         if not 0 <= self.tuser <= MASK32:
             raise ValueError("tuser is 32 bits")
-        if not 0 <= self.length <= LONGEST_PACKET:
-            raise ValueError(f"length {self.length} outside 0 to {LONGEST_PACKET}")
+        if not 0 <= self.length <= LONGEST_SENT:
+            raise ValueError(f"length {self.length} outside 0 to {LONGEST_SENT}")
         if not 0 <= self.idle <= 0xFFFF:
             raise ValueError("idle is 16 bits")
-        if self.flags & ~(FLAG_HOLE | FLAG_NULL_LAST | FLAG_KEEP_ERROR | FLAG_MARKER):
+        if self.flags & ~FLAGS:
             raise ValueError(f"unknown flags {self.flags:#x}")
         if self.flags & FLAG_HOLE and not 1 <= self.length % BEAT_BYTES <= 62:
             raise ValueError(f"hole needs length % 64 in 1 to 62, not {self.length % BEAT_BYTES}")
@@ -44,6 +51,8 @@ class Packet:
             raise ValueError("null last beat needs a nonzero multiple of 64 bytes")
         if self.flags & FLAG_KEEP_ERROR and self.beats() < 2:
             raise ValueError("keep error on a non-last beat needs two or more beats")
+        if self.flags & FLAG_GAPS and (self.idle == 0 or self.beats() + bool(self.flags & FLAG_NULL_LAST) < 2):
+            raise ValueError("gaps need idle cycles and two or more beats")
         if len(self.inserts) > MOST_INSERTS:
             raise ValueError(f"more than {MOST_INSERTS} insertions")
         for offset, value in self.inserts:

@@ -3,7 +3,7 @@ r"""Rule files.
 A rule file holds one rule a line. Blank lines and lines whose first
 non-blank character is ``#`` are skipped. A line is one of::
 
-    ID  PATTERN  [rspan=N]  [fspan=N]
+    ID  PATTERN  [rspan=N]  [fspan=N]  [hide=A|B|C]
     filter  FRAGMENT
 
 ID is the rule number (0 to 255). PATTERN is ``P<F>S``, where F is the
@@ -28,6 +28,11 @@ forward span 0 to 4,095 bytes and both together at most 8,128 bytes.
 
 ``filter FRAGMENT`` sets the first-stage filter bits of a 4-byte fragment
 that has no literal table entry.
+
+``hide=A`` (or B or C) leaves the rule's bit in that filter bitmap clear,
+so the rule's literal table entry is never reached. Such a rule checks that
+the filter really stops a lookup, and the compiler rejects a rule set in
+which any other fragment sets the same bit.
 """
 
 from dataclasses import dataclass
@@ -39,6 +44,7 @@ FRAGMENT_BYTES = 4
 LONGEST_REVERSE = 4095
 LONGEST_FORWARD = 4095
 LONGEST_JOB = 8128
+BITMAPS = "ABC"
 
 
 class RuleError(ValueError):
@@ -55,6 +61,7 @@ class Rule:
     forward_span: int
     text: str
     where: str
+    hidden: str = ""               # filter bitmaps that leave the fragment out
 
     def reverse_atoms(self):
         fragment = tuple(regex.Atom(regex.byte_mask(value), 1, 1) for value in self.fragment)
@@ -68,9 +75,6 @@ class Rule:
 class RuleSet:
     rules: list
     filter_fragments: list
-
-    def fragments(self):
-        return [rule.fragment for rule in self.rules] + list(self.filter_fragments)
 
 
 def _split(pattern):
@@ -129,9 +133,14 @@ def parse_line(line, where):
     options = {}
     for field in fields[2:]:
         name, _, value = field.partition("=")
-        if name not in ("rspan", "fspan") or not value.isdigit() or name in options:
+        if name in options:
             raise RuleError(f"{where}: bad option {field!r}")
-        options[name] = int(value)
+        if name in ("rspan", "fspan") and value.isdigit():
+            options[name] = int(value)
+        elif name == "hide" and len(value) == 1 and value in BITMAPS:
+            options[name] = value
+        else:
+            raise RuleError(f"{where}: bad option {field!r}")
     try:
         prefix_text, fragment_text, suffix_text = _split(fields[1])
         prefix = tuple(regex.parse(prefix_text))
@@ -144,7 +153,8 @@ def parse_line(line, where):
         raise RuleError(f"{where}: {error}") from None
     if reverse_span + forward_span > LONGEST_JOB:
         raise RuleError(f"{where}: spans add up to more than {LONGEST_JOB}")
-    rule = Rule(ident, prefix, fragment, suffix, reverse_span, forward_span, fields[1], where)
+    rule = Rule(ident, prefix, fragment, suffix, reverse_span, forward_span, fields[1], where,
+                options.get("hide", ""))
     return rule, None
 
 

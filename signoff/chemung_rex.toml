@@ -15,6 +15,20 @@ sdc = ["constraints/chemung_rex_func.sdc"]
 name = "shift"
 sdc = ["constraints/chemung_rex_shift.sdc"]
 
+# Scan chains on clk take the event port budget in functional mode
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Shift mode runs both clocks at 10 ns, and every port gets 40% of it
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x128"
 

@@ -14,6 +14,14 @@ sdc = ["constraints/rex_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/rex_slice_shift.sdc"]
 
+# Port budgets estimated from the spine stations, as in the slice budget SDC
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
+
 [[macro]]
 name = "fakeram_256x128"
 

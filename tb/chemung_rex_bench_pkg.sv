@@ -7,6 +7,7 @@ package chemung_rex_bench_pkg;
   localparam int INSERT_LIMIT = 65536;
   localparam int EVENT_LIMIT  = 65536;
   localparam int CONFIG_LIMIT = 8192;
+  localparam int BEAT_LIMIT   = 1025;     // 65,535 bytes and a null last beat
 
   localparam logic [127:0] PACKET_END = '1;
   localparam logic [287:0] INSERT_END = '1;
@@ -18,6 +19,7 @@ package chemung_rex_bench_pkg;
   localparam int FLAG_NULL_LAST = 1;
   localparam int FLAG_KEEP_BEAT = 2;
   localparam int FLAG_MARKER    = 3;
+  localparam int FLAG_GAPS      = 4;
 
   // REGISTER MAP
   localparam logic [15:0] REG_CONTROL     = 16'h0000;

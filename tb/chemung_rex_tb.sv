@@ -293,8 +293,8 @@ module chemung_rex_tb;
       inserts_listed += int'(packet_mem[p][23:16]);
       if (packet_mem[p][15:0] != '0)
         fatal($sformatf("packets.hex line %0d: bits [15:0] are not 0", p));
-      if (length > 16383)
-        fatal($sformatf("packet %0d: length %0d exceeds 16383", p, length));
+      if (flags[FLAG_GAPS] && (packet_idle(p) == 0 || packet_beats(p) < 2))
+        fatal($sformatf("packet %0d: gaps flag with %0d idle cycles and %0d beats", p, packet_idle(p), packet_beats(p)));
       if (packet_mem[p][63:32] == '0)
         fatal($sformatf("packet %0d: payload seed is 0", p));
       if (flags[FLAG_HOLE] && (length % 64 == 0 || length % 64 == 63))
@@ -309,7 +309,7 @@ module chemung_rex_tb;
         marker_index = p;
       end
       total_beats += packet_beats(p);
-      total_idle  += packet_idle(p);
+      total_idle  += packet_idle(p) * (flags[FLAG_GAPS] ? packet_beats(p) : 1);
     end
     if (inserts_listed != insert_total)
       fatal($sformatf("packets.hex asks for %0d insertions, inserts.hex holds %0d", inserts_listed, insert_total));
@@ -385,7 +385,7 @@ module chemung_rex_tb;
   // S_AXIS SOURCE
   // ==========================================================================
 
-  logic [7:0] payload [257 * 64];
+  logic [7:0] payload [BEAT_LIMIT * 64];
   int         packets_started;
   bit         run_allowed;
   longint     accept_cycle [PACKET_LIMIT];
@@ -451,6 +451,14 @@ module chemung_rex_tb;
     end
 
     for (int beat = 0; beat < beats; beat++) begin
+      if (beat > 0 && packet_flags(p)[FLAG_GAPS]) begin
+        s_axis_tvalid = 1'b0;
+        repeat (packet_idle(p)) begin
+          @(posedge clk);
+          progress();
+        end
+        #(DRIVE_NS);
+      end
       for (int j = 0; j < 64; j++)
         s_axis_tdata[8 * j +: 8] = payload[64 * beat + j];
       s_axis_tkeep  = beat_keep(p, beat);

@@ -3,7 +3,7 @@ from dataclasses import replace
 
 import pytest
 
-from model import regex
+from model import hashing, regex
 from model.compiler import CompileError, compile_rules, group_rules, partition, place_chains, rule_masks
 from model.hashing import literal_key
 from model.rules import RuleError, parse_rules
@@ -121,7 +121,43 @@ def test_filter_bits_cover_every_fragment():
     assert not simulator.lookup(int.from_bytes(b"AAAA", "big"))
 
 
+def test_hidden_rule_is_never_looked_up():
+    program, simulator = build("1 <MARK>\n2 <HIDE> hide=B")
+    mark, hide = (hashing.filter_indices(int.from_bytes(fragment, "big")) for fragment in (b"MARK", b"HIDE"))
+    assert [bin(bitmap).count("1") for bitmap in program.filters] == [2, 1, 2]
+    assert not program.filters[1] >> hide[1] & 1
+    assert program.filters[0] >> hide[0] & 1 and program.filters[2] >> hide[2] & 1
+    assert simulator.lookup(int.from_bytes(b"HIDE", "big"))
+    assert not simulator.flagged(int.from_bytes(b"HIDE", "big"))
+    assert [entry.rule for _, entry in simulator.hits(b"..HIDE..MARK..")] == [1]
+    assert mark != hide
+
+
+def test_hidden_bit_set_by_another_fragment_is_rejected():
+    with pytest.raises(CompileError, match="bit .* of filter bitmap A is also set"):
+        compile_rules(parse_rules("1 <HIDE> hide=A\nfilter HIDE"))
+    compile_rules(parse_rules("1 <HIDE> hide=A\n2 <HIDE>x hide=A"))
+
+
 # STATES AND SPANS
+def test_rules_on_one_fragment_share_states():
+    program, simulator = build("4 <exec>x\n5 <exec>y")
+    assert program.states_used() == 4 + 1 + 1
+    entries = [entry for entry in program.literal if entry is not None]
+    assert entries[0].reverse_start == entries[1].reverse_start
+    assert [job.rule for job in simulator.packet(b"..execx..execy", 0, 0).jobs if job.matched] == [4, 5]
+
+
+def test_fragments_that_end_alike_share_states():
+    # the reverse phase takes the last byte first, so only the first state differs
+    program, simulator = build("1 <abcd>\n2 <zbcd>\n3 <abce>")
+    assert program.states_used() == 3 + 1 + 1 + 2 + 2
+    result = simulator.packet(b"abcd.zbcd.abce.ybcd", 0, 0)
+    assert [(job.rule, job.matched) for job in result.jobs] == [(1, True), (2, True), (3, True)]
+    assert len(program.rows) == program.states_used() + 2
+    assert sorted(program.rows)[1:-1] == list(range(1, program.states_used() + 1))
+
+
 def test_state_limit():
     with pytest.raises(CompileError, match="states"):
         compile_rules(parse_rules("1 <MARK>[^z]{0,300}z"))
@@ -139,6 +175,7 @@ def test_longest_reverse_span():
     "1 MARK", "1 <MAR>", "1 <MARKS>", "1 <M.RK>", "1 <MARK>x*", "256 <MARK>", "1 <MARK> rspan=3",
     "1 <MARK> fspan=4096", "1 .*<MARK>.* rspan=4095 fspan=4034", "1 <MARK>[", "1 <MARK>x{3,2}",
     "1 <MARK>(a)", "1 <MARK>a|b", "1 <MARK>[^\\x00-\\xff]", "1 <MARK> speed=3", "1 <MARK>y{2} fspan=1",
+    "1 <MARK> hide=D", "1 <MARK> hide=AB", "1 <MARK> hide=", "1 <MARK> hide=A hide=B", "1 <MARK> rspan=x",
 ])
 def test_rejected_rules(line):
     with pytest.raises(RuleError):

@@ -1,7 +1,7 @@
 import pytest
 
-from model.payload import (FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_NULL_LAST, Packet, payload,
-                           xorshift_bytes)
+from model.payload import (FLAG_GAPS, FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_NULL_LAST, LONGEST_PACKET,
+                           Packet, payload, xorshift_bytes)
 
 # seed 1 gives states 0x00042021, 0x04080601, 0x9DCCA8C5, 0x1255994F
 SEED_ONE = bytes([0x21, 0x01, 0xC5, 0x4F])
@@ -32,21 +32,29 @@ def test_insertions_apply_in_order():
     assert data == bytes(expected)
 
 
-@pytest.mark.parametrize("length, flags", [
-    (64, FLAG_HOLE), (127, FLAG_HOLE), (0, FLAG_HOLE), (100, FLAG_NULL_LAST), (0, FLAG_NULL_LAST),
-    (64, FLAG_KEEP_ERROR), (0, FLAG_KEEP_ERROR),
+@pytest.mark.parametrize("length, flags, idle", [
+    (64, FLAG_HOLE, 0), (127, FLAG_HOLE, 0), (0, FLAG_HOLE, 0), (100, FLAG_NULL_LAST, 0), (0, FLAG_NULL_LAST, 0),
+    (64, FLAG_KEEP_ERROR, 0), (0, FLAG_KEEP_ERROR, 0), (128, FLAG_GAPS, 0), (64, FLAG_GAPS, 3), (0, FLAG_GAPS, 3),
+    (65536, 0, 0), (100, 0x20, 0),
 ])
-def test_flag_rules_reject(length, flags):
+def test_flag_rules_reject(length, flags, idle):
     with pytest.raises(ValueError):
-        Packet(tuser=0, length=length, seed=1, flags=flags).check()
+        Packet(tuser=0, length=length, seed=1, idle=idle, flags=flags).check()
 
 
-@pytest.mark.parametrize("length, flags", [
-    (65, FLAG_HOLE), (126, FLAG_HOLE), (128, FLAG_NULL_LAST), (65, FLAG_KEEP_ERROR),
-    (128, FLAG_NULL_LAST | FLAG_KEEP_ERROR), (0, 0),
+@pytest.mark.parametrize("length, flags, idle", [
+    (65, FLAG_HOLE, 0), (126, FLAG_HOLE, 0), (128, FLAG_NULL_LAST, 0), (65, FLAG_KEEP_ERROR, 0),
+    (128, FLAG_NULL_LAST | FLAG_KEEP_ERROR, 0), (0, 0, 0), (65, FLAG_GAPS, 1), (64, FLAG_GAPS | FLAG_NULL_LAST, 9),
+    (65535, 0, 0), (16900, FLAG_GAPS | FLAG_HOLE, 1),
 ])
-def test_flag_rules_accept(length, flags):
-    Packet(tuser=0, length=length, seed=1, flags=flags).check()
+def test_flag_rules_accept(length, flags, idle):
+    Packet(tuser=0, length=length, seed=1, idle=idle, flags=flags).check()
+
+
+@pytest.mark.parametrize("length, kept", [(0, 0), (16383, 16383), (16384, 16383), (20000, 16383)])
+def test_ingress_cut(length, kept):
+    assert LONGEST_PACKET == 255 * 64 + 63
+    assert Packet(tuser=0, length=length, seed=1).kept_length() == kept
 
 
 @pytest.mark.parametrize("inserts", [[(10, b"x" * 7)], [(0, b"")], [(0, b"y" * 33)], [(-1, b"z")]])

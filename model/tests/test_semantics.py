@@ -132,6 +132,19 @@ def test_no_match_record_carries_length():
     assert result.events == [event_word(9, True, False, 1, start=7)]
 
 
+def test_bytes_past_the_cut_are_not_scanned():
+    _, simulator = build("1 <MARK>")
+    data = bytearray(20000)
+    data[16379:16383] = b"MARK"
+    data[16380 + 64:16384 + 64] = b"MARK"
+    result = simulator.packet(bytes(data), 2, 0)
+    assert [(job.start, job.end) for job in result.jobs] == [(16379, 16382)]
+    data[16379:16384] = b"xMARK"
+    result = simulator.packet(bytes(data), 2, 0)
+    assert result.jobs == []
+    assert result.events == [event_word(2, True, False, 0, start=16383)]
+
+
 def test_event_layout():
     assert event_word(0x1234, True, True, 5, 0xAB, 0x0102, 0x0304) == 0x1234ED5808101820
     assert event_word(0x1234, False, True, 5, 0xAB, 0x0102, 0x0304) != 0x1234ED5808101820

@@ -3,7 +3,9 @@ import shutil
 import pytest
 
 from model import gen_vectors, hexfiles
-from model.payload import FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_MARKER, FLAG_NULL_LAST, payload
+from model.hashing import fragment_word
+from model.payload import (FLAG_GAPS, FLAG_HOLE, FLAG_KEEP_ERROR, FLAG_MARKER, FLAG_NULL_LAST,
+                           LONGEST_PACKET, payload)
 from model.sim import DEFAULT_SLICE_TABLE, Simulator, decode_event
 from model.tables import Tables
 
@@ -85,9 +87,9 @@ def test_event_lists_keep_the_contract(name):
         assert all(field["slice"] == (packet.tuser & 63) % 8 and field["zero"] == 0 for field in fields)
         if not fields[0]["match"]:
             assert len(fields) == 1
-            assert (fields[0]["rule"], fields[0]["start"], fields[0]["end"]) == (0, packet.length, 0)
+            assert (fields[0]["rule"], fields[0]["start"], fields[0]["end"]) == (0, packet.kept_length(), 0)
         else:
-            assert all(field["match"] and field["start"] <= field["end"] < packet.length for field in fields)
+            assert all(field["match"] and field["start"] <= field["end"] < packet.kept_length() for field in fields)
 
 
 def test_wrong_event_fails_the_comparison():
@@ -111,11 +113,65 @@ def test_workload_shape(outcomes):
 
 def test_keep_run_covers_every_flag(outcomes):
     packets = outcomes["keep"].run.packets
-    for flag in (FLAG_HOLE, FLAG_NULL_LAST, FLAG_KEEP_ERROR):
+    for flag in (FLAG_HOLE, FLAG_NULL_LAST, FLAG_KEEP_ERROR, FLAG_GAPS):
         assert any(packet.flags & flag for packet in packets)
-    assert sum(packet.length == 0 for packet in packets) >= 3
-    # seven holes and six non-last beats with a zero, two packets having both
-    assert sum(packet.keep_errors() for packet in packets) == 13
+    assert {packet.tuser & 7 for packet in packets if packet.length == 0} == set(range(8))
+    # seven holes and six non-last beats with a zero, two packets having both,
+    # a hole in each of the eight gap packets that carry bytes in their last
+    # beat, and one in the dropped last beat of an oversize packet
+    assert sum(packet.keep_errors() for packet in packets) == 22
+
+
+def test_keep_run_has_gaps_and_cuts(outcomes):
+    packets = outcomes["keep"].run.packets
+    gapped = [packet for packet in packets if packet.flags & FLAG_GAPS]
+    assert {packet.tuser & 7 for packet in gapped if packet.flags & FLAG_NULL_LAST} == set(range(8))
+    assert all(packet.idle >= 8 for packet in gapped if packet.length < 1000)
+    oversize = [packet for packet in packets if packet.length > LONGEST_PACKET]
+    assert len(oversize) == 2 and sum(bool(packet.flags & FLAG_GAPS) for packet in oversize) == 1
+    for packet in oversize:
+        data = payload(packet)
+        anchors = [anchor for anchor in range(3, len(data))
+                   if fragment_word(data, anchor) == int.from_bytes(b"\xca\xfe\xba\xbe", "big")]
+        assert any(anchor < LONGEST_PACKET for anchor in anchors)
+        assert any(anchor >= LONGEST_PACKET for anchor in anchors)
+
+
+def test_order_run_has_lone_last_jobs_first(outcomes):
+    outcome = outcomes["order"]
+    lone = outcome.results[:16 * 8]
+    assert all(len(result.jobs) == 1 and result.jobs[0].matched for result in lone)
+    assert all(result.jobs[0].anchor >= result.length - 8 for result in lone)
+    assert [result.slice for result in lone] == list(range(8)) * 16
+
+
+def test_order_run_fills_the_job_fifo_in_every_slice(outcomes):
+    full = {result.slice for result in outcomes["order"].results
+            if len(result.jobs) >= 40 and all(job.rule == 62 for job in result.jobs)}
+    assert full == set(range(8))
+
+
+def test_burst_fills_every_window(outcomes):
+    rows = [0] * 8
+    for result in outcomes["burst"].results:
+        rows[result.slice] += max(1, -(-result.length // 64))
+    assert all(count > 256 for count in rows)
+
+
+def test_sweeps_use_inverse_classes(outcomes):
+    shared, order = (outcomes[name].programs[0].class_maps for name in ("shared", "order"))
+    for number in (2, 3):
+        assert len(set(shared[number])) == 16
+        assert all(order[number][value] == 15 - shared[number][value] for value in range(16, 256))
+        assert all(shared[number][value] == order[number][value] == value for value in range(16))
+    assert outcomes["backpressure"].programs[0].class_maps[:2] == shared[2:]
+
+
+def test_self_check_catches_a_sweep_on_the_wrong_maps():
+    run = gen_vectors.BUILDERS["order"]()
+    run.text_first = True
+    with pytest.raises(AssertionError, match="not on class maps"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 
 def test_repeat_run_has_long_repeated_payloads(outcomes):
