@@ -185,8 +185,8 @@ beat with any zero) counts one KEEP_ERRORS. A last beat of zero bytes closes
 its packet, and a single beat with ``tlast`` = 1 and ``tkeep`` = 0 is a
 zero-length packet. A packet takes at most 256 beats, the whole window. Its
 256th beat goes to the slice as its last beat with at most 63 bytes, so the
-length stays within 16,383, and the beats after it up to ``tlast`` are accepted
-and dropped.
+length stays within 16,383. The beats after it up to ``tlast`` are accepted and
+dropped, and KEEP_ERRORS still counts them as it counts any other beat.
 
 Ingress keeps a row credit count (256 at reset) and a packet credit count (16 at
 reset) for each slice. The first beat of a packet leaves ingress only when its
