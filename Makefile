@@ -1,0 +1,131 @@
+THREADS ?= 4
+ENGINES ?= 4
+BUILD ?= build/flow
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+export FLOW_HOME THREADS
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all help
+
+all: rex_slice
+
+help:
+	@echo "Stages, in order, for LEVEL = rex_slice or chemung_rex:"
+	@echo "  LEVEL-synth LEVEL-sdc LEVEL-floorplan LEVEL-pdn LEVEL-scan LEVEL-place"
+	@echo "  rex_slice-views (abstract and timing views of the placed slice for the top)"
+	@echo "  LEVEL (constraint check and placement), clean-LEVEL"
+	@echo "Variables: THREADS=$(THREADS) ENGINES=$(ENGINES) (rex_slice only, 3 to 6)"
+
+# LEVELS
+rex_slice_DIR := $(BUILD)/rex_slice$(if $(filter-out 4,$(ENGINES)),/engines$(ENGINES))
+rex_slice_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+rex_slice_PARAMS := ENGINES=$(ENGINES)
+rex_slice_BLACKBOXES :=
+rex_slice_VIEWS :=
+
+# The top parses the slice's RTL but keeps rex_slice as a black box
+chemung_rex_DIR := $(BUILD)/chemung_rex
+chemung_rex_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
+chemung_rex_PARAMS :=
+chemung_rex_BLACKBOXES := rex_slice
+chemung_rex_VIEWS := $(BUILD)/rex_slice/views/rex_slice.lef $(BUILD)/rex_slice/views/rex_slice.lib
+
+CLOCK_PERIOD_PS := 888.9
+FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl
+
+# STAMPS
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they
+# change, so make reruns a stage on content, never on file dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# STAGES
+define level_rules
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-sdc: $$($(1)_DIR)/reports/sdc.done
+$(1)-floorplan: $$($(1)_DIR)/2_1_floorplan.odb
+$(1)-pdn: $$($(1)_DIR)/2_2_pdn.odb
+$(1)-scan: $$($(1)_DIR)/2_3_scan.odb
+$(1)-place: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/reports/3_place.png
+$(1): $(1)-sdc $(1)-place
+clean-$(1):
+	rm -rf $$($(1)_DIR)
+.PHONY: $(1) $(1)-synth $(1)-sdc $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place clean-$(1)
+
+$$($(1)_DIR)/stamps/synth: flow/synth/synth.tcl flow/lib/platform.tcl $$($(1)_RTL) FORCE
+	$$(call stamp,$$($(1)_PARAMS) blackboxes=$$($(1)_BLACKBOXES))
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
+	@mkdir -p $$(@D)/logs
+	start=$$$$(date +%s); DESIGN=$(1) RESULTS_DIR=$$(@D) CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) \
+	SYNTH_PARAMS="$$($(1)_PARAMS)" SYNTH_BLACKBOXES="$$($(1)_BLACKBOXES)" RTL_FILES="$$($(1)_RTL)" \
+	$(YOSYS) -q -l $$(@D)/logs/1_synth.log -c flow/synth/synth.tcl && \
+	echo "synth $$$$(( $$$$(date +%s) - start )) s" >> $$(@D)/logs/times.txt
+	@cat $$(@D)/synth_stat.txt
+
+$$($(1)_DIR)/stamps/sdc: flow/$(1)/sdc.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/1_synth.v FORCE
+	$$(call stamp)
+$$($(1)_DIR)/reports/sdc.done: $$($(1)_DIR)/stamps/sdc
+	$$(call run_openroad,$(1),sdc,func)
+	$$(call run_openroad,$(1),sdc,shift)
+	@touch $$@
+
+$$($(1)_DIR)/stamps/floorplan: flow/$(1)/floorplan.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/1_synth.v FORCE
+	$$(call stamp)
+$$($(1)_DIR)/2_1_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	$$(call run_openroad,$(1),floorplan)
+
+$$($(1)_DIR)/stamps/pdn: flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_DIR)/2_1_floorplan.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/2_2_pdn.odb: $$($(1)_DIR)/stamps/pdn
+	$$(call run_openroad,$(1),pdn)
+
+$$($(1)_DIR)/stamps/scan: flow/$(1)/scan.tcl flow/$(1)/setup.tcl flow/lib/scan.tcl $(FLOW_LIB) $$($(1)_DIR)/2_2_pdn.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/2_3_scan.odb: $$($(1)_DIR)/stamps/scan
+	$$(call run_openroad,$(1),scan)
+
+$$($(1)_DIR)/stamps/place: flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/2_3_scan.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
+	$$(call run_openroad,$(1),place)
+$$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
+	$$(call run_image,$(1),3_place)
+endef
+
+# Each stage writes its database last, so a failed run leaves the old one
+# behind its newer stamp and the stage runs again next time.
+define run_openroad
+	@mkdir -p $($(1)_DIR)/logs
+	start=$$(date +%s); RESULTS_DIR=$($(1)_DIR) MODE=$(3) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log flow/$(1)/$(2).tcl && \
+	echo "$(2)$(if $(3),_$(3)) $$(( $$(date +%s) - start )) s" >> $($(1)_DIR)/logs/times.txt
+endef
+
+define run_image
+	RESULTS_DIR=$($(1)_DIR) STAGE=$(2) LEVEL=$(1) \
+	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
+	  -log $($(1)_DIR)/logs/$(2)_image.log flow/lib/image.tcl
+endef
+
+$(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
+
+# SLICE VIEWS FOR THE TOP
+rex_slice-views: $(BUILD)/rex_slice/views/rex_slice.lef
+.PHONY: rex_slice-views
+
+$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/3_place.odb FORCE
+	$(call stamp)
+$(BUILD)/rex_slice/views/rex_slice.lef: $(BUILD)/rex_slice/stamps/views
+	$(call run_openroad,rex_slice,views)
+$(BUILD)/rex_slice/views/rex_slice.lib: $(BUILD)/rex_slice/views/rex_slice.lef
+
+include ci.mk

@@ -1,0 +1,36 @@
+# CONTINUOUS INTEGRATION
+# The function checks and the slice flow run side by side; each signoff run has
+# its own folder, because a run empties the folder it writes.
+PYTHON ?= python3
+SIGNOFF_JOBS ?= 10
+CI := build/ci
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+
+ci: ci-model
+	$(MAKE) ci-function ci-flow -j 2
+	$(MAKE) ci-early ci-floorplan
+
+ci-model:
+	$(PYTHON) -m pytest -q model/tests
+	$(PYTHON) -m model.gen_vectors --check
+
+ci-function:
+	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/chemung_rex.toml --only lock,design,bench,mutants --out $(CI)/chemung_rex -j $(SIGNOFF_JOBS)
+
+ci-flow:
+	$(MAKE) rex_slice-place chemung_rex-synth
+
+ci-early:
+	signoff run signoff/rex_slice.toml --early $(BUILD)/rex_slice/3_place.odb --out $(CI)/rex_slice.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/chemung_rex.toml --early $(BUILD)/chemung_rex/1_synth.v --out $(CI)/chemung_rex.early -j $(SIGNOFF_JOBS)
+
+# The floorplan check must also reject a copy of the slice with a turned macro
+# and a pin off the spine edge.
+ci-floorplan:
+	mkdir -p $(CI)
+	DATABASE=$(BUILD)/rex_slice/3_place.odb $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
+	DATABASE=$(BUILD)/rex_slice/3_place.odb DAMAGED=$(CI)/damaged.odb $(OPENROAD) -exit -no_splash -no_init scripts/damage_floorplan.tcl
+	if DATABASE=$(CI)/damaged.odb $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a damaged slice"; exit 1; fi

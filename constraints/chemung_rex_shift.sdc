@@ -1,0 +1,70 @@
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+# In shift both clocks run at 100 MHz from time 0, so crossings stay synchronous
+create_clock -name axil_clk -period 10000 [get_ports axil_clk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# MODE
+# Shift mode: every scan flop takes SI, every clock gate is open and the reset synchronizers are bypassed
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# SLICE OUTPUTS
+# Each slice ties evt_data[2:0] low, and the two top bits of both 16-bit offset
+# fields (evt_data[18:17] and [34:33]), since offsets have 14 bits. Its timing
+# view has no arc to a tied pin, so the constants are stated here, or the
+# registers they feed in the top would be unconstrained.
+set tied_bits {}
+foreach bit {0 1 2 17 18 33 34} {
+  lappend tied_bits "u_slice*/evt_data\[$bit\]"
+}
+set_case_analysis 0 [get_pins $tied_bits]
+# Until the chains are stitched, each slice also ties its scan_out low
+set_case_analysis 0 [get_pins u_slice*/scan_out*]
+
+# PORT LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# CLK INTERFACES
+set core [at_mean_arrival clk]
+set core_scan_in {}
+set core_scan_out {}
+for {set bit 0} {$bit < 34} {incr bit} {
+  lappend core_scan_in "scan_in\[$bit\]"
+  lappend core_scan_out "scan_out\[$bit\]"
+}
+set core_inputs [get_ports [concat {s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* m_evt_ready} $core_scan_in]]
+set core_outputs [get_ports [concat {s_axis_tready m_evt_valid m_evt_data*} $core_scan_out]]
+set_input_delay {*}$core -max 4000 $core_inputs
+set_input_delay {*}$core -min 0 $core_inputs
+set_output_delay {*}$core -max 4000 $core_outputs
+set_output_delay {*}$core -min 0 $core_outputs
+
+# AXIL_CLK INTERFACES
+set axil [at_mean_arrival axil_clk]
+set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready scan_in[34]}]
+set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp* scan_out[34]}]
+set_input_delay {*}$axil -max 4000 $axil_inputs
+set_input_delay {*}$axil -min 0 $axil_inputs
+set_output_delay {*}$axil -max 4000 $axil_outputs
+set_output_delay {*}$axil -min 0 $axil_outputs
+
+# RESETS
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock axil_clk 0 [get_ports axil_rst_n]
+# Both resets are asynchronous at the pins. With the synchronizers bypassed
+# they reach the reset logic directly, and that path keeps the functional
+# bound of one clk period in place of the clock relation
+set_max_delay -ignore_clock_latency 888.9 -from [get_ports {rst_n axil_rst_n}]
+# and, being asynchronous, they have no hold requirement
+set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -1,0 +1,42 @@
+source [file join [file dirname [info script]] .. lib stage.tcl]
+
+set design chemung_rex
+set sdc constraints/chemung_rex_func.sdc
+set sdc_modes {func constraints/chemung_rex_func.sdc shift constraints/chemung_rex_shift.sdc}
+
+# The slices are hard blocks, read from the views of the placed slice
+set slice_views [file join [file dirname $results] rex_slice views]
+set extra_lefs [list [file join $slice_views rex_slice.lef]]
+set extra_liberty [list [file join $slice_views rex_slice.lib]]
+
+# FLOORPLAN
+set core_margin 0.54
+set slice_channel 8.64
+set spine_channel 60.48
+set region_utilization 0.5
+set min_region_width 20.736
+set block_halo 2.0
+set slice_orientations {R0 MX}
+set north_slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set south_slices {u_slice4 u_slice5 u_slice6 u_slice7}
+set east_pattern {u_collector*}
+
+# Ports by edge, each list north to south in the order of the interface
+set west_pins {
+  clk rst_n axil_clk axil_rst_n
+  s_axis_tvalid s_axis_tready s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tuser
+  s_axil_awvalid s_axil_awready s_axil_awaddr s_axil_wvalid s_axil_wready s_axil_wdata s_axil_wstrb
+  s_axil_bvalid s_axil_bready s_axil_bresp s_axil_arvalid s_axil_arready s_axil_araddr
+  s_axil_rvalid s_axil_rready s_axil_rdata s_axil_rresp
+  scan_en test_mode scan_in scan_out
+}
+set east_pins {m_evt_valid m_evt_ready m_evt_data}
+set pin_layer M4
+
+# SCAN
+set scan_enable scan_en
+# the reset synchronizers stay off the chains
+set scan_exclude {u_sync_clk.* u_sync_axil.*}
+
+# PLACEMENT
+set place_density 0.6

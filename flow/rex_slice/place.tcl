@@ -1,0 +1,57 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+open_stage 2_3_scan.odb
+set_dont_use $dont_use
+
+# NETLIST PREPARATION
+# Synthesis leaves one tie cell per constant, and each load gets its own.
+# Synthesis buffers go, so the timing-driven placer sizes and buffers each net
+# once, and the port buffers keep port loads off the logic.
+foreach tie [list $tie_low $tie_high] {
+  set cell [lindex [get_lib_cells */[lindex $tie 0]] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $cell library]]/[lindex $tie 0]/[lindex $tie 1]
+}
+remove_buffers
+buffer_ports
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density $place_density \
+  -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# REPAIR
+# Setup repair aims 5 ps above zero, which the small moves of legalization
+# would otherwise take back.
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+estimate_parasitics -placement
+
+# LEGALIZATION
+# Legalization moves cells, so a last setup pass runs on the legal placement
+# and its few changes are legalized again.
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 5 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints [file join $reports place_constraints.txt]
+check_supplies
+check_macros $macro_halo $macro_orientations
+
+# REPORTS
+report_worst_slack -max > [file join $reports place_wns.txt]
+report_tns > [file join $reports place_tns.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file join $reports place_paths.txt]
+report_vt_mix [file join $reports place_vt.txt]
+report_worst_slack -max
+report_tns
+report_design_area
+
+save_stage 3_place.odb
