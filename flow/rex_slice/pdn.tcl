@@ -31,6 +31,19 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# The followpin rails reach the east and west edges, and pdngen adds their
+# ends to the supply pins. The block's supply pins are the M6 straps alone.
+set block [ord::get_db_block]
+foreach net {VDD VSS} {
+  foreach bpin [[$block findBTerm $net] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ne "M6"} {
+        odb::dbBox_destroy $box
+      }
+    }
+  }
+}
+
 check_supplies
 report_design_area
 save_stage 2_2_pdn.odb
