@@ -1,0 +1,68 @@
+First placement of the top
+==========================
+
+The top was synthesized with ``rex_slice`` as a black box (26,458 cells, 8,270
+flops, 62 clock gates, 12.1% SLVT) and placed against the abstract and timing
+view that the placed slice gives (``make rex_slice-views``). Timing is at SS with
+the functional SDC, ideal clocks and placement parasitics.
+
+Floorplan
+---------
+
+The outline is 884.736 x 476.280 um. Four slices of 204.336 x 207.360 um sit in
+the north row (R0) and four in the south row (MX), with 8.64 um channels between
+them, which are kept free of cells. The spine channel between the rows is
+60.48 um high. The west region (ingress, registers, resets) and the east region
+(collector and output) are 20.736 um wide, the least that the ports need, since
+their cells (3,013 and 1,625 um2) fit easily. Packet input, AXI4-Lite, clocks,
+resets and scan sit on the west edge, the event output on the east edge.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - WNS
+     - TNS
+     - cells
+   * - first placement (flow files before commit bafdbd2)
+     - -269.2 ps
+     - -3,199 ps
+     - 31,633 placed, 47.2% LVT, 44.3% RVT, 8.5% SLVT
+
+The five worst paths all start at ``m_evt_ready``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - endpoint
+   * - -269.2 ps
+     - ``u_collector.match_pulse``
+   * - -268.1 ps
+     - ``u_collector.sent_pulse``
+   * - -53.6 ps
+     - ``u_collector.skid_read[0]``
+   * - -52.1 ps
+     - ``u_collector.m_evt_data[36]``
+   * - -51.8 ps
+     - ``u_collector.m_evt_data[39]``
+
+The input arrives 400 ps after the clock edge, and the path then crosses
+several hundred microns of buffered wire (single stages of 80 to 150 ps), so the
+collector's output registers were placed far from the east edge, pulled west by
+the eight event buses. Every path that does not start at ``m_evt_ready`` met
+timing, the worst at +31.6 ps (the stretched reset into the AXI4-Lite
+registers).
+
+Next
+----
+
+The collector's output stage (skid, output register and the counter pulses)
+must be held at the east edge, by a region or by placing those registers before
+global placement, so that ``m_evt_ready`` reaches only nearby register enables.
+A second run with changed region sizes stopped in detailed placement
+(DPL-0036, output buffers that could not be legalized), so the figure above is
+the only top placement so far.

@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run that reached a stage. Timing is at SS with the functional
+SDC (5% derates, 10% on the SRAMs, 25 ps setup uncertainty); clocks are ideal
+until the clock tree is built, so hold is not judged before then. Area is the
+placed standard-cell area (design area), macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 2026-12-20
+     - rex_slice
+     - 56758d4
+     - synthesis, ENGINES 3 to 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - ENGINES from the first synthesis
+   * - 2026-12-20
+     - rex_slice
+     - 56758d4
+     - placement
+     - -4.4
+     - -15.7
+     - not judged
+     - no route
+     -
+     - 23,446
+     - First placement of the slice
+   * - 2026-12-20
+     - rex_slice
+     - 93e51bf
+     - placement
+     - +3.3
+     - 0
+     - not judged
+     - no route
+     -
+     - 23,621
+     - First placement of the slice
+   * - 2026-12-20
+     - chemung_rex
+     - before bafdbd2
+     - placement
+     - -269.2
+     - -3,199
+     - not judged
+     - no route
+     -
+     - 31,633 cells
+     - First placement of the top
