@@ -36,7 +36,8 @@ Results
      - 5, in the DFA engines
      - 23,446 um2
      - 56%
-   * - after the last RTL changes and a repair pass after legalization
+   * - after the last RTL changes and a repair pass after legalization,
+       repeated on a clean checkout of commit 0557d78 by ``make ci``
      - +3.3 ps
      - 0
      - 0

@@ -64,3 +64,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 31,633 cells
      - First placement of the top
+   * - 2026-12-20
+     - rex_slice
+     - 0557d78
+     - placement (clean checkout, ``make ci``)
+     - +3.3
+     - 0
+     - not judged
+     - no route
+     -
+     - 23,621
+     - First placement of the slice

@@ -23,14 +23,14 @@ whose files made it.
 | sustained throughput | at least 44.5 bytes a cycle | 44.75 | bench `workload`, 9cb14ac |
 | bench runs | 12 runs pass, under 40 s | 12 pass, 39 to 45 s | `signoff run --only bench`, both levels, 9cb14ac |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20; slice 26 of 30 and 19 of 20 | `signoff run --only mutants`, 9cb14ac |
-| placed slice WNS at SS | -45 ps or better | +3.3 ps (ideal clocks) | slice placement, 93e51bf |
+| placed slice WNS at SS | -45 ps or better | +3.3 ps, TNS 0 (ideal clocks) | slice placement in `make ci`, 0557d78 |
 | placed top WNS at SS | -45 ps or better | -269.2 ps (ideal clocks) | top placement, flow files before bafdbd2 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
-| slice cells | 52,000 planned, 78,000 at most without buffers | 77,290 (70,779 without buffers and ties) | slice synthesis, 93e51bf |
+| slice cells | 52,000 planned, 78,000 at most without buffers | 77,290 (70,779 without buffers and ties) | slice synthesis, 56758d4 and 0557d78 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
 | block cells | about 224,000 | 644,778 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
-| slice utilization | 56% at RTL freeze | 56.0% placed | floorplan check, 93e51bf |
+| slice utilization | 56% at RTL freeze | 56.0% placed | floorplan check in `make ci`, 0557d78 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 10.2%, top 8.5% (placed) | placements |
 | ingress and event latency | 6 edges at most | not measured on a netlist yet | |
