@@ -44,10 +44,11 @@ whose files made it.
   outside the engines (class maps, first-stage filter, staging), so no ENGINES
   value comes near the plan; see `runs/2026-12-20-engines.rst`.
 - The top's placed timing misses -45 ps: the five worst paths all run from `m_evt_ready` to collector registers placed far from the east edge; see `runs/2026-12-20-top-place.rst`. A later run on the committed top flow stopped in detailed placement.
-- Ingress and event latency are fixed by the spine stations in the RTL, but no
-  netlist simulation has measured them yet.
-- Order held across slices behind one long job (design review S3, second part)
-  still limits the rate; the `hold` run records a figure but has no bound.
+- Ingress and event latency are set by the spine stations in the RTL, but no
+  committed test measures them yet, on RTL or on a netlist.
+- Order held across slices behind one long job (design review S3, second part:
+  many short no-match packets behind a 750-byte job) is still open and has no
+  directed run; the `hold` run covers only the first part and has no bound.
 - Five slice mutants and three top mutants survive; `doc/verification.rst` says why.
 
 ## Layout of the repository
