@@ -57,12 +57,40 @@ the eight event buses. Every path that does not start at ``m_evt_ready`` met
 timing, the worst at +31.6 ps (the stretched reset into the AXI4-Lite
 registers).
 
+Second run
+----------
+
+The committed flow (24536b4) holds the collector in an east region during
+global placement and releases it before legalization, because the legalizer
+kept new port and repair buffers out of it. The top then placed at WNS
+-92.4 ps and TNS -3,965 ps (8.9% SLVT), and ``m_evt_ready`` no longer appears
+among the failing paths. The five worst paths all start at
+``u_collector.match_pulse`` and end in the MATCHES counter
+(``u_regs.u_match_count.value``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slack
+     - endpoint bit
+   * - -92.4 ps
+     - 29
+   * - -88.4 ps
+     - 13
+   * - -87.8 ps
+     - 30
+   * - -87.3 ps
+     - 31
+   * - -86.4 ps
+     - 15
+
+The pulse spends about 575 ps on buffered wire crossing the die from the east
+region to the register block in the west, then about 290 ps in the counter's
+carry. The flow cannot remove this.
+
 Next
 ----
 
-The collector's output stage (skid, output register and the counter pulses)
-must be held at the east edge, by a region or by placing those registers before
-global placement, so that ``m_evt_ready`` reaches only nearby register enables.
-A second run with changed region sizes stopped in detailed placement
-(DPL-0036, output buffers that could not be legalized), so the figure above is
-the only top placement so far.
+Register the match and event pulses once more at the west end, or keep the
+event counters in the east region, and place again. The top's views of the
+slice come from placement without a clock tree, so hold is not judged yet.

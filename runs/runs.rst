@@ -75,3 +75,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 23,621
      - First placement of the slice
+   * - 2026-12-20
+     - chemung_rex
+     - 24536b4
+     - placement
+     - -92.4
+     - -3,965
+     - not judged
+     - no route
+     -
+     - 8.9% SLVT
+     - First placement of the top

@@ -24,7 +24,7 @@ whose files made it.
 | bench runs | 12 runs pass, under 40 s | 12 pass, 39 to 45 s | `signoff run --only bench`, both levels, 9cb14ac |
 | mutants | 85% of 30, 70% of 20 in control | top 27 of 30 and 20 of 20; slice 26 of 30 and 19 of 20 | `signoff run --only mutants`, 9cb14ac |
 | placed slice WNS at SS | -45 ps or better | +3.3 ps, TNS 0 (ideal clocks) | slice placement in `make ci`, 0557d78 |
-| placed top WNS at SS | -45 ps or better | -269.2 ps (ideal clocks) | top placement, flow files before bafdbd2 |
+| placed top WNS at SS | -45 ps or better | -92.4 ps, TNS -3,965 ps (ideal clocks) | top placement, 24536b4 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,290 (70,779 without buffers and ties) | slice synthesis, 56758d4 and 0557d78 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
@@ -32,7 +32,7 @@ whose files made it.
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 56.0% placed | floorplan check in `make ci`, 0557d78 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | slice 10.2%, top 8.5% (placed) | placements |
+| SLVT share | 32% at most | slice 10.2%, top 8.9% (placed) | placements |
 | ingress and event latency | 6 edges at most | not measured on a netlist yet | |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
 
@@ -43,7 +43,7 @@ whose files made it.
 - The block is about 2.9 times the planned 224,000 cells. Most of each slice lies
   outside the engines (class maps, first-stage filter, staging), so no ENGINES
   value comes near the plan; see `runs/2026-12-20-engines.rst`.
-- The top's placed timing misses -45 ps: the five worst paths all run from `m_evt_ready` to collector registers placed far from the east edge; see `runs/2026-12-20-top-place.rst`. A later run on the committed top flow stopped in detailed placement.
+- The top's placed timing misses -45 ps by 47 ps: the worst paths run from the collector's match pulse across the die into the MATCHES counter's carry chain in the west region; see `runs/2026-12-20-top-place.rst`. The fix is a register stage or counters placed east, in the RTL.
 - Ingress and event latency are set by the spine stations in the RTL, but no
   committed test measures them yet, on RTL or on a netlist.
 - Order held across slices behind one long job (design review S3, second part:
