@@ -156,9 +156,10 @@ are named by their ``+test=`` argument.
      - serious
      - Each slot holds one match, so an engine is freed at once unless a
        younger packet has a second match. The second part (order held across
-       slices behind a long job) is still open: the slots and FIFOs bound how
-       many finished packets can wait.
-     - ``hold`` (figure recorded; second part listed as open)
+       slices behind a long job) is still open. Behind a 750-byte job the 16
+       slots of the job's slice fill, and the block accepts 15.4 bytes a
+       cycle. About 52 slots per slice would be needed.
+     - ``hold``, both phases (second phase below 44.5, open)
    * - S4
      - One map of 16 byte classes cannot separate the 16 letters of
        ``attack``, ``select``, ``union``, ``passwd`` and ``chmod`` from the

@@ -28,9 +28,11 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
        the list
      - throughput, R10
    * - ``reset_clk``
-     - ``rst_n`` low for 20 cycles in mid-traffic, then a beat and a STATUS read
-       in the first cycle after the reset
-     - R4, R15, S2
+     - the first reset in test mode, where the AXI4-Lite side must be ready
+       at the first edge after the pins rise and a STATUS read must complete
+       with OKAY; then ``rst_n`` low for 20 cycles in mid-traffic, a beat and
+       a STATUS read in the first cycle after the reset
+     - R4, R15, S2, test mode
    * - ``reset_axil``
      - ``axil_rst_n`` low for 10 cycles during a read loop, with traffic going
        on; a read in the first cycle after the reset
@@ -41,7 +43,8 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
    * - ``order``
      - younger packets finishing before older ones in one slice, a packet whose
        first job matches and second does not, several matches a packet, the job
-       FIFO filled by a repeated rule fragment
+       FIFO filled by a repeated rule fragment, a literal entry with a forward
+       span of 0 whose next byte would complete its rule
      - R1, S1
    * - ``burst``
      - a burst to each slice in turn with reverse spans that reach back across
@@ -53,7 +56,8 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - R5
    * - ``keep``
      - null last beats, zero-length packets, ``tkeep`` holes, packets over 256
-       beats, beats with gaps between them; KEEP_ERRORS read back
+       beats, beats with gaps between them, a forward phase that reaches the
+       written end of its packet before the next beat; KEEP_ERRORS read back
      - R6
    * - ``repeat``
      - a long payload of one byte whose fragment passes the filter and misses
@@ -68,7 +72,11 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - collector and credits
    * - ``hold``
      - per slice, a 1,500-byte packet with a 750-byte job then four 375-byte
-       packets with 187-byte jobs; prints ``FIGURE hold_bytes_per_cycle``
+       packets with 187-byte jobs; prints ``FIGURE hold_bytes_per_cycle``.
+       Once every event has left, four rounds of a 1,500-byte packet with a
+       750-byte job (slices 0, 2, 4 and 6) followed by 200 packets of 64 bytes
+       without a job, dealt to the slices in turn; prints
+       ``FIGURE hold_short_bytes_per_cycle``
      - S3
 
 Every run also checks the counters, the SLVERR cases of the register map, that
@@ -102,8 +110,9 @@ line of all ones.
 
 Packet flags: bit 0 sets bit 63 of the last beat's ``tkeep`` above the run
 (a hole), bit 1 adds a null last beat, bit 2 clears ``tkeep`` bit 5 of the first
-beat, bit 3 marks the packet before which the run's disturbance happens, and bit
-4 puts the idle cycles before every beat of the packet, not only the first.
+beat, bit 3 marks the packet before which the run's disturbance happens (in
+``hold``, the wait for every earlier event), and bit 4 puts the idle cycles
+before every beat of the packet, not only the first.
 
 The payload comes from a 32-bit xorshift generator seeded per packet
 (``x ^= x << 13``, ``x ^= x >> 17``, ``x ^= x << 5`` before each byte, byte = the
@@ -115,13 +124,84 @@ exactly the final one. Sequence numbers restart at 0 after a ``clk`` reset, and
 events of packets sent before such a reset must be correct but need not all
 appear.
 
+Order behind a long job
+-----------------------
+
+The second phase of ``hold`` is the second part of design review case S3, in
+which short packets without a job wait at the collector for the event of an
+older packet with a 750-byte job in another slice. Jobs cover 5.2% of the
+phase's payload. Over its four rounds, from the first beat of the first long
+packet to the first beat of the last packet, the block accepts 15.38 bytes a
+cycle (``FIGURE hold_short_bytes_per_cycle``) against the 44.5 that 400G needs,
+so this part of S3 is still open. The run prints the figure and sets no bound.
+
+The packet slots of the slice that runs the long job fill first. That slice
+holds the long packet and the 15 short packets behind it, its packet credits at
+ingress fall to 0, and ingress, which deals in order, then holds every later
+beat until the job has taken its 750 bytes, one a cycle. The counts below come
+from a simulation with a probe on the slice and ingress state, which the bench
+itself may not have.
+
+.. list-table::
+   :header-rows: 1
+
+   * - over the second phase (3,715 cycles)
+     - measured
+   * - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
+     - 2,820
+   * - of these, the head beat waiting for a packet credit of the long job's slice
+     - 2,812
+   * - open slots in the long job's slice
+     - 16 of 16
+   * - open slots in the other slices
+     - at most 5
+   * - reporter event FIFO, every slice
+     - 4 of 4
+   * - event credits, every slice
+     - 0 of 8
+
+The other slices have filled their reporter and collector FIFOs but not their
+slots, and a slot is freed as its last event leaves the slice, so more slots
+alone move the limit. A cycle-level queue model of the phase gives 16.7 bytes a
+cycle with 16 slots, 30.7 with 32 and 47.8 with 52, with the collector
+unchanged. About 52 slots per slice are therefore needed behind a 750-byte job.
+
+Coverage
+--------
+
+The sign-off coverage check runs the twelve runs on each level. The figures
+are for the RTL of commit 71dd2f8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - top
+     - 99.81% (1,042 of 1,044)
+     - 99.80% (495 of 496)
+   * - slice
+     - 100% (668 of 668)
+     - 100% (308 of 308)
+
+The test-mode arms of the reset synchronizers and of the stretch are reached
+by the first reset of ``reset_clk``, the forward word request that waits for a
+beat not yet written by ``keep``, and a forward phase that starts beyond its
+span by ``order``. What is left is the upper half of ``rex_counter``, which
+steps only once its lower half has counted 65,535 pulses. A run that reached it
+would add about 65,000 cycles to the 141,000 of all twelve runs and break the
+bench's 40 s.
+
 Mutants
 -------
 
 The sign-off command draws its mutants from the RTL. The surviving ones were
 answered with the runs above. On commit 9cb14ac the top level caught 27 of 30
 mutants over all modules and 20 of 20 in control logic, and the slice 26 of 30
-and 19 of 20. The survivors left are:
+and 19 of 20. On the RTL of commit 71dd2f8 the top level still catches 27 of 30
+and 20 of 20, and the slice now 27 of 30 and 19 of 20, because the second phase
+of ``hold`` opens all 16 slots of slice 0. The survivors left are:
 
 .. list-table::
    :header-rows: 1
@@ -150,11 +230,6 @@ and 19 of 20. The survivors left are:
      - a filter select node of lane 1, bitmap A, forced to 1
      - it needs a hidden fragment in those 8 indices, and the hidden rules reach
        16 of 64 nodes a bitmap
-   * - slice
-     - slot 6's base and sequence register reloaded while idle
-     - it corrupts a packet only when all 16 slots of slice 0 are open just as
-       slot 6 is next after a single-beat packet, which the runs reach only by
-       chance
 
-The last four show only as lost speed or in rare slot patterns, and are listed
-as weaknesses of the bench.
+The slice survivors show only as lost speed or need a hidden fragment that no
+rule set of the runs has, and are listed as weaknesses of the bench.

@@ -1,7 +1,7 @@
 import argparse
 import sys
 import zlib
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 from . import hexfiles
@@ -66,6 +66,7 @@ WORDS = [b"attack", b"select", b"union", b"passwd", b"chmod"]
 MISSES = [b"GET  /x", b"GET /\x01", b"\x01\x00\xca\xfe\xba\xbe", b"\x90\x90\x90\x90\x90A",
           b"exec LS;", b"POST/", b"execv("]
 NEAR_WORDS = [b"attach", b"selfish", b"unio!", b"passes", b"chmox"]
+ZERO_FORWARD_RULE = 70                  # order: a literal entry with a forward span of 0
 
 
 def short_pieces(stream):
@@ -84,6 +85,7 @@ class Run:
     restart: bool = False
     rule_text: str = ""                 # generated rules, added to those of rule_files
     text_first: bool = False            # generated rules take the first class maps
+    zero_forward: tuple = ()            # rules whose literal entries get a forward span of 0
 
     def marker(self):
         marked = [index for index, packet in enumerate(self.packets) if packet.flags & FLAG_MARKER]
@@ -110,6 +112,17 @@ def run_rules(run):
     return ruleset
 
 
+def run_program(run):
+    """The run's first tables. A rule in zero_forward keeps its forward start
+    state with a forward span of 0, which the compiler never gives, so its
+    jobs end at the anchor without taking a forward byte."""
+    program = compile_rules(run_rules(run))
+    for index, entry in enumerate(program.literal):
+        if entry is not None and entry.rule in run.zero_forward:
+            program.literal[index] = replace(entry, forward_span=0)
+    return program
+
+
 class Builder:
     def __init__(self, name, rule_files, **options):
         self.stream = Stream(zlib.crc32(name.encode()))
@@ -119,8 +132,7 @@ class Builder:
     def jobs(self, packet):
         """Jobs of a packet under the run's first tables."""
         if self.simulator is None:
-            program = compile_rules(run_rules(self.run))
-            self.simulator = Simulator(Tables.from_writes(program.writes()))
+            self.simulator = Simulator(Tables.from_writes(run_program(self.run).writes()))
         return self.simulator.packet(payload(packet), 0, 0).jobs
 
     def tuser(self, slice_number=None):
@@ -225,10 +237,10 @@ def build_reset(name, restart):
 
 
 def build_order():
-    builder = Builder("order", ["main", "fill"])
+    builder = Builder("order", ["main", "fill"], zero_forward=(ZERO_FORWARD_RULE,))
     stream = builder.stream
     rules = sweeps(inverse=True)
-    builder.run.rule_text = "".join(rule.text() for rule in rules)
+    builder.run.rule_text = "".join(rule.text() for rule in rules) + f"{ZERO_FORWARD_RULE} <SPOT>G\n"
 
     # The only job of each packet is found in its last bytes, sixteen packets
     # a slice, so that every job FIFO entry of every slice once holds the last
@@ -271,6 +283,9 @@ def build_order():
     for _ in range(10):
         pieces = [short_pieces(stream) for _ in range(stream.between(2, 4))]
         builder.add(stream.between(300, 1200), stream.below(SLICES), scattered=pieces)
+
+    # a job with a forward span of 0, whose next byte would complete its rule
+    builder.add(80, 0, placed=[(stream.between(0, 70), b"SPOTG")], jobs=1)
     return builder.run
 
 
@@ -368,6 +383,10 @@ def build_keep():
     builder.add(17000, 3, placed=[(900, b"exec ls;"), (cut - len(MAGIC), MAGIC), (cut + 100, MAGIC)])
     builder.add(16900, 6, placed=[(3000, MAGIC), (cut - len(MAGIC) + 1, MAGIC), (cut + 60, b"exec ls;")],
                 flags=FLAG_GAPS | FLAG_HOLE, idle=1)
+
+    # A forward phase that starts in the last byte of the first beat and
+    # reaches the written end long before the second beat arrives.
+    builder.add(2 * BEAT_BYTES, 0, placed=[(BEAT_BYTES - 5, b"POST /"), (100, POST_END)], flags=FLAG_GAPS, idle=40)
     return builder.run
 
 
@@ -577,14 +596,22 @@ def build_backpressure():
     return builder.run
 
 
+HOLD_LONG_SLICES = (0, 2, 4, 6)
+HOLD_SHORT_PACKETS = 200
+
+
+def held_pieces(fragment, tag, job):
+    # four bytes in the reverse phase, the rest up to the blank line's last byte
+    anchor = tag + 3
+    return [(tag, fragment), (anchor + job - 4 - 3, b"\r\n\r\n")]
+
+
 def build_hold():
     builder = Builder("hold", ["main", "hold"])
     stream = builder.stream
 
     def held(length, slice_number, fragment, tag, job):
-        # four bytes in the reverse phase, the rest up to the blank line's last byte
-        anchor = tag + 3
-        builder.add(length, slice_number, placed=[(tag, fragment), (anchor + job - 4 - 3, b"\r\n\r\n")])
+        builder.add(length, slice_number, placed=held_pieces(fragment, tag, job))
 
     for _ in range(4):
         for slice_number in range(SLICES):
@@ -592,6 +619,15 @@ def build_hold():
         for _ in range(4):
             for slice_number in range(SLICES):
                 held(375, slice_number, b"hold", stream.between(20, 150), 187)
+
+    # Second phase, after the first has drained: one long job, then short
+    # packets without a job dealt to every slice in turn, which all wait for
+    # the long job's packet at the collector.
+    for round_number, slice_number in enumerate(HOLD_LONG_SLICES):
+        builder.add(1500, slice_number, placed=held_pieces(b"HOLD", stream.between(100, 600), 750),
+                    flags=FLAG_MARKER if round_number == 0 else 0)
+        for index in range(HOLD_SHORT_PACKETS):
+            builder.add(BEAT_BYTES, (slice_number + 1 + index) % SLICES, jobs=0)
     return builder.run
 
 
@@ -621,7 +657,7 @@ class Outcome:
 
 
 def evaluate(run, slice_table=DEFAULT_SLICE_TABLE):
-    programs = [compile_rules(run_rules(run))]
+    programs = [run_program(run)]
     writes = [programs[0].writes()]
     if run.update_files:
         programs.append(compile_rules(load_rules(rule_paths(run.update_files))))
@@ -699,10 +735,24 @@ def check_outcome(outcome):
         if any(packet.idle for packet in run.packets):
             raise AssertionError("workload has idle cycles")
     if run.name == "hold":
-        for packet, result in zip(run.packets, results):
-            expected = 750 if packet.length == 1500 else 187
-            if [job.work for job in result.jobs] != [expected]:
+        second = run.marker()
+        if second is None:
+            raise AssertionError("hold: no marker at the second phase")
+        for index, (packet, result) in enumerate(zip(run.packets, results)):
+            if packet.length == 1500:
+                expected = [750]
+            elif index < second:
+                expected = [187]
+            else:
+                expected = []
+            if [job.work for job in result.jobs] != expected:
                 raise AssertionError(f"hold job of {[job.work for job in result.jobs]} bytes")
+            if index >= second and packet.length not in (1500, BEAT_BYTES):
+                raise AssertionError(f"hold packet {index} of {packet.length} bytes in the second phase")
+        rounds = [index for index in range(second, len(run.packets)) if run.packets[index].length == 1500]
+        if len(rounds) < 2 or any(later - earlier != HOLD_SHORT_PACKETS + 1
+                                  for earlier, later in zip(rounds, rounds[1:] + [len(run.packets)])):
+            raise AssertionError(f"hold second phase rounds start at {rounds}")
     if run.name == "repeat":
         simulator = Simulator(Tables.from_writes(outcome.programs[0].writes()))
         fragment = int.from_bytes(b"AAAA", "big")

@@ -3,7 +3,6 @@
 module chemung_rex_tb;
   import chemung_rex_bench_pkg::*;
 
-  localparam real DRIVE_NS        = 0.1;
   localparam int  RESET_CYCLES    = 16;
   localparam int  GUARD_CYCLES    = 48;
   localparam int  STRETCH_MIN     = 28;
@@ -15,6 +14,7 @@ module chemung_rex_tb;
   localparam int  CLK_RESET_LONG  = 20;
   localparam int  AXIL_RESET_LONG = 10;
   localparam int  BACKUP_CYCLES   = 64;
+  localparam int  TEST_MODE_HOLD  = 48;   // clk cycles after the first read, beyond the stretch
   localparam real REPEAT_MIN_RATE = 6.0;
 
   // PORTS
@@ -102,6 +102,7 @@ module chemung_rex_tb;
   real    period_ns;
   real    high_ns;
   real    low_ns;
+  real    drive_ns;                // inputs change this long after a rising edge
   realtime axil_rise_ns;
 
   function automatic void progress();
@@ -143,15 +144,15 @@ module chemung_rex_tb;
 
   task automatic clk_align();
     @(posedge clk);
-    #(DRIVE_NS);
+    #(drive_ns);
   endtask
 
   task automatic axil_align();
     realtime offset;
     offset = $realtime - axil_rise_ns;
-    if (offset < DRIVE_NS - 0.0005 || offset > DRIVE_NS + 0.0005) begin
+    if (offset < drive_ns - 0.0005 || offset > drive_ns + 0.0005) begin
       @(posedge axil_clk);
-      #(DRIVE_NS);
+      #(drive_ns);
     end
   endtask
 
@@ -447,7 +448,7 @@ module chemung_rex_tb;
         @(posedge clk);
         progress();
       end
-      #(DRIVE_NS);
+      #(drive_ns);
     end
 
     for (int beat = 0; beat < beats; beat++) begin
@@ -457,7 +458,7 @@ module chemung_rex_tb;
           @(posedge clk);
           progress();
         end
-        #(DRIVE_NS);
+        #(drive_ns);
       end
       for (int j = 0; j < 64; j++)
         s_axis_tdata[8 * j +: 8] = payload[64 * beat + j];
@@ -479,7 +480,7 @@ module chemung_rex_tb;
       end
       if (keep_error(s_axis_tkeep, s_axis_tlast))
         count_keep_errors++;
-      #(DRIVE_NS);
+      #(drive_ns);
     end
   endtask
 
@@ -615,7 +616,7 @@ module chemung_rex_tb;
       @(posedge clk);
       if (m_evt_valid && m_evt_ready && cycle > 3)
         take_event(m_evt_data);
-      #(DRIVE_NS);
+      #(drive_ns);
       m_evt_ready = next_ready();
     end
   end
@@ -626,7 +627,9 @@ module chemung_rex_tb;
 
   // The ports clear from stage 2 of the synchronizer, so a port may stay
   // active for the first edges after the pin falls. The clk ports must also
-  // stay low for the reset stretch that follows a pulse of any length.
+  // stay low for the reset stretch that follows a pulse of any length. In
+  // test mode the pins reach the port registers directly, which must then
+  // be low exactly at the edges after one with the pin low.
   bit evt_guard;                   // disables the hold assertion around clk resets
   longint guard_until;
 
@@ -636,7 +639,9 @@ module chemung_rex_tb;
     bit       fall_seen;
     longint   fall_cycle;
     bit       must_be_low;
+    bit       bypass;
     low_history   = '0;
+    bypass        = 1'b0;
     was_low       = 1'b0;
     fall_seen     = 1'b0;
     fall_cycle    = 0;
@@ -650,7 +655,11 @@ module chemung_rex_tb;
       end
       was_low     = !rst_n;
       low_history = {low_history[2:0], !rst_n};
-      must_be_low = low_history[3] || (fall_seen && cycle - fall_cycle >= 3 && cycle - fall_cycle <= 3 + STRETCH_MIN);
+      if (bypass)
+        must_be_low = low_history[1];
+      else
+        must_be_low = low_history[3] || (fall_seen && cycle - fall_cycle >= 3 && cycle - fall_cycle <= 3 + STRETCH_MIN);
+      bypass = test_mode;
       if (must_be_low && s_axis_tready)
         fail("s_axis_tready is high while the clk domain is in reset");
       if (must_be_low && m_evt_valid)
@@ -667,11 +676,16 @@ module chemung_rex_tb;
 
   initial begin
     bit [3:0] low_history;
+    bit       bypass;
+    bit       must_be_low;
     low_history = '0;
+    bypass      = 1'b0;
     forever begin
       @(posedge axil_clk);
       low_history = {low_history[2:0], !axil_rst_n};
-      if (low_history[3] && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
+      must_be_low = bypass ? low_history[1] : low_history[3];
+      bypass      = test_mode;
+      if (must_be_low && (s_axil_awready || s_axil_wready || s_axil_arready || s_axil_bvalid || s_axil_rvalid))
         fail($sformatf("AXI4-Lite outputs active in axil reset: awready %0b wready %0b arready %0b bvalid %0b rvalid %0b",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
@@ -746,7 +760,7 @@ module chemung_rex_tb;
 
     while (axil_write_busy) begin
       @(posedge axil_clk);
-      #(DRIVE_NS);
+      #(drive_ns);
     end
     axil_write_busy = 1'b1;
     axil_align();
@@ -784,7 +798,7 @@ module chemung_rex_tb;
         if (s_axil_wvalid && s_axil_wready)
           w_done = 1'b1;
       end
-      #(DRIVE_NS);
+      #(drive_ns);
       if (aborted || b_done)
         break;
       if (waited > AXIL_TIMEOUT)
@@ -816,7 +830,7 @@ module chemung_rex_tb;
 
     while (axil_read_busy) begin
       @(posedge axil_clk);
-      #(DRIVE_NS);
+      #(drive_ns);
     end
     axil_read_busy = 1'b1;
     axil_align();
@@ -849,7 +863,7 @@ module chemung_rex_tb;
         if (s_axil_arvalid && s_axil_arready)
           ar_done = 1'b1;
       end
-      #(DRIVE_NS);
+      #(drive_ns);
       if (aborted || r_done)
         break;
       if (waited > AXIL_TIMEOUT)
@@ -939,7 +953,7 @@ module chemung_rex_tb;
     fall        = cycle + 1;
     $display("%s rst_n low for %0d clk cycles before packet %0d", stamp(), cycles, marker_index);
     repeat (cycles) @(posedge clk);
-    #(DRIVE_NS);
+    #(drive_ns);
     rst_n = 1'b1;
 
     // Beats and events can still pass at the first two edges of the reset,
@@ -949,6 +963,28 @@ module chemung_rex_tb;
     restart_checker(marker_index);
     clear_counts();
     reset_slice_table();
+  endtask
+
+  // Test mode bypasses the synchronizers and the stretch, so the AXI4-Lite
+  // side is ready at the first axil_clk edge after the pins rise, and a read
+  // finds the clk domain out of reset. The stretch still runs behind the
+  // bypass, and test_mode falls only once it has ended.
+  task automatic leave_test_mode();
+    int          resp;
+    logic [31:0] data;
+    repeat (2) @(posedge axil_clk);
+    if (!(s_axil_awready && s_axil_wready && s_axil_arready))
+      fail($sformatf("AXI4-Lite not ready one axil_clk edge after a reset in test mode: awready %0b wready %0b arready %0b",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+    #(drive_ns);
+    axil_read(REG_STATUS, 1'b0, data, resp);
+    if (resp != RESP_OKAY)
+      fail($sformatf("STATUS read right after a reset in test mode got %s, expected OKAY", response_text(resp)));
+    else
+      $display("%s STATUS read right after a reset in test mode: OKAY, %08h", stamp(), data);
+    repeat (TEST_MODE_HOLD) @(posedge clk);
+    #(drive_ns);
+    test_mode = 1'b0;
   endtask
 
   task automatic axil_reset_sequence();
@@ -964,7 +1000,7 @@ module chemung_rex_tb;
     s_axil_rready     = 1'b0;
     $display("%s axil_rst_n low for %0d axil_clk cycles before packet %0d", stamp(), AXIL_RESET_LONG, marker_index);
     repeat (AXIL_RESET_LONG) @(posedge axil_clk);
-    #(DRIVE_NS);
+    #(drive_ns);
     axil_rst_n = 1'b1;
     axil_read(REG_PACKETS, 1'b0, data, resp);
     if (resp != RESP_OKAY)
@@ -995,7 +1031,7 @@ module chemung_rex_tb;
       if (axil_reset_active) begin
         reset_seen = 1'b1;
         @(posedge axil_clk);
-        #(DRIVE_NS);
+        #(drive_ns);
         continue;
       end
       axil_read(REG_PACKETS, 1'b1, data, resp);
@@ -1115,6 +1151,14 @@ module chemung_rex_tb;
                      BACKUP_CYCLES));
   endtask
 
+  // The second phase starts on an empty block, so that its figure owes
+  // nothing to the first.
+  task automatic run_hold();
+    send_range(0, marker_index);
+    wait (out_packet >= marker_index || error_count > 0);
+    send_range(marker_index, packet_count);
+  endtask
+
   // ==========================================================================
   // END OF RUN
   // ==========================================================================
@@ -1148,12 +1192,10 @@ module chemung_rex_tb;
     read_expect(REG_SLICE_TABLE + 16'h1C, RESP_OKAY, SLICE_TABLE_RESET, '1, "SLICE_TABLE7 restore");
   endtask
 
-  function automatic real window_rate();
-    int     first;
-    int     last;
+  // Payload of packets first to last - 1 over the cycles between the
+  // accepts of packets first and last.
+  function automatic real window_rate(int first, int last);
     longint bytes;
-    first = packet_count * 20 / 100;
-    last  = packet_count * 80 / 100;
     bytes = 0;
     if (last <= first || accept_cycle[last] <= accept_cycle[first]) begin
       fail($sformatf("steady window from packet %0d to packet %0d is empty", first, last));
@@ -1203,7 +1245,7 @@ module chemung_rex_tb;
       @(posedge clk);
       progress();
     end
-    #(DRIVE_NS);
+    #(drive_ns);
 
     $display("%0d packets, %0d events, %0d matches and %0d keep errors since the last clk reset",
              count_packets, count_events, count_matches, count_keep_errors);
@@ -1211,11 +1253,13 @@ module chemung_rex_tb;
     check_registers();
 
     if (test_name == "workload") begin
-      rate = window_rate();
+      rate = window_rate(packet_count * 20 / 100, packet_count * 80 / 100);
       $display("FIGURE payload_bytes_per_cycle %0.2f", rate);
     end else if (test_name == "hold") begin
-      rate = window_rate();
+      rate = window_rate(marker_index * 20 / 100, marker_index * 80 / 100);
       $display("FIGURE hold_bytes_per_cycle %0.2f", rate);
+      rate = window_rate(marker_index, packet_count - 1);
+      $display("FIGURE hold_short_bytes_per_cycle %0.2f", rate);
     end else if (test_name == "repeat") begin
       rate = repeat_rate();
       $display("FIGURE repeat_bytes_per_cycle %0.2f", rate);
@@ -1288,6 +1332,11 @@ module chemung_rex_tb;
       fatal($sformatf("period_ns=%f is too short", period_ns));
     high_ns     = real'(period_ps / 2) / 1000.0;
     low_ns      = real'(period_ps - period_ps / 2) / 1000.0;
+
+    // Inputs change at the falling edge of clk, in the clock's own time
+    // step. A separate step for them would add a third evaluation of the
+    // whole design to every cycle.
+    drive_ns    = high_ns;
     clock_ready = 1'b1;
 
     if (!$value$plusargs("test=%s", test_name))
@@ -1298,9 +1347,12 @@ module chemung_rex_tb;
                             "table_write", "keep", "repeat", "shared", "backpressure", "hold"}))
       fatal($sformatf("unknown test %s", test_name));
 
+    // reset_clk leaves its first reset in test mode
+    test_mode = (test_name == "reset_clk");
+
     load_vectors();
     restart_checker(0);
-    if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write"} && marker_index < 1)
+    if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold"} && marker_index < 1)
       fatal($sformatf("test %s needs a marker packet after the first packet", test_name));
     if (test_name == "workload")
       for (int p = 0; p < packet_count; p++)
@@ -1309,11 +1361,13 @@ module chemung_rex_tb;
 
     // Reset both domains
     repeat (RESET_CYCLES / 2) @(posedge axil_clk);
-    #(DRIVE_NS);
+    #(drive_ns);
     rst_n           = 1'b1;
     axil_rst_n      = 1'b1;
     reset_end_cycle = cycle;
     progress();
+    if (test_mode)
+      leave_test_mode();
 
     wait_drained("start");
     apply_config(1'b0);
@@ -1324,6 +1378,7 @@ module chemung_rex_tb;
       "reset_axil":   run_reset_axil();
       "table_write":  run_table_write();
       "backpressure": run_backpressure();
+      "hold":         run_hold();
       default:        send_range(0, packet_count);
     endcase
 

@@ -12,7 +12,7 @@ from model.tables import Tables
 CASES = gen_vectors.CASES
 RUNS = list(gen_vectors.BUILDERS)
 RESTARTING = {"reset_clk", "reset_pulse"}
-MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write"}
+MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold"}
 
 
 @pytest.fixture(scope="module")
@@ -187,6 +187,63 @@ def test_self_check_catches_a_short_hold_job():
     run.packets[0].inserts[1] = (offset - 1, value)
     with pytest.raises(AssertionError, match="hold job"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_hold_second_phase_rounds(outcomes):
+    outcome = outcomes["hold"]
+    second = outcome.run.marker()
+    packets = outcome.run.packets[second:]
+    results = outcome.results[second:]
+    size = gen_vectors.HOLD_SHORT_PACKETS + 1
+    assert len(packets) == size * len(gen_vectors.HOLD_LONG_SLICES)
+    for number, slice_number in enumerate(gen_vectors.HOLD_LONG_SLICES):
+        long_result = results[number * size]
+        assert (packets[number * size].length, long_result.slice) == (1500, slice_number)
+        assert [job.work for job in long_result.jobs] == [750] and long_result.jobs[0].matched
+        short = results[number * size + 1:(number + 1) * size]
+        assert all(result.length == 64 and not result.jobs for result in short)
+        assert [sum(result.slice == s for result in short) for s in range(8)] == [25] * 8
+    # about 5% of the payload is job
+    share = sum(result.work for result in results) / sum(result.length for result in results)
+    assert 0.04 < share < 0.06
+
+
+def test_self_check_catches_a_short_hold_round():
+    run = gen_vectors.BUILDERS["hold"]()
+    del run.packets[run.marker() + 5]
+    with pytest.raises(AssertionError, match="rounds"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_hold_job_in_the_second_phase():
+    run = gen_vectors.BUILDERS["hold"]()
+    run.packets[run.marker() + 1].inserts = [(10, b"hold"), (40, b"\r\n\r\n")]
+    with pytest.raises(AssertionError, match="hold job"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_order_run_has_a_zero_forward_span(outcomes):
+    outcome = outcomes["order"]
+    entries = [entry for entry in outcome.programs[0].literal
+               if entry and entry.rule == gen_vectors.ZERO_FORWARD_RULE]
+    assert len(entries) == 1
+    assert entries[0].forward_span == 0 and entries[0].forward_start != 255
+    jobs = [job for result in outcome.results for job in result.jobs if job.rule == gen_vectors.ZERO_FORWARD_RULE]
+    assert jobs and all(job.reverse_bytes == 4 and job.forward_bytes == 0 and not job.matched for job in jobs)
+    assert outcome.results[-1].slice == 0
+
+    # with the span the compiler gives, the byte after the anchor completes the rule
+    run = gen_vectors.BUILDERS["order"]()
+    run.zero_forward = ()
+    result = gen_vectors.evaluate(run).results[-1]
+    assert [job.matched for job in result.jobs] == [True]
+
+
+def test_keep_run_has_a_forward_phase_ahead_of_the_beats(outcomes):
+    packet = outcomes["keep"].run.packets[-1]
+    result = outcomes["keep"].results[-1]
+    assert packet.flags & FLAG_GAPS and packet.idle >= 30 and result.slice == 0
+    assert [(62 <= job.anchor < 64, job.end >= 64) for job in result.jobs] == [(True, True)]
 
 
 def test_self_check_catches_a_heavy_workload():

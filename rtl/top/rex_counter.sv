@@ -6,15 +6,25 @@ module rex_counter (
   output logic [31:0] value
 );
 
-  // The upper half steps on a registered flag that marks the lower half as
-  // all ones, so no carry runs through all 32 bits in one cycle.
+  // The pulse is registered before it steps the count, because the collector's
+  // pulses cross the whole die from the east end and have no time left for the
+  // adder. The upper half steps on a registered flag that marks the lower half
+  // as all ones, so no carry runs through all 32 bits in one cycle.
+  logic count_q;
   logic low_full;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      count_q <= 1'b0;
+    else
+      count_q <= count;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       value    <= '0;
       low_full <= 1'b0;
-    end else if (count) begin
+    end else if (count_q) begin
       value[15:0] <= value[15:0] + 16'd1;
       if (low_full)
         value[31:16] <= value[31:16] + 16'd1;
