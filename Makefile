@@ -33,9 +33,19 @@ chemung_rex_DIR := $(BUILD)/chemung_rex
 chemung_rex_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 chemung_rex_PARAMS :=
 chemung_rex_BLACKBOXES := rex_slice
-chemung_rex_VIEWS := $(BUILD)/rex_slice/views/rex_slice.lef $(BUILD)/rex_slice/views/rex_slice.lib
+chemung_rex_VIEWS := $(addprefix $(BUILD)/rex_slice/views/,rex_slice.lef rex_slice_slow.lib rex_slice_typical.lib rex_slice_fast.lib)
 
 CLOCK_PERIOD_PS := 888.9
+PYTHON_EXE ?= python3
+PYTHON ?= python3
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram_256x128.lef $(ASAP7)/lef/fakeram_256x64.lef
+ASAP7_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+rex_slice_LEFS :=
+rex_slice_GDS :=
+chemung_rex_LEFS := $(BUILD)/rex_slice/views/rex_slice.lef
+chemung_rex_GDS := $(BUILD)/rex_slice/6_final.gds
 FLOW_LIB := flow/lib/platform.tcl flow/lib/stage.tcl
 
 # STAMPS
@@ -55,10 +65,15 @@ $(1)-floorplan: $$($(1)_DIR)/2_1_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/2_2_pdn.odb
 $(1)-scan: $$($(1)_DIR)/2_3_scan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/reports/3_place.png
+$(1)-cts: $$($(1)_DIR)/4_cts.odb
+$(1)-grt: $$($(1)_DIR)/5_1_grt.odb
+$(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/reports/6_final.png
 $(1): $(1)-sdc $(1)-place
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 .PHONY: $(1) $(1)-synth $(1)-sdc $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place clean-$(1)
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
 
 $$($(1)_DIR)/stamps/synth: flow/synth/synth.tcl flow/lib/platform.tcl $$($(1)_RTL) FORCE
 	$$(call stamp,$$($(1)_PARAMS) blackboxes=$$($(1)_BLACKBOXES))
@@ -92,22 +107,49 @@ $$($(1)_DIR)/stamps/scan: flow/$(1)/scan.tcl flow/$(1)/setup.tcl flow/lib/scan.t
 $$($(1)_DIR)/2_3_scan.odb: $$($(1)_DIR)/stamps/scan
 	$$(call run_openroad,$(1),scan)
 
-$$($(1)_DIR)/stamps/place: flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/2_3_scan.odb FORCE
+$$($(1)_DIR)/stamps/place: flow/$(1)/place.tcl flow/$(1)/setup.tcl flow/lib/scan.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/2_3_scan.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call run_openroad,$(1),place)
 $$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$(call run_image,$(1),3_place)
+
+$$($(1)_DIR)/stamps/cts: flow/$(1)/cts.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/3_place.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$(call run_openroad,$(1),cts)
+
+$$($(1)_DIR)/stamps/grt: flow/lib/grt.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/4_cts.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
+	$$(call run_openroad,$(1),grt)
+
+$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
+	$$(call run_openroad,$(1),route)
+
+$$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_route.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
+	$$(call run_openroad,$(1),final)
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/gds.py $$($(1)_GDS)
+	$(PYTHON_EXE) flow/lib/gds.py --def $$($(1)_DIR)/6_final.def --design $(1) \
+	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --lef $(ASAP7_LEFS) $$($(1)_LEFS) --gds $(ASAP7_GDS) $$($(1)_GDS) \
+	  --allow-empty 'fakeram_.*' --out $$@.tmp > $$($(1)_DIR)/logs/gds.log && mv $$@.tmp $$@
+$$($(1)_DIR)/reports/6_final.png: $$($(1)_DIR)/6_final.odb flow/lib/image.tcl
+	$$(call run_image,$(1),6_final)
 endef
 
 # Each stage writes its database last, so a failed run leaves the old one
 # behind its newer stamp and the stage runs again next time.
 define run_openroad
 	@mkdir -p $($(1)_DIR)/logs
-	start=$$(date +%s); RESULTS_DIR=$($(1)_DIR) MODE=$(3) \
+	start=$$(date +%s); RESULTS_DIR=$($(1)_DIR) MODE=$(3) LEVEL=$(1) $(4) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
-	  -log $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log flow/$(1)/$(2).tcl && \
-	echo "$(2)$(if $(3),_$(3)) $$(( $$(date +%s) - start )) s" >> $($(1)_DIR)/logs/times.txt
+	  -log $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log $(if $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/$(2).tcl,flow/lib/$(2).tcl) && \
+	echo "$(2)$(if $(3),_$(3)) $(4) $$(( $$(date +%s) - start )) s" >> $($(1)_DIR)/logs/times.txt
 endef
 
 define run_image
@@ -119,13 +161,34 @@ endef
 $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 
 # SLICE VIEWS FOR THE TOP
-rex_slice-views: $(BUILD)/rex_slice/views/rex_slice.lef
+# Abstract and one timing view per corner of the finished slice, each corner
+# written in a session of its own
+SLICE_VIEWS := $(BUILD)/rex_slice/views
+rex_slice-views: $(SLICE_VIEWS)/rex_slice.lef $(SLICE_VIEWS)/rex_slice_typical.lib $(SLICE_VIEWS)/rex_slice_fast.lib
 .PHONY: rex_slice-views
 
-$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/3_place.odb FORCE
+$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/6_final.odb FORCE
 	$(call stamp)
-$(BUILD)/rex_slice/views/rex_slice.lef: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views)
-$(BUILD)/rex_slice/views/rex_slice.lib: $(BUILD)/rex_slice/views/rex_slice.lef
+$(SLICE_VIEWS)/rex_slice.lef: $(BUILD)/rex_slice/stamps/views
+	$(call run_openroad,rex_slice,views,slow,CORNER=slow)
+$(SLICE_VIEWS)/rex_slice_slow.lib: $(SLICE_VIEWS)/rex_slice.lef
+$(SLICE_VIEWS)/rex_slice_typical.lib: $(BUILD)/rex_slice/stamps/views
+	$(call run_openroad,rex_slice,views,typical,CORNER=typical)
+$(SLICE_VIEWS)/rex_slice_fast.lib: $(BUILD)/rex_slice/stamps/views
+	$(call run_openroad,rex_slice,views,fast,CORNER=fast)
+
+# NETLIST CHECKS
+# Scan shift through every chain and a four-state reset, on the finished
+# databases; each exits 1 on any failure
+.PHONY: scan-shift reset-xcheck
+scan-shift: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/rex_slice/6_final.odb $(BUILD)/rex_slice/reports/scan_chains.txt \
+	  --work $(BUILD)/rex_slice/scan_shift
+	$(PYTHON) scripts/scan_shift.py $(BUILD)/chemung_rex/6_final.odb $(BUILD)/chemung_rex/reports/scan_chains.txt \
+	  --block $(BUILD)/rex_slice/6_final.odb $(BUILD)/rex_slice/reports/scan_chains.txt --work $(BUILD)/chemung_rex/scan_shift
+
+reset-xcheck: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
+	$(PYTHON) scripts/reset_xcheck.py $(BUILD)/chemung_rex/6_final.odb --block $(BUILD)/rex_slice/6_final.odb \
+	  --work $(BUILD)/chemung_rex/reset_xcheck
 
 include ci.mk

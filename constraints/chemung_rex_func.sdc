@@ -28,8 +28,6 @@ foreach bit {0 1 2 17 18 33 34} {
   lappend tied_bits "u_slice*/evt_data\[$bit\]"
 }
 set_case_analysis 0 [get_pins $tied_bits]
-# Until the chains are stitched, each slice also ties its scan_out low
-set_case_analysis 0 [get_pins u_slice*/scan_out*]
 
 # PORT LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -88,9 +88,46 @@ The pulse spends about 575 ps on buffered wire crossing the die from the east
 region to the register block in the west, then about 290 ps in the counter's
 carry. The flow cannot remove this.
 
+Third to fifth runs
+-------------------
+
+``rex_counter`` now registers its count pulse before the adder, so the pulse
+has a whole cycle to cross the die. Placed again with the scan chains stitched
+after global placement, the top failed in a new place (WNS -91.8 ps, TNS
+-10,348 ps, 431 endpoints): the collector's release logic between the eight
+FIFO heads. Its flops had been held in the east region, a strip 20.7 um wide
+and as tall as the die, and the m_evt pins were spread over the whole east
+edge, so the collector stood 400 um tall and the release paths carried wires
+of 110 to 150 ps::
+
+  u_collector.expected[7]  ->  u_collector.head_data[177]      -33.3 ps
+  u_collector.expected[7]  ->  u_collector.expected_next[10]   -55.7 ps
+
+The east region is now only as tall as its cells need at 50% (20.7 x
+156.9 um, centred on the spine), and the 66 m_evt pins sit four M4 tracks
+apart beside it. With that floorplan the collector met timing, and the worst
+paths ran from the clk reset stretch register into the AXI4-Lite and collector
+registers (WNS -81.4 ps, TNS -2,587 ps). Their first gate had an output slew
+of 1,393 ps::
+
+  u_reset.stretch/QN   62.2 ps
+  _30190_/Y (NOR2x1)   22.3 ps, slew 1393.5 ps
+
+The other input of that gate is ``test_mode``, which both SDC modes hold by
+case analysis. Neither ``buffer_ports`` nor ``repair_design`` touches a held
+net, so ``test_mode`` and ``scan_en`` drove all their loads unbuffered. The
+placement script now frees the two ports while ``repair_design`` runs. The
+fifth run placed at WNS -13.1 ps and TNS -50.8 ps (7.7% SLVT), with the
+reset stretch register into ``s_axil_awready``, ``s_axil_wready``, ``w_full``
+and ``aw_full`` as the only misses.
+
+The third run used the committed flow of 8088658 in ``build/flow``. The fourth
+and fifth ran the flow files of the working tree in a scratch folder, against
+the views of the slice placed at 0557d78, whose ``scan_out`` is still tied
+low, so that run held ``u_slice*/scan_out`` at 0 in its SDC as before.
+
 Next
 ----
 
-Register the match and event pulses once more at the west end, or keep the
-event counters in the east region, and place again. The top's views of the
-slice come from placement without a clock tree, so hold is not judged yet.
+Place the top again on the routed slice's views, whose chains are stitched,
+and build its clock tree.

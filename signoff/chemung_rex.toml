@@ -37,9 +37,9 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "rex_slice"
-lef = "build/flow/rex_slice/rex_slice.lef"
+lef = "build/flow/rex_slice/views/rex_slice.lef"
 gds = "build/flow/rex_slice/6_final.gds"
-lib = { slow = "build/flow/rex_slice/rex_slice_slow.lib", fast = "build/flow/rex_slice/rex_slice_fast.lib", typical = "build/flow/rex_slice/rex_slice_typical.lib" }
+lib = { slow = "build/flow/rex_slice/views/rex_slice_slow.lib", fast = "build/flow/rex_slice/views/rex_slice_fast.lib", typical = "build/flow/rex_slice/views/rex_slice_typical.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -60,13 +60,18 @@ for {set column 0} {$column < 4} {incr column} {
 check_macros 0 $slice_orientations
 
 # EAST REGION
-# The collector and output are held in the east region beside the m_evt pins.
-# Left free, the placer pulls them toward the counters in the west, and
-# m_evt_ready then crosses the die inside its budget.
+# The collector and output are held in the east region beside the m_evt pins,
+# in a block centred on the spine and only as tall as its cells need at the
+# region utilization. Left free, the placer pulls them toward the slices and
+# the counters in the west. Spread over the whole edge, the release logic
+# between the eight FIFO heads has wires of 100 um and more.
+set east_height [snap_up [expr {$east_area / $region_utilization / $east_width}] $row_height]
+set east_bottom [snap_down [expr {($height - $east_height) / 2}] $row_height]
 set region [odb::dbRegion_create $block east]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($width - $east_width) * $units)}] [expr {round($core_margin * $units)}] \
-  [expr {round($width * $units)}] [expr {round(($height - $core_margin) * $units)}]
+odb::dbBox_create $region [expr {round(($width - $east_width) * $units)}] [expr {round($east_bottom * $units)}] \
+  [expr {round($width * $units)}] [expr {round(($east_bottom + $east_height) * $units)}]
+puts [format "East region %.3f x %.3f um" $east_width $east_height]
 set group [odb::dbGroup_create $region east]
 foreach inst [$block getInsts] {
   if {[string match $east_pattern [$inst getName]]} {
@@ -75,10 +80,11 @@ foreach inst [$block getInsts] {
 }
 
 # PINS
-proc place_edge {pins x} {
+# Each edge's pins are centred on the spine
+proc place_edge {pins x pitch} {
   global height pin_layer
   set m4_pitch 0.048
-  set pitch [snap_down [expr {$height / ([llength $pins] + 1)}] $m4_pitch]
+  set pitch [snap_down $pitch $m4_pitch]
   if {$pitch < 2 * $m4_pitch} {
     error "[llength $pins] pins do not fit the edge at two M4 tracks each"
   }
@@ -92,8 +98,8 @@ proc place_edge {pins x} {
 
 set ports [ordered_ports [concat $west_pins $east_pins]]
 set first_east [lsearch -exact $ports [lindex $east_pins 0]]
-place_edge [lrange $ports 0 [expr {$first_east - 1}]] 0.096
-place_edge [lrange $ports $first_east end] [expr {$width - 0.096}]
+place_edge [lrange $ports 0 [expr {$first_east - 1}]] 0.096 [expr {$height / ([llength $ports] + 1)}]
+place_edge [lrange $ports $first_east end] [expr {$width - 0.096}] $east_pin_pitch
 
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \

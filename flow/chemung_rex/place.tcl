@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
 
 open_stage 2_3_scan.odb
 set_dont_use $dont_use
@@ -30,10 +31,20 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# SCAN CHAINS
+stitch_scan_chains $scan_chains [file join $reports scan_chains.txt]
+estimate_parasitics -placement
+
 # REPAIR
 # Setup repair aims 5 ps above zero, which the small moves of legalization
 # would otherwise take back.
+# Both SDC modes hold scan_en and test_mode by case analysis, and repair skips
+# a held net, which left test_mode with a 1.4 ns slew. They are freed while
+# the design is repaired, so their nets get a buffer tree.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 estimate_parasitics -placement
 

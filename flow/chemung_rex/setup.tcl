@@ -7,7 +7,9 @@ set sdc_modes {func constraints/chemung_rex_func.sdc shift constraints/chemung_r
 # The slices are hard blocks, read from the views of the placed slice
 set slice_views [file join [file dirname $results] rex_slice views]
 set extra_lefs [list [file join $slice_views rex_slice.lef]]
-set extra_liberty [list [file join $slice_views rex_slice.lib]]
+set extra_liberty [dict create \
+  slow [file join $slice_views rex_slice_slow.lib] \
+  fast [file join $slice_views rex_slice_fast.lib]]
 
 # FLOORPLAN
 set core_margin 0.54
@@ -32,11 +34,31 @@ set west_pins {
 }
 set east_pins {m_evt_valid m_evt_ready m_evt_data}
 set pin_layer M4
+# the m_evt pins sit close together beside the collector, four M4 tracks apart
+set east_pin_pitch 0.192
 
 # SCAN
 set scan_enable scan_en
 # the reset synchronizers stay off the chains
 set scan_exclude {u_sync_clk.* u_sync_axil.*}
+# chains by clock port, as bits of scan_in and scan_out. Bits 0 to 31 belong
+# to the slices.
+set scan_chains {clk {32 33} axil_clk {34}}
 
 # PLACEMENT
 set place_density 0.6
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_pin clk
+set macro_clock_reach 80
+set balance_buffer BUFx4f_ASAP7_75t_L
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set hold_margin 15
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

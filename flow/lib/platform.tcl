@@ -6,17 +6,27 @@ set lef_dir [file join $platform_dir lef]
 set vt_flavours {LVT RVT SLVT}
 set vt_tags {LVT L RVT R SLVT SL}
 
-set liberty_files {}
+# Slow corner for synthesis and placement, fast corner added for hold from the
+# clock tree on
+proc corner_liberty {corner} {
+  global lib_dir vt_flavours
+  set files {}
+  foreach flavour $vt_flavours {
+    lappend files \
+      $lib_dir/asap7sc7p5t_AO_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set liberty_files [corner_liberty SS]
+set fast_liberty_files [corner_liberty FF]
+set typical_liberty_files [corner_liberty TT]
 set cell_lefs {}
 foreach flavour $vt_flavours {
-  set tag [dict get $vt_tags $flavour]
-  lappend liberty_files \
-    $lib_dir/asap7sc7p5t_AO_${flavour}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${flavour}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${flavour}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
-  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $flavour]_1x_220121a.lef
 }
 # Flops are mapped in LVT. Ties, taps and the port buffer are RVT, the port
 # buffer being the SDC's driving cell.

@@ -6,16 +6,37 @@ file mkdir $reports
 set_thread_count $::env(THREADS)
 
 # VIEWS
-proc read_views {} {
-  global tech_lef cell_lefs macro_lefs liberty_files macro_liberty extra_lefs extra_liberty platform_dir
+# With corners {slow fast}, each corner gets its own cell Liberty. fakeram has
+# a typical view only, which both corners read, and a hardened block brings
+# one view per corner in extra_liberty (a dict by corner).
+proc read_views {{corners {}}} {
+  global tech_lef cell_lefs macro_lefs liberty_files fast_liberty_files macro_liberty extra_lefs extra_liberty platform_dir
   source [file join $platform_dir liberty_suppressions.tcl]
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $macro_lefs $extra_lefs] {
     read_lef $lef
   }
-  foreach lib [concat $liberty_files $macro_liberty $extra_liberty] {
-    read_liberty $lib
+  if {![llength $corners]} {
+    foreach lib [concat $liberty_files $macro_liberty [extra_views slow]] {
+      read_liberty $lib
+    }
+    return
   }
+  define_corners {*}$corners
+  foreach corner $corners {
+    set cells [expr {$corner eq "fast" ? $fast_liberty_files : $liberty_files}]
+    foreach lib [concat $cells $macro_liberty [extra_views $corner]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc extra_views {corner} {
+  global extra_liberty
+  if {[dict exists $extra_liberty $corner]} {
+    return [dict get $extra_liberty $corner]
+  }
+  return {}
 }
 
 proc open_netlist {netlist} {
@@ -25,10 +46,13 @@ proc open_netlist {netlist} {
   link_design $design
 }
 
-proc open_stage {name} {
+# After the clock tree, the SDC's port budgets count from the registers' mean
+# clock arrival, which it measures when ::clock_tree_built is set.
+proc open_stage {name {corners {}} {tree_built 0}} {
   global results sdc platform_dir
-  read_views
+  read_views $corners
   read_db [file join $results $name]
+  set ::clock_tree_built $tree_built
   read_constraints $sdc
   source [file join $platform_dir setRC.tcl]
 }

@@ -35,6 +35,23 @@ set pin_layer M5
 # SCAN
 set scan_enable scan_en
 set scan_exclude {}
+# chains by clock port, as bits of scan_in and scan_out
+set scan_chains {clk {0 1 2 3}}
 
 # PLACEMENT
 set place_density 0.62
+
+# CLOCK TREE
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set macro_clock_pin clk
+# farthest tree net that an SRAM clock pin may join (um)
+set macro_clock_reach 40
+set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set hold_margin 15
+
+# ROUTING
+set signal_layers M2-M6
+set clock_layers M4-M6
+set top_routing_layer M6
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}

@@ -1,22 +1,40 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# The views come from placement at SS, before the clock tree. The SDC is read
-# without its driving cells, which the top supplies itself: counted in here,
-# the one on clk alone would drive every clock pin and add several ns to
-# every arc.
-read_views
-read_db [file join $results 3_place.odb]
+# One corner per session, because with several loaded the fast view takes
+# the slow corner's clock-to-output and hides hold misses at the top. The SDC
+# is read without its driving cells, which the top supplies itself: counted
+# in here, the one on clk would add its delay to every arc.
+set corner $::env(CORNER)
+set corner_files [dict create slow $liberty_files typical $typical_liberty_files fast $fast_liberty_files]
+source [file join $platform_dir liberty_suppressions.tcl]
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+foreach lib [concat [dict get $corner_files $corner] $macro_liberty] {
+  read_liberty $lib
+}
+read_db [file join $results 6_final.odb]
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_constraints $sdc
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
-source [file join $platform_dir setRC.tcl]
-estimate_parasitics -placement
+read_spef [file join $results 6_final.spef]
+set_propagated_clock [all_clocks]
 
 set views [file join $results views]
 file mkdir $views
-write_timing_model -library_name ${design}_ss [file join $views $design.lib.tmp]
-write_abstract_lef -bloat_occupied_layers [file join $views $design.lef.tmp]
-file rename -force [file join $views $design.lib.tmp] [file join $views $design.lib]
-file rename -force [file join $views $design.lef.tmp] [file join $views $design.lef]
+write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib.tmp]
+file rename -force [file join $views ${design}_$corner.lib.tmp] [file join $views ${design}_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $views $design.lef.tmp]
+  file rename -force [file join $views $design.lef.tmp] [file join $views $design.lef]
+}
+
+# Mean register clock latency at this corner, for the top's tree
+source [file join [file dirname [info script]] .. lib clock.tcl]
+set handle [open [file join $views ${design}_$corner.latency] w]
+puts $handle [format "%.1f" [register_mean_arrival clk]]
+close $handle

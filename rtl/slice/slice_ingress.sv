@@ -32,7 +32,7 @@ module slice_ingress (
   logic [6:0]  in_bytes_q;
   logic [15:0] in_seq_q;
   logic [511:0] in_data_q;
-  logic        data_clk;
+  logic [7:0]  data_clk;
 
   assign take = spine_valid && (spine_tag == slice_id);
 
@@ -51,16 +51,21 @@ module slice_ingress (
   end
 
   // The spine carries every slice's beats, so the 512-bit payload register
-  // is clocked only for this slice's own beats.
-  rex_clock_gate u_data_gate (
-    .clk       (clk),
-    .enable    (take),
-    .scan_en   (scan_en),
-    .gated_clk (data_clk)
-  );
+  // is clocked only for this slice's own beats. The gate enable comes from
+  // the spine ports late in the cycle, so each 64-bit lane has a gate of its
+  // own, which keeps the tree below each gate shallow and the gate's clock
+  // close to the registers' mean arrival.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    rex_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (take),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk[lane])
+    );
 
-  always_ff @(posedge data_clk) begin
-    in_data_q <= spine_data;
+    always_ff @(posedge data_clk[lane]) begin
+      in_data_q[64*lane +: 64] <= spine_data[64*lane +: 64];
+    end
   end
 
   // WINDOW WRITE

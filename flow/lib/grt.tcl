@@ -1,0 +1,45 @@
+source [file join flow $::env(LEVEL) setup.tcl]
+
+open_stage 4_cts.odb {slow fast} 1
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+pin_access
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file [file join $reports grt_congestion.rpt]
+estimate_parasitics -global_routing
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas -iterations 5
+
+# FILL
+# Fill and decap go in before detailed routing, so the router sees them
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# REPORTS
+report_worst_slack -max > [file join $reports grt_wns.txt]
+report_worst_slack -min >> [file join $reports grt_wns.txt]
+report_tns > [file join $reports grt_tns.txt]
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > [file join $reports grt_paths.txt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports grt_hold_paths.txt]
+report_vt_mix [file join $reports grt_vt.txt]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 5_1_grt.odb
