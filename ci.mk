@@ -29,8 +29,8 @@ ci-early:
 	signoff run signoff/rex_slice.toml --early $(BUILD)/rex_slice/3_place.odb --out $(CI)/rex_slice.early -j $(SIGNOFF_JOBS)
 	signoff run signoff/chemung_rex.toml --early $(BUILD)/chemung_rex/1_synth.v --out $(CI)/chemung_rex.early -j $(SIGNOFF_JOBS)
 
-# The floorplan check must also reject a copy of the slice with a turned macro
-# and a pin off the spine edge.
+# The floorplan check must also reject a copy of the slice with a turned macro,
+# a pin off the spine edge and a cut scan chain.
 ci-floorplan:
 	mkdir -p $(CI)
 	DATABASE=$(BUILD)/rex_slice/3_place.odb $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl

@@ -8,6 +8,9 @@ set macro_orientations {R0 MY}
 set pin_layer M5
 set supply_layer M6
 set top_signal_layer 6
+# chains by clock port, as bits of scan_in and scan_out
+set scan_chains {clk {0 1 2 3}}
+set chain_buffers {BUF* HB*}
 
 read_db $database
 set block [ord::get_db_block]
@@ -155,24 +158,191 @@ if {[llength $high_wires] > 0} {
 }
 
 # SCAN
-set flops 0
+set flops {}
 set plain {}
 foreach cell $cells {
   set master [[$cell getMaster] getName]
   if {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
     lappend plain "[$cell getName] ($master)"
   } elseif {[string match SDF* $master]} {
-    incr flops
+    lappend flops $cell
   }
 }
-if {$flops == 0} {
+if {[llength $flops] == 0} {
   fail "no scan flop found"
 } elseif {[llength $plain] > 0} {
   fail "[llength $plain] flops or latches without scan, first: [lindex $plain 0]"
 } else {
-  pass "all $flops flops are scan flops"
+  pass "all [llength $flops] flops are scan flops"
 }
-puts "NOTE scan chains are not stitched at placement, so chain count and order were not checked"
+
+# SCAN CHAINS
+# Scan inputs and scan_out pins that a net reaches through buffers. Functional
+# loads on the way are passed over, because a QN feeds logic as well as the
+# next link.
+proc chain_loads {net} {
+  global chain_buffers
+  set loads {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend loads $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend loads $inst
+      continue
+    }
+    foreach pattern $chain_buffers {
+      if {[string match $pattern $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend loads {*}[chain_loads [$output getNet]]
+          }
+        }
+        break
+      }
+    }
+  }
+  return $loads
+}
+
+# Clock port behind a clock net, and 1 when the edge is inverted on the way
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[dict exists $clock_sources $name]} {
+    return [dict get $clock_sources $name]
+  }
+  set source {none 0}
+  set ports [$net getBTerms]
+  if {[llength $ports]} {
+    set source [list [[lindex $ports 0] getName] 0]
+  } else {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      switch -glob $master {
+        ICG* {set input [$inst findITerm CLK]}
+        BUF* - INV* - CKINV* {set input [$inst findITerm A]}
+        default {
+          set source [list "$master [$inst getName]" 0]
+          break
+        }
+      }
+      if {[$input getNet] ne "NULL"} {
+        lassign [clock_source [$input getNet]] port inverted
+        set source [list $port [expr {$inverted ^ [string match *INV* $master]}]]
+      }
+      break
+    }
+  }
+  dict set clock_sources $name $source
+  return $source
+}
+
+set clock_sources {}
+set chained {}
+set lengths {}
+set breaks {}
+set wrong_clock {}
+foreach {clock bits} $scan_chains {
+  foreach bit $bits {
+    set input [$block findBTerm scan_in\[$bit\]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      lappend breaks "chain $bit has no scan_in\[$bit\]"
+      continue
+    }
+    set net [$input getNet]
+    set link "scan_in\[$bit\]"
+    set length 0
+    while {1} {
+      set loads [chain_loads $net]
+      if {[llength $loads] == 0} {
+        lappend breaks "chain $bit breaks after $link, which reaches no scan input or scan_out"
+        break
+      }
+      if {[llength $loads] > 1} {
+        set names [lmap load [lrange $loads 0 2] {$load getName}]
+        lappend breaks "chain $bit forks after $link, which reaches [llength $loads] scan inputs: [join $names ", "]"
+        break
+      }
+      set next [lindex $loads 0]
+      set name [$next getName]
+      if {[string match scan_out* $name]} {
+        if {$name ne "scan_out\[$bit\]"} {
+          lappend breaks "chain $bit ends at $name"
+        } else {
+          dict set lengths $bit $length
+        }
+        break
+      }
+      if {[dict exists $chained $name]} {
+        lappend breaks "chain $bit reaches $name, already on chain [dict get $chained $name]"
+        break
+      }
+      dict set chained $name $bit
+      incr length
+
+      set clock_net [[$next findITerm CLK] getNet]
+      set source {none 0}
+      if {$clock_net ne "NULL"} {
+        set source [clock_source $clock_net]
+      }
+      lassign $source port inverted
+      if {$port ne $clock || $inverted != [string match SDFL* [[$next getMaster] getName]]} {
+        lappend wrong_clock "$name on $port[expr {$inverted ? " inverted" : ""}]"
+      }
+      set link $name
+      set net [[$next findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        lappend breaks "chain $bit breaks at $name, whose QN is open"
+        break
+      }
+    }
+  }
+}
+
+set chain_ports [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]]
+set expected [llength [concat {*}[dict values $scan_chains]]]
+set off_chain {}
+foreach inst $flops {
+  if {![dict exists $chained [$inst getName]]} {
+    lappend off_chain [$inst getName]
+  }
+}
+
+set failed_before $failures
+foreach message $breaks {
+  fail $message
+}
+if {$chain_ports != $expected} {
+  fail "$chain_ports scan_in pins for the $expected chains of the flow"
+}
+if {[llength $off_chain] > 0} {
+  fail "[llength $off_chain] scan flops on no chain, first: [lindex $off_chain 0]"
+}
+if {[llength $wrong_clock] > 0} {
+  fail "[llength $wrong_clock] chain flops off their chain's clock, first: [lindex $wrong_clock 0]"
+}
+if {[dict size $lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+  set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+  if {$longest - $shortest > 1} {
+    fail "chain lengths run from $shortest to $longest flops (chain length: $lengths)"
+  }
+}
+if {$failures == $failed_before} {
+  pass "$expected chains of $shortest to $longest flops on [dict keys $scan_chains] hold each of the [llength $flops] scan flops once"
+}
 
 if {$failures > 0} {
   puts "floorplan check: $failures failed"

@@ -1,5 +1,5 @@
-# Writes a copy of a placed slice with one macro turned and one pin moved off the
-# spine edge, which the floorplan check must reject.
+# Writes a copy of a placed slice with one macro turned, one pin moved off the
+# spine edge and one scan chain link cut, which the floorplan check must reject.
 # Usage: openroad -exit scripts/damage_floorplan.tcl with DATABASE and DAMAGED set.
 
 read_db $::env(DATABASE)
@@ -22,6 +22,17 @@ foreach bterm [$block getBTerms] {
         odb::dbBox_create $bpin $layer [$die xMin] [expr {[$die yMax] - 200}] [expr {[$die xMin] + 24}] [$die yMax]
       }
     }
+    break
+  }
+}
+
+# One flop's scan input moves onto its own QN
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect [[$inst findITerm QN] getNet]
+    puts "chain cut at [$inst getName]"
     break
   }
 }
