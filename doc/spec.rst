@@ -124,8 +124,8 @@ port registers are cleared while stage 2 or stage 3 is asserted or the stretch
 runs. A one-cycle pulse on the pin therefore leaves no edge between stage 2
 and the stretch at which a port could complete a transfer.
 The slices get the stretched reset through a registered pipeline of three
-stages, so they enter reset at most three edges after the top and leave it three
-edges after the top's logic. The stretch (32) exceeds the slice reset pipeline
+stages, the last of them inside each slice, so they enter reset at most three
+edges after the top and leave it three edges after the top's logic. The stretch (32) exceeds the slice reset pipeline
 (3) plus the longest credit return (3) and event return (4), so every credit and
 event that a slice sends before it enters reset reaches the top while the top is
 still in reset and is dropped. A slice grants credits only by returning them, and

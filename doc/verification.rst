@@ -201,7 +201,9 @@ answered with the runs above. On commit 9cb14ac the top level caught 27 of 30
 mutants over all modules and 20 of 20 in control logic, and the slice 26 of 30
 and 19 of 20. On the RTL of commit 71dd2f8 the top level still catches 27 of 30
 and 20 of 20, and the slice now 27 of 30 and 19 of 20, because the second phase
-of ``hold`` opens all 16 slots of slice 0. The survivors left are:
+of ``hold`` opens all 16 slots of slice 0. With the count pulse registered in
+``rex_counter`` (commit 8088658) the draw at the top changed, and it catches 26
+of 30 and 20 of 20. The survivors left are:
 
 .. list-table::
    :header-rows: 1
@@ -220,6 +222,10 @@ of ``hold`` opens all 16 slots of slice 0. The survivors left are:
      - slice 7 filter B bit 493 inverted from 0 to 1
      - it only adds false flags, which the literal table rejects, and no hidden
        rule has B index 493
+   * - top
+     - ``low_full`` of a counter stuck at 0
+     - the upper half steps only after 65,535 counts, which would add about
+       65,000 cycles to the runs and break their 40 s budget
    * - slice
      - two changes to the bank round-robin
      - they change engine fairness and speed, not results

@@ -36,6 +36,16 @@ module rex_slice #(
 
   assign scan_out = 4'b0000;
 
+  // RESET
+  // The last register of the slice reset pipeline sits in the slice, so the
+  // port has a whole cycle to cross the spine and the register a cycle of its
+  // own to reach every unit.
+  logic rst_n_q;
+
+  always_ff @(posedge clk) begin
+    rst_n_q <= rst_n;
+  end
+
   // CONFIGURATION
   logic               lit_we;
   logic [7:0]         lit_addr;
@@ -50,7 +60,7 @@ module rex_slice #(
 
   slice_config u_config (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .cfg_valid    (cfg_valid),
     .cfg_addr     (cfg_addr),
@@ -79,7 +89,7 @@ module rex_slice #(
 
   slice_ingress u_ingress (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (rst_n_q),
     .scan_en     (scan_en),
     .slice_id    (slice_id),
     .spine_valid (spine_valid),
@@ -111,7 +121,7 @@ module rex_slice #(
 
   window #(.ENGINES(ENGINES)) u_window (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n_q),
     .wr_valid  (wr_valid),
     .wr_row    (wr_row),
     .wr_data   (wr_data),
@@ -139,7 +149,7 @@ module rex_slice #(
 
   prefilter u_prefilter (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_n_q),
     .scan_en      (scan_en),
     .slot_base    (slot_base),
     .slot_len     (slot_len),
@@ -189,7 +199,7 @@ module rex_slice #(
 
   scheduler #(.ENGINES(ENGINES)) u_scheduler (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_n_q),
     .scan_en       (scan_en),
     .hit_valid     (hit_valid),
     .hit_ready     (hit_ready),
@@ -248,7 +258,7 @@ module rex_slice #(
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     dfa_engine u_engine (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (rst_n_q),
       .scan_en       (scan_en),
       .start         (eng_start[e]),
       .job_slot      (job_slot),
@@ -292,7 +302,7 @@ module rex_slice #(
   // REPORTER
   reporter #(.ENGINES(ENGINES)) u_reporter (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (rst_n_q),
     .scan_en         (scan_en),
     .slice_id        (slice_id),
     .res_valid       (res_valid),

@@ -34,16 +34,17 @@ module rex_reset (
   assign rst_port = sync_port | sync_logic | rst_core;
 
   // SLICE RESET PIPELINE
-  // Columns 2 and 3 take their third register in the mid-die station.
+  // Three registers in all: the third sits in each slice, and columns 2 and 3
+  // take their second in the mid-die station.
   logic slice_rst_n_stage1;
   logic slice_rst_n_stage2;
 
   always_ff @(posedge clk) begin
     slice_rst_n_stage1 <= ~rst_core;
     slice_rst_n_stage2 <= slice_rst_n_stage1;
-    slice_rst_n_near   <= slice_rst_n_stage2;
   end
 
-  assign slice_rst_n_mid = slice_rst_n_stage2;
+  assign slice_rst_n_near = slice_rst_n_stage2;
+  assign slice_rst_n_mid  = slice_rst_n_stage1;
 
 endmodule
