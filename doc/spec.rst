@@ -102,6 +102,17 @@ either direction. The AXI4-Lite side hands each access to the ``clk`` side
 through a four-phase handshake (request level, acknowledge level), which works
 at either phase of the ``clk`` edges and needs no synchronizer.
 
+The clock trees are built from the registers outward. In the slice, the SRAM
+clock pins are taken off the clock net while the tree is built and then joined
+to the register tree at the registers' mean arrival, with delay buffers where
+the nearest tree net is early, so the tables are clocked with the logic that
+feeds them. At the top, each slice's ``clk`` pin joins the top's tree early by
+the slice's own mean insertion delay, which comes with its timing views, so the
+slice's registers and the top's are clocked together and the port budgets hold
+on both sides. ``axil_clk`` is balanced to ``clk`` by delay buffers at its root,
+because its tree is far smaller. Registers on port paths must lie within 5% of
+the period (44 ps) of their clock's mean arrival.
+
 Resets are ``rst_n`` (``clk``) and ``axil_rst_n`` (``axil_clk``), both active low
 and asynchronous at the pins. Every flop behind them resets synchronously,
 because ASAP7 has no scan flop with an asynchronous reset. Each reset is

@@ -86,3 +86,69 @@ placed standard-cell area (design area), macros excluded.
      -
      - 8.9% SLVT
      - First placement of the top
+   * - 2026-12-20
+     - chemung_rex
+     - 8088658 with chains stitched
+     - placement
+     - -91.8
+     - -10,348
+     - not judged
+     - no route
+     -
+     - 345,166 with the slices
+     - First placement of the top
+   * - 2026-12-20
+     - chemung_rex
+     - 5bf62a3 files, scratch folder, slice views of 0557d78
+     - placement, compact east region
+     - -81.4
+     - -2,587
+     - not judged
+     - no route
+     -
+     - 344,656 with the slices
+     - First placement of the top
+   * - 2026-12-20
+     - chemung_rex
+     - 5bf62a3 files, scratch folder, slice views of 0557d78
+     - placement, test ports buffered
+     - -13.1
+     - -50.8
+     - not judged
+     - no route
+     -
+     - 344,851 with the slices, 7.7% SLVT
+     - First placement of the top
+   * - 2026-12-20
+     - rex_slice
+     - 5bf62a3
+     - placement, chains stitched
+     - +4.4
+     - 0
+     - not judged
+     - no route
+     -
+     - 24,009
+     - First clock tree and global route of the slice
+   * - 2026-12-20
+     - rex_slice
+     - 5bf62a3
+     - clock tree
+     - -45.9
+     - -1,925
+     - -62.1
+     - no route
+     -
+     - 25,474
+     - First clock tree and global route of the slice
+   * - 2026-12-21
+     - rex_slice
+     - 5bf62a3
+     - global route, stopped in hold repair
+     - -286.6 after setup repair
+     - -9,593
+     - not finished
+     - 0
+     -
+     - not recorded
+     - First clock tree and global route of the slice
