@@ -40,8 +40,8 @@ whose files made it.
 | SLVT share | 32% at most | slice 7.2% after the clock tree, top 7.7% placed | slice clock tree and top placement |
 | ingress and event latency | 6 edges at most | not measured on a netlist yet | |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
-| scan shift, every chain | no broken chain | 4 of 4 (slice), 35 of 35 (top with slices) | `scripts/scan_shift.py` on the placed netlists |
-| control outputs after reset | none unknown | 7 of 7 known | `scripts/reset_xcheck.py` on the placed netlists |
+| scan shift, every chain | no broken chain | 4 of 4 (slice), 35 of 35 (top with slices) | `scripts/scan_shift.py` on the placed slice of 5bf62a3 and the placed top of 8088658 with chains |
+| control outputs after reset | none unknown | 7 of 7 known | `scripts/reset_xcheck.py` on the same placed netlists |
 
 ## Open items
 
