@@ -104,13 +104,19 @@ at either phase of the ``clk`` edges and needs no synchronizer.
 
 The clock trees are built from the registers outward. In the slice, the SRAM
 clock pins are taken off the clock net while the tree is built and then joined
-to the register tree at the registers' mean arrival, with delay buffers where
-the nearest tree net is early, so the tables are clocked with the logic that
-feeds them. At the top, each slice's ``clk`` pin joins the top's tree early by
-the slice's own mean insertion delay, which comes with its timing views, so the
-slice's registers and the top's are clocked together and the port budgets hold
-on both sides. ``axil_clk`` is balanced to ``clk`` by delay buffers at its root,
-because its tree is far smaller. Registers on port paths must lie within 5% of
+to the tree net with a load nearest them, with delay buffers up to the
+registers' mean arrival, so the tables are clocked with the logic that feeds
+them. At the top, the tree builder clocks the top's own registers with the
+slices' pins detached. A trunk then runs from the ``clk`` pin along the west
+edge to the spine and east along it, with a repeater every 100 um and one tap
+buffer for each column, which drives the clock pins of that column's north and
+south slices. Early taps get delay buffers up to the latest one. The slice's
+registers lie its own mean insertion delay behind its ``clk`` pin (the figure
+comes with its timing views), and the top's tree is delayed at its root by
+what it takes to meet them, so the slice's registers and the top's are clocked
+together and the port budgets hold on both sides. ``axil_clk`` is balanced to
+``clk`` by delay buffers at its root, because its tree is far smaller.
+Registers on port paths must lie within 5% of
 the period (44 ps) of their clock's mean arrival.
 
 Resets are ``rst_n`` (``clk``) and ``axil_rst_n`` (``axil_clk``), both active low
@@ -169,7 +175,10 @@ Modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
 wrapper instances of ``ICGx1_ASAP7_75t_R`` whose SE pin is driven by
 ``scan_en``. Scan uses SDFH flops, which have QN only, so chains invert. Chains
 stay within one clock domain. The slice has four chains, the top's own logic
-three (two on ``clk``, one on ``axil_clk``).
+three (two on ``clk``, one on ``axil_clk``). Chains are stitched by location
+after placement. Once the clock tree is built, each chain is reordered so that
+the flops of one leaf net follow each other, because a shift path between two
+leaves sees their skew and needs hold buffers.
 
 Packet path
 -----------
@@ -221,7 +230,7 @@ Spine
      - contents
    * - payload
      - east
-     - 545
+     - 541
      - valid, tag[2:0], first, last, bytes[6:0], seq[15:0], data[511:0]
    * - credits
      - west, one pair per slice
@@ -578,7 +587,7 @@ The far tier holds the transition tables in facing pairs (MY and R0) with an
 engine column between the two tables of each pair. The logic between the tiers
 takes the rest of the height.
 
-Spine channel. About 1,100 wires cross the busiest point of the spine (545
+Spine channel. About 1,100 wires cross the busiest point of the spine (541
 payload, 2 x 8 credit, 8 x 65 event and 46 configuration bits at the columns
 next to the collector). On M4 and M6, at 36 of every 48 nm tracks usable, about
 60 um of channel carries them with the stations. The bus plan gives the final
@@ -589,6 +598,15 @@ grid, because the drops add. The macros alone are 8 mW for each 256 x 128 and
 5 mW for each 256 x 64 macro, 69 mW a slice at ENGINES = 4, about 2.4 W/mm2
 over the slice. The top's M8 and M9 pitch and its bump sources are planned for
 about 3 W/mm2 over the slice rows.
+
+Bumps. Each rail's bumps sit on a square grid at a 43.2 um pitch, two M9 strap
+pitches. The VSS grid is offset from the VDD grid by half a pitch in both
+directions, so every VSS bump lies between four VDD bumps. Each bump lands on
+an M9 strap of its own net and is modelled as a 16 um pad that feeds the strap
+at its centre and at 7 um either side along it. The outermost bumps keep at
+least half a pitch from the die edge, which gives 220 VDD and 190 VSS bumps on
+the 884.7 x 476.3 um die (``scripts/bumps.py`` writes them for the sign-off
+IR check).
 
 Floorplan
 ---------

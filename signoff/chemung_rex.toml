@@ -1,4 +1,4 @@
-include = "signoff/chemung_rex.limits.toml"
+include = ["signoff/chemung_rex.limits.toml", "signoff/chemung_rex.bumps.toml"]
 design = "designs/chemung_rex.json"
 related_clocks = [["clk", "axil_clk"]]
 
