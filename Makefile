@@ -17,9 +17,12 @@ all: rex_slice
 help:
 	@echo "Stages, in order, for LEVEL = rex_slice or chemung_rex:"
 	@echo "  LEVEL-synth LEVEL-sdc LEVEL-floorplan LEVEL-pdn LEVEL-scan LEVEL-place"
-	@echo "  rex_slice-views (abstract and timing views of the placed slice for the top)"
+	@echo "  LEVEL-cts LEVEL-grt LEVEL-fill LEVEL-route LEVEL-final"
+	@echo "  rex_slice-views (abstract and timing views of the slice for the top)"
 	@echo "  LEVEL (constraint check and placement), clean-LEVEL"
+	@echo "  scan-shift reset-xcheck latency (checks on the final netlists)"
 	@echo "Variables: THREADS=$(THREADS) ENGINES=$(ENGINES) (rex_slice only, 3 to 6)"
+	@echo "  SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) (4_cts gives early views with estimated wires)"
 
 # LEVELS
 rex_slice_DIR := $(BUILD)/rex_slice$(if $(filter-out 4,$(ENGINES)),/engines$(ENGINES))
@@ -27,12 +30,14 @@ rex_slice_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.
 rex_slice_PARAMS := ENGINES=$(ENGINES)
 rex_slice_BLACKBOXES :=
 rex_slice_VIEWS :=
+rex_slice_CTS_LIB :=
 
 # The top parses the slice's RTL but keeps rex_slice as a black box
 chemung_rex_DIR := $(BUILD)/chemung_rex
 chemung_rex_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 chemung_rex_PARAMS :=
 chemung_rex_BLACKBOXES := rex_slice
+chemung_rex_CTS_LIB := flow/lib/trunk.tcl
 chemung_rex_VIEWS := $(addprefix $(BUILD)/rex_slice/views/,rex_slice.lef rex_slice_slow.lib rex_slice_typical.lib rex_slice_fast.lib)
 
 CLOCK_PERIOD_PS := 888.9
@@ -67,13 +72,14 @@ $(1)-scan: $$($(1)_DIR)/2_3_scan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/reports/3_place.png
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-grt: $$($(1)_DIR)/5_1_grt.odb
+$(1)-fill: $$($(1)_DIR)/5_2_fill.odb
 $(1)-route: $$($(1)_DIR)/5_route.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/reports/6_final.png
 $(1): $(1)-sdc $(1)-place
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 .PHONY: $(1) $(1)-synth $(1)-sdc $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place clean-$(1)
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-fill $(1)-route $(1)-final
 
 $$($(1)_DIR)/stamps/synth: flow/synth/synth.tcl flow/lib/platform.tcl $$($(1)_RTL) FORCE
 	$$(call stamp,$$($(1)_PARAMS) blackboxes=$$($(1)_BLACKBOXES))
@@ -114,7 +120,7 @@ $$($(1)_DIR)/3_place.odb: $$($(1)_DIR)/stamps/place
 $$($(1)_DIR)/reports/3_place.png: $$($(1)_DIR)/3_place.odb flow/lib/image.tcl
 	$$(call run_image,$(1),3_place)
 
-$$($(1)_DIR)/stamps/cts: flow/$(1)/cts.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/3_place.odb FORCE
+$$($(1)_DIR)/stamps/cts: flow/$(1)/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl flow/lib/reorder.tcl $$($(1)_CTS_LIB) flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/3_place.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_openroad,$(1),cts)
@@ -124,7 +130,12 @@ $$($(1)_DIR)/stamps/grt: flow/lib/grt.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wil
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
-$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
+$$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/5_2_fill.odb: $$($(1)_DIR)/stamps/fill
+	$$(call run_openroad,$(1),fill)
+
+$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_2_fill.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run_openroad,$(1),route)
@@ -164,18 +175,20 @@ $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 # Abstract and one timing view per corner of the finished slice, each corner
 # written in a session of its own
 SLICE_VIEWS := $(BUILD)/rex_slice/views
+# 6_final, or 4_cts for early views with estimated wires
+SLICE_VIEW_STAGE ?= 6_final
 rex_slice-views: $(SLICE_VIEWS)/rex_slice.lef $(SLICE_VIEWS)/rex_slice_typical.lib $(SLICE_VIEWS)/rex_slice_fast.lib
 .PHONY: rex_slice-views
 
-$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/6_final.odb FORCE
-	$(call stamp)
+$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/$(SLICE_VIEW_STAGE).odb FORCE
+	$(call stamp,stage=$(SLICE_VIEW_STAGE))
 $(SLICE_VIEWS)/rex_slice.lef: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,slow,CORNER=slow)
+	$(call run_openroad,rex_slice,views,slow,CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE))
 $(SLICE_VIEWS)/rex_slice_slow.lib: $(SLICE_VIEWS)/rex_slice.lef
 $(SLICE_VIEWS)/rex_slice_typical.lib: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,typical,CORNER=typical)
+	$(call run_openroad,rex_slice,views,typical,CORNER=typical VIEW_STAGE=$(SLICE_VIEW_STAGE))
 $(SLICE_VIEWS)/rex_slice_fast.lib: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,fast,CORNER=fast)
+	$(call run_openroad,rex_slice,views,fast,CORNER=fast VIEW_STAGE=$(SLICE_VIEW_STAGE))
 
 # NETLIST CHECKS
 # Scan shift through every chain and a four-state reset, on the finished
@@ -190,5 +203,47 @@ scan-shift: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
 reset-xcheck: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
 	$(PYTHON) scripts/reset_xcheck.py $(BUILD)/chemung_rex/6_final.odb --block $(BUILD)/rex_slice/6_final.odb \
 	  --work $(BUILD)/chemung_rex/reset_xcheck
+
+# Stations, repeaters and routed layers of every spine bus at each slice, for
+# the bus plan
+.PHONY: bus-report
+bus-report: $(BUILD)/chemung_rex/6_final.odb
+	$(PYTHON) scripts/bus_report.py $(BUILD)/chemung_rex/6_final.v $(BUILD)/chemung_rex/6_final.def \
+	  --rst $(BUILD)/chemung_rex/reports/bus_report.rst
+
+# Ingress and event latency of every slice, in simulation of the final
+# netlists; exits 1 when either is over 6 edges or a packet is lost
+.PHONY: latency
+latency: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
+	$(PYTHON) scripts/latency.py $(BUILD)/chemung_rex/6_final.odb --block $(BUILD)/rex_slice/6_final.odb \
+	  --work $(BUILD)/chemung_rex/latency
+
+# Flat timing of the top with the slice netlists under it, against each
+# level's own sign-off timing
+.PHONY: flat-timing
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --top build/signoff/chemung_rex --slice build/signoff/rex_slice \
+	  --out $(BUILD)/flat_timing
+
+# SIGN-OFF
+# Both levels from a clean checkout to GDS, the sign-off command at each level
+# and the project's own checks. It takes hours and runs outside CI; run it as
+# make -k signoff so that every check runs whatever fails before it. The flow
+# stages check the SLVT share (report_vt_mix) and the floorplan targets as
+# they go, and the utilization of the placed slice is held by the floorplan
+# check.
+.PHONY: signoff signoff-slice signoff-top check-floorplan
+signoff: signoff-slice signoff-top scan-shift reset-xcheck latency bus-report flat-timing check-floorplan
+
+signoff-slice: rex_slice-final
+	signoff run signoff/rex_slice.toml --out build/signoff/rex_slice
+
+signoff-top: rex_slice-views chemung_rex-final
+	signoff run signoff/chemung_rex.toml --out build/signoff/chemung_rex
+
+flat-timing: signoff-slice signoff-top
+
+check-floorplan: rex_slice-place
+	DATABASE=$(BUILD)/rex_slice/3_place.odb $(OPENROAD) -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 include ci.mk

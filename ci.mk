@@ -19,8 +19,8 @@ ci-model:
 	$(PYTHON) -m model.gen_vectors --check
 
 ci-function:
-	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)
-	signoff run signoff/chemung_rex.toml --only lock,design,bench,mutants --out $(CI)/chemung_rex -j $(SIGNOFF_JOBS)
+	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants,coverage --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)
+	signoff run signoff/chemung_rex.toml --only lock,design,bench,mutants,coverage --out $(CI)/chemung_rex -j $(SIGNOFF_JOBS)
 
 ci-flow:
 	$(MAKE) rex_slice-place chemung_rex-synth

@@ -59,6 +59,13 @@ set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core -max 400 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
+# Outside shift mode scan_in is held low and scan_out is not sampled
+# (interface specification). scan_in then only reaches SI pins, which scan_en
+# = 0 deselects, and the slices' views would otherwise time their scan_in pins
+# as full-speed endpoints 800 um from the port. The shift mode SDC times both.
+set_case_analysis 0 [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
+
 # AXIL_CLK INTERFACES
 set axil [at_mean_arrival axil_clk]
 set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]

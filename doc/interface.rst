@@ -155,6 +155,10 @@ Port timing, from the specification: ``s_axis_*`` 360 ps, ``m_evt_*`` 400 ps and
 ``s_axil_*`` 890 ps both ways against the mean clock arrival, driven by
 ``BUFx2_ASAP7_75t_R`` with a 2 fF load.
 
+The scan ports are timed in shift mode only, at 100 MHz with 4 ns each way.
+Outside shift mode ``scan_in`` must be held low and ``scan_out`` must not be
+sampled, so neither is timed at the functional clock.
+
 Slice ports
 -----------
 

@@ -1,29 +1,105 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] .. lib trunk.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib reorder.tcl]
 
 open_stage 3_place.odb {slow fast}
 set_dont_use $dont_use
 
 # CLOCK TREE
-# Clock wires are estimated on M5, where the trunk runs
+# A designed trunk runs along the spine from the clk pin. Each slice column
+# gets a tap for the clock pins of its north and south slice, and the top's
+# own clock sinks are cut into bands along the spine, each with a tap and a
+# tree of its own. The tree builder then builds only the band trees, the
+# gated trees below them and the axil_clk tree. Clock wires are estimated on
+# M5, where the trunk runs.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set port_net [$block findNet clk]
 set detached [detach_macro_clocks $macro_clock_pin]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -balance_levels
 
-# The slices' registers lie behind their own trees, so each slice joins the
-# top's tree early by the latency that its slow view gives
+set columns {}
+foreach entry $detached {
+  set iterm [lindex $entry 0]
+  dict lappend columns [expr {int([lindex [iterm_centre $iterm] 0] / ($units * $band_width))}] $iterm
+}
+set slice_pins [lmap entry $detached {lindex $entry 0}]
+set spine_y [expr {[tcl::mathop::+ {*}[lmap iterm $slice_pins {lindex [iterm_centre $iterm] 1}]] / [llength $slice_pins]}]
+set groups {}
+dict for {column pins} $columns {
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [iterm_centre $iterm] 0}]] / [llength $pins]}]
+  lappend groups [list column_$column $x $pins]
+}
+
+set bands {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict lappend bands [expr {int([lindex [iterm_centre $iterm] 0] / ($units * $band_width))}] $iterm
+  }
+}
+dict for {band sinks} $bands {
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]] / [llength $sinks]}]
+  lappend groups [list band_$band $x $sinks]
+}
+set taps [build_trunk $groups $port_net $spine_y $trunk_repeater $tap_buffer $trunk_spacing]
+
+set tree_nets [list axil_clk]
+dict for {tap loads} $taps {
+  if {[string match *band* [$tap getName]]} {
+    lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -clk_nets [join $tree_nets " "]
+set_propagated_clock [all_clocks]
+
+# BALANCE
+# The slices' registers lie their own mean latency behind the clk pin, which
+# the slow view's latency file gives. Each tap's offset is the time from its
+# input to its registers (the latest slice pin plus that latency, or the mean
+# of its band), and every tap is delayed at its input until the offsets meet
+# at the latest of them.
 set handle [open [file join $slice_views rex_slice_slow.latency]]
 set slice_latency [string trim [read $handle]]
 close $handle
-attach_macro_clocks $detached clk $slice_latency $macro_clock_reach 0.1 $macro_clock_buffer
-balance_clock axil_clk clk $balance_buffer 10
+estimate_parasitics -placement
+set reach {}
+dict for {tap loads} $taps {
+  set input [pin_arrival [$tap findITerm A]]
+  if {[string match *band* [$tap getName]]} {
+    set registers [mean_arrival [clock_sinks [[$tap findITerm Y] getNet]]]
+  } else {
+    set registers [expr {[latest_arrival $loads] + $slice_latency}]
+  }
+  dict set reach $tap [expr {$registers - $input}]
+  puts [format "%s: input %.1f ps, registers %.1f ps" [$tap getName] $input $registers]
+}
+set target [tcl::mathfunc::max {*}[dict values [dict map {tap offset} $reach {
+  expr {[pin_arrival [$tap findITerm A]] + $offset}
+}]]]
+dict for {tap offset} $reach {
+  pad_clock [list [$tap findITerm A]] [list pin_arrival [$tap findITerm A]] [expr {$target - $offset}] \
+    $delay_buffer 3 clkbuf_pad_[$tap getName]
+}
+pad_clock [lmap iterm [[$block findNet axil_clk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] \
+  {register_mean_arrival axil_clk} [register_mean_arrival clk] $delay_buffer 5 clkbuf_delay_axil_clk
 repair_clock_nets
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree [file join $reports cts_tree.txt]
+
+# SCAN CHAIN REORDER
+reorder_scan_chains $scan_chains [file join $reports cts_scan_chains.txt]
+estimate_parasitics -placement
 
 # PORT BUDGETS
 # The SDC is read again, now that the tree is built, so its port delays count

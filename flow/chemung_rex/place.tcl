@@ -13,7 +13,39 @@ foreach tie [list $tie_low $tie_high] {
   repair_tie_fanout -separation 0.5 [get_name [get_property $cell library]]/[lindex $tie 0]/[lindex $tie 1]
 }
 remove_buffers
+
+# The SDC holds the test ports and scan_in by case analysis, and buffer_ports
+# and repair_design skip a held port or net, which left test_mode with a
+# 1.4 ns slew. They are freed for buffer_ports and repair_design, so their
+# nets get port buffers and buffer trees.
+set test_ports [get_ports {scan_en test_mode scan_in*}]
+unset_case_analysis $test_ports
 buffer_ports
+set_case_analysis 0 $test_ports
+
+# buffer_ports leaves the outputs that a slice drives straight from its pins
+# (scan_out[31:0]), so those get their port buffers here
+set block [ord::get_db_block]
+lassign $port_buffer buffer_cell buffer_input buffer_output
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {[ _ ] {}} [$bterm getName]]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] output_buffer_$name]
+    set inner [odb::dbNet_create $block ${name}_block]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm $buffer_input] connect $inner
+    [$buffer findITerm $buffer_output] connect $net
+    place_scan_buffer $buffer $bterm
+  }
+}
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density \
@@ -38,10 +70,6 @@ estimate_parasitics -placement
 # REPAIR
 # Setup repair aims 5 ps above zero, which the small moves of legalization
 # would otherwise take back.
-# Both SDC modes hold scan_en and test_mode by case analysis, and repair skips
-# a held net, which left test_mode with a 1.4 ns slew. They are freed while
-# the design is repaired, so their nets get a buffer tree.
-set test_ports [get_ports {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports

@@ -52,9 +52,13 @@ set place_density 0.6
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pin clk
-set macro_clock_reach 80
-set balance_buffer BUFx4f_ASAP7_75t_L
-set macro_clock_buffer BUFx4f_ASAP7_75t_L
+set trunk_repeater BUFx12f_ASAP7_75t_L
+set tap_buffer BUFx8_ASAP7_75t_L
+# repeater spacing on the clock trunk, and the width of a band of the top's
+# own clock sinks, each with its own tap and tree (um)
+set trunk_spacing 100
+set band_width 110
+set delay_buffer BUFx4f_ASAP7_75t_L
 set hold_margin 15
 
 # ROUTING

@@ -26,7 +26,7 @@ proc iterm_centre {iterm} {
 }
 
 # The net that a tree net grows from, found by walking back through the
-# tree's buffers
+# tree's buffers, the tree builder's delay buffers among them
 proc tree_root {net} {
   while {1} {
     set driver {}
@@ -35,7 +35,7 @@ proc tree_root {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq {} || ![string match clkbuf* [$driver getName]]} {
+    if {$driver eq {} || ![string match BUF* [[$driver getMaster] getName]]} {
       return $net
     }
     set input {}
@@ -77,9 +77,26 @@ proc register_mean_arrival {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
+# Distance from a point to the nearest load of a net, in database units
+proc nearest_load {net x y} {
+  set nearest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [iterm_centre $iterm] load_x load_y
+    set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
 # Each detached pin joins the tree net within reach whose own arrival, plus
 # the macro's inner clock latency and a wire estimate, comes nearest the
-# registers' mean arrival. Most registers sit behind clock gates, so the
+# registers' mean arrival. Reach counts to the net's nearest load, since the
+# new branch leaves the net there. Most registers sit behind clock gates, so the
 # ungated tree alone reaches its ends earlier than they do, and delay buffers
 # then go in before each macro pin, one round at a time, until the macro is
 # clocked with the registers and not on a tree of its own.
@@ -98,8 +115,8 @@ proc attach_macro_clocks {detached clock inner_latency reach wire_ps_per_um buff
     lassign [iterm_centre $iterm] x y
     set best {}
     foreach candidate [dict get $nets [$original getName]] {
-      lassign $candidate net arrival net_x net_y
-      set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($units)}]
+      lassign $candidate net arrival
+      set distance [expr {[nearest_load $net $x $y] / double($units)}]
       set estimate [expr {$arrival + $inner_latency + $wire_ps_per_um * $distance}]
       set cost [expr {abs($estimate - $target) + ($distance > $reach ? 1e6 + $distance : 0)}]
       if {$best eq {} || $cost < [lindex $best 0]} {
@@ -176,37 +193,4 @@ proc report_clock_tree {report} {
   }
   close $handle
   puts [exec cat $report]
-}
-
-# CLOCK BALANCE
-# A small tree reaches its registers well before a large one. Delay buffers go
-# in at the early clock's port, one at a time, until its registers' mean
-# arrival is within a step of the late clock's.
-proc balance_clock {early late buffer step} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer]
-  set count 0
-  while {1} {
-    estimate_parasitics -placement
-    set gap [expr {[register_mean_arrival $late] - [register_mean_arrival $early]}]
-    if {$gap < $step} {
-      break
-    }
-    set port_net [$block findNet $early]
-    set loads [lmap iterm [$port_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set inst [odb::dbInst_create $block $master clkbuf_balance_${early}_$count]
-    set net [odb::dbNet_create $block clknet_balance_${early}_$count]
-    $net setSigType CLOCK
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    [$inst findITerm A] connect $port_net
-    [$inst findITerm Y] connect $net
-    set box [[lindex $loads 0] getBBox]
-    $inst setLocation [$box xMin] [$box yMin]
-    $inst setPlacementStatus PLACED
-    incr count
-  }
-  puts [format "%s: %d delay buffers, %.1f ps behind %s" $early $count $gap $late]
 }

@@ -6,7 +6,13 @@ open_stage 5_route.odb {slow fast} 1
 # HAND-OFF
 # Database and DEF are written before extraction, which drops the router's
 # patches
-write_verilog -remove_cells [concat $fill_cells $tap_master] [file join $results 6_final.v]
+set fill_masters {}
+foreach cell $fill_cells {
+  foreach flavour {R L SL} {
+    lappend fill_masters [regsub {_R$} $cell _$flavour]
+  }
+}
+write_verilog -remove_cells [concat $fill_masters $tap_master] [file join $results 6_final.v]
 write_def [file join $results 6_final.def]
 save_stage 6_final.odb
 

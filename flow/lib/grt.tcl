@@ -7,27 +7,25 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 pin_access
-global_route -congestion_iterations 50 -verbose \
+global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file [file join $reports grt_congestion.rpt]
 estimate_parasitics -global_routing
 
 # REPAIR
+# Hold repair runs on placement estimates: with routed parasitics each buffer
+# is routed again at once, and in the slice that took over 90 minutes for
+# 5,299 endpoints. Hold paths are short, so their wires change little. The
+# router does not follow netlist changes made on placement estimates, so its
+# incremental mode is started ahead of that repair, or legalization then
+# meets nets that it does not know (a crash in GlobalRouter::addDirtyNet).
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]
 estimate_parasitics -global_routing
-
-# ANTENNAS
-repair_antennas -iterations 5
-
-# FILL
-# Fill and decap go in before detailed routing, so the router sees them
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 # REPORTS
 report_worst_slack -max > [file join $reports grt_wns.txt]

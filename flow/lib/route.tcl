@@ -1,6 +1,6 @@
 source [file join flow $::env(LEVEL) setup.tcl]
 
-open_stage 5_1_grt.odb {slow fast} 1
+open_stage 5_2_fill.odb {slow fast} 1
 
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers

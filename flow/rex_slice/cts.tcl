@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] .. lib clock.tcl]
+source [file join [file dirname [info script]] .. lib scan.tcl]
+source [file join [file dirname [info script]] .. lib reorder.tcl]
 
 open_stage 3_place.odb {slow fast}
 set_dont_use $dont_use
@@ -18,6 +20,10 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree [file join $reports cts_tree.txt]
+
+# SCAN CHAIN REORDER
+reorder_scan_chains $scan_chains [file join $reports cts_scan_chains.txt]
+estimate_parasitics -placement
 
 # PORT BUDGETS
 # The SDC is read again, now that the tree is built, so its port delays count

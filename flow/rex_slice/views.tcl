@@ -14,14 +14,24 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 foreach lib [concat [dict get $corner_files $corner] $macro_liberty] {
   read_liberty $lib
 }
-read_db [file join $results 6_final.odb]
+# The views come from the final database and its SPEF. An earlier stage
+# (VIEW_STAGE=4_cts) gives views with estimated wires, so that the top can
+# start before the slice is routed.
+set stage [expr {[info exists ::env(VIEW_STAGE)] && $::env(VIEW_STAGE) ne "" ? $::env(VIEW_STAGE) : "6_final"}]
+read_db [file join $results $stage.odb]
 rename ::set_driving_cell ::sdc_set_driving_cell
 proc ::set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_constraints $sdc
 rename ::set_driving_cell {}
 rename ::sdc_set_driving_cell ::set_driving_cell
-read_spef [file join $results 6_final.spef]
+if {$stage eq "6_final"} {
+  read_spef [file join $results 6_final.spef]
+} else {
+  source [file join $platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 
 set views [file join $results views]

@@ -1,0 +1,201 @@
+# CHAIN REORDER BY CLOCK LEAF
+# Once the tree is built, each chain is reordered so that flops on one leaf
+# net of the tree follow each other. A shift path between two leaves sees
+# their skew, and with the chains stitched by location alone nearly every
+# shift path did, which cost about 8,000 hold buffers in the slice. Leaves
+# follow the chain's route, in the order of their flops' mean position along
+# it, and within a leaf each flop goes to the nearest one left, starting from
+# where the previous leaf ended. Buffers that served only the old links are
+# removed.
+proc reorder_scan_chains {chains report} {
+  set block [ord::get_db_block]
+  set rows {}
+  dict for {clock bits} $chains {
+    foreach bit $bits {
+      set order [scan_chain_order $bit]
+      set wire_before [scan_chain_wire $bit $order]
+      set changes_before [scan_leaf_changes $order]
+
+      set position 0
+      set leaves {}
+      foreach inst $order {
+        dict lappend leaves [[$inst findITerm CLK] getNet] [list $position $inst]
+        incr position
+      }
+      set keyed {}
+      dict for {leaf members} $leaves {
+        set positions [lmap member $members {lindex $member 0}]
+        lappend keyed [list [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}] \
+          [lmap member $members {lindex $member 1}]]
+      }
+      set point [scan_box_center [[[ord::get_db_block] findBTerm scan_in\[$bit\]] getBBox]]
+      set new_order {}
+      foreach entry [lsort -real -index 0 $keyed] {
+        set walk [scan_nearest_walk [lindex $entry 1] $point]
+        lappend new_order {*}$walk
+        set point [scan_box_center [[lindex $walk end] getBBox]]
+      }
+
+      scan_relink_chain $bit $order $new_order
+      lappend rows [list scan_in\[$bit\] $clock [llength $new_order] [dict size $leaves] \
+        $changes_before [scan_leaf_changes $new_order] $wire_before [scan_chain_wire $bit $new_order]]
+    }
+  }
+  set removed [scan_remove_dead_buffers]
+
+  set handle [open $report w]
+  puts $handle [format "%-13s %-7s %6s %6s %15s %15s" input clock length leaves "leaf changes" "wire um"]
+  foreach row $rows {
+    lassign $row input clock length leaves changes_before changes_after wire_before wire_after
+    puts $handle [format "%-13s %-7s %6d %6d %6d -> %6d %7.0f -> %7.0f" \
+      $input $clock $length $leaves $changes_before $changes_after $wire_before $wire_after]
+  }
+  puts $handle "buffers removed: $removed"
+  close $handle
+  puts [exec cat $report]
+}
+
+proc scan_nearest_walk {insts point} {
+  set left [lmap inst $insts {list $inst {*}[scan_box_center [$inst getBBox]]}]
+  lassign $point x y
+  set walk {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance {}
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$best_distance eq {} || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend walk $inst
+    set left [lreplace $left $best $best]
+  }
+  return $walk
+}
+
+proc scan_leaf_changes {order} {
+  set changes 0
+  set previous {}
+  foreach inst $order {
+    set leaf [[$inst findITerm CLK] getNet]
+    if {$previous ne {} && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}
+
+# Driver of a net through buffers, back to a flop's QN or a port
+proc scan_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver [scan_net_driver $net]
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} {
+      return [list flop $inst]
+    }
+    if {![string match BUF* $master]} {
+      error "scan path through [$inst getName] ($master)"
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+# Flops of one chain from scan_in to scan_out, traced through the links' buffers
+proc scan_chain_order {bit} {
+  set block [ord::get_db_block]
+  set next {}
+  set first {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [scan_source [[$inst findITerm SI] getNet]] kind source
+    if {$kind eq "port"} {
+      if {$source eq "scan_in\[$bit\]"} {
+        set first $inst
+      }
+    } else {
+      dict set next $source $inst
+    }
+  }
+  if {$first eq {}} {
+    error "no flop follows scan_in\[$bit\]"
+  }
+  set order [list $first]
+  set inst $first
+  while {[dict exists $next $inst]} {
+    set inst [dict get $next $inst]
+    lappend order $inst
+  }
+  lassign [scan_source [[$block findBTerm scan_out\[$bit\]] getNet]] kind last
+  if {$kind ne "flop" || $last ne $inst} {
+    error "chain $bit does not end at scan_out\[$bit\]"
+  }
+  return $order
+}
+
+# The first SI takes the net that came from scan_in, and the output link moves
+# at the first buffer after the old last flop.
+proc scan_relink_chain {bit old_order order} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_out\[$bit\]] getNet]
+  set buffer_input {}
+  while {![string match SDF* [[[[scan_net_driver $net] getInst] getMaster] getName]]} {
+    set buffer_input [[[scan_net_driver $net] getInst] findITerm A]
+    set net [$buffer_input getNet]
+  }
+  if {$buffer_input eq {}} {
+    error "scan_out\[$bit\] has no buffer"
+  }
+
+  set net [[[lindex $old_order 0] findITerm SI] getNet]
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne $net} {
+      $si disconnect
+      $si connect $net
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  $buffer_input disconnect
+  $buffer_input connect $net
+}
+
+proc scan_remove_dead_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getBTerms]]} {
+        continue
+      }
+      set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+      if {[llength $loads]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}

@@ -1,0 +1,171 @@
+# CHAINS AND TRUNKS
+proc place_clock_cell {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A chain of count buffers at x y takes the given loads of a net (all of them
+# when none are given), and the net that the loads then hang on is returned
+proc insert_clock_chain {net buffer count prefix x y {loads {}}} {
+  if {![llength $loads]} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  }
+  set driven $net
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [place_clock_cell ${prefix}_$index $buffer $x $y]
+    set output [clock_net ${prefix}_net_$index]
+    [$inst findITerm A] connect $driven
+    [$inst findITerm Y] connect $output
+    set driven $output
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $driven
+  }
+  return $driven
+}
+
+# Spine trunk. Each group {name x loads} gets a tap buffer on the spine at x,
+# which drives its loads. The trunk leaves the clock port, runs along the west
+# edge to the spine and then east along it to each tap in turn, with a
+# repeater every spacing um. Returns a dict from tap buffer to its loads.
+proc build_trunk {groups root_net spine_y repeater tap spacing} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  lassign [iterm_centre [lindex [$root_net getBTerms] 0]] from_x from_y
+  set trunk $root_net
+  set taps {}
+  set repeaters 0
+  foreach group [lsort -real -index 1 $groups] {
+    lassign $group name to_x loads
+    set to_y $spine_y
+    set rise [expr {abs($to_y - $from_y)}]
+    set length [expr {(abs($to_x - $from_x) + $rise) / double($units)}]
+    set steps [expr {int(ceil($length / $spacing))}]
+    for {set step 1} {$step < $steps} {incr step} {
+      set distance [expr {double($step) / $steps * $length * $units}]
+      if {$distance <= $rise} {
+        set x $from_x
+        set y [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]
+      } else {
+        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $rise)}]
+        set y $to_y
+      }
+      set inst [place_clock_cell clkbuf_trunk_$repeaters $repeater $x $y]
+      set next [clock_net clknet_trunk_$repeaters]
+      [$inst findITerm A] connect $trunk
+      [$inst findITerm Y] connect $next
+      set trunk $next
+      incr repeaters
+    }
+    set inst [place_clock_cell clkbuf_tap_$name $tap $to_x $to_y]
+    set branch [clock_net clknet_tap_$name]
+    [$inst findITerm A] connect $trunk
+    [$inst findITerm Y] connect $branch
+    foreach iterm $loads {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $branch
+    }
+    dict set taps $inst $loads
+    set from_x $to_x
+    set from_y $to_y
+  }
+  puts "Clock trunk: [dict size $taps] taps, $repeaters repeaters"
+  return $taps
+}
+
+# Register clock pins below a clock net, through buffers, inverters and clock
+# gates; hardened blocks are left out
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[string match BUF* [$master getName]] || [string match INV* [$master getName]] ||
+        ([string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK")} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend sinks {*}[clock_sinks [$output getNet]]
+        }
+      }
+      continue
+    }
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# Mean clock arrival over the pins that the clock reaches
+proc mean_arrival {iterms} {
+  set arrivals {}
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e5} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no clock arrival at any of [llength $iterms] pins"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc latest_arrival {iterms} {
+  set latest {}
+  foreach iterm $iterms {
+    set arrival [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+    if {$latest eq {} || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+# Delay buffers go in ahead of load pins of one net until the measured
+# arrival is within a step of the target. Each round adds half of what the
+# last measured delay per buffer says is missing, so the chain never
+# overshoots by much. measure is a command that returns the arrival. Returns
+# the number of buffers.
+proc pad_clock {iterms measure target buffer step prefix} {
+  set count 0
+  set per_buffer {}
+  estimate_parasitics -placement
+  set arrival [uplevel #0 $measure]
+  while {$target - $arrival >= $step} {
+    set gap [expr {$target - $arrival}]
+    set add [expr {$per_buffer eq {} ? 1 : max(1, int(floor(0.5 * $gap / $per_buffer)))}]
+    set first [lindex $iterms 0]
+    lassign [iterm_centre $first] x y
+    insert_clock_chain [$first getNet] $buffer $add ${prefix}_$count $x $y $iterms
+    incr count $add
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [uplevel #0 $measure]
+    set per_buffer [expr {max(1.0, ($arrival - $before) / $add)}]
+  }
+  puts [format "%s: %d delay buffers, at %.1f ps against %.1f" $prefix $count $arrival $target]
+  return $count
+}
