@@ -5,7 +5,6 @@ open_stage 5_2_fill.odb {slow fast} 1
 # DETAILED ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc [file join $reports route_drc.rpt] \
-  -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
   -save_guide_updates -verbose 1
 
 # Antenna repair on the routed nets, each round followed by another route
@@ -13,7 +12,6 @@ set rounds 0
 while {[check_antennas] && $rounds < 3} {
   repair_antennas
   detailed_route -output_drc [file join $reports route_drc.rpt] \
-    -bottom_routing_layer M2 -top_routing_layer $top_routing_layer \
     -save_guide_updates -verbose 1
   incr rounds
 }
