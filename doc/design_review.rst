@@ -82,7 +82,8 @@ are named by their ``+test=`` argument.
      - Event latency counts from the later of the reporter load and the edge
        at which the packet becomes next in order; the order wait is a figure
        of its own.
-     - latency netlist simulation (not run yet)
+     - ``make latency``: ingress 3 and 4 edges, event 3 and 2, on the top's
+       clock tree netlist with the slice's global-route netlist (15bdb84)
    * - R9
      - 69 mW of macros in 29,000 um2 is 2.4 W/mm2, and the top's grid would
        drop 1.9 to 4.0% against a 2.0% share.

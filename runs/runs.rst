@@ -152,3 +152,69 @@ placed standard-cell area (design area), macros excluded.
      -
      - not recorded
      - First clock tree and global route of the slice
+   * - 2026-12-21
+     - rex_slice
+     - RTL of 9b1bb95, flow of 15bdb84
+     - placement, chains stitched
+     - +3.5
+     - 0
+     - not judged
+     - no route
+     -
+     - 23,964
+     - Slice clock tree, global route and detailed route
+   * - 2026-12-21
+     - rex_slice
+     - 15bdb84 files
+     - clock tree, chains reordered
+     - -2.4
+     - -4.7
+     - -34.0
+     - no route
+     -
+     - 25,411
+     - Slice clock tree, global route and detailed route
+   * - 2026-12-21
+     - rex_slice
+     - 15bdb84 files, router not resistance aware
+     - global route, crashed in legalization after hold repair
+     - -183.3 after setup repair
+     - not recorded
+     - +15.0 before the crash
+     - 0
+     -
+     - not recorded
+     - Slice clock tree, global route and detailed route
+   * - 2026-12-21
+     - rex_slice
+     - 15bdb84
+     - global route
+     - -772.3
+     - -5,387
+     - +2.2
+     - 0 (38.3%)
+     -
+     - 25,637
+     - Slice clock tree, global route and detailed route
+   * - 2026-12-21
+     - chemung_rex
+     - 15bdb84, slice views of its clock tree
+     - placement
+     - -151.0
+     - -80,696
+     - not judged
+     - no route
+     -
+     - 346,532 with the slices
+     - Top placement and designed clock tree
+   * - 2026-12-21
+     - chemung_rex
+     - 15bdb84, slice views of its clock tree
+     - clock tree, trunk
+     - -295.4
+     - -158,486
+     - -0.4
+     - no route
+     -
+     - 347,756 with the slices, 10.6% SLVT
+     - Top placement and designed clock tree

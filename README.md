@@ -9,10 +9,11 @@ leave in packet order on a 64-bit valid/ready stream.
 
 <img src="runs/images/rex_slice_place.png" width="360" alt="placed slice">
 
-The design is **not signed off**. Both levels are placed, and the slice has
-been through its clock tree and global route. The flow has stages through
-detailed routing and GDS, but no run has reached them yet, so neither level
-has a GDS or a full `signoff run`.
+The design is **not signed off**. The slice has been through its clock tree
+and global route with timing repaired and is in detailed routing; the top has
+its designed clock trunk and is in global routing, on views of the slice's
+clock tree database. Neither level has a GDS or a full `signoff run` yet, and
+RTL freeze is not declared.
 
 ## Targets and results
 
@@ -21,15 +22,16 @@ whose files made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 44.75 | bench `workload`, 8088658 |
-| order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, 8088658 |
-| bench runs | 12 runs pass, under 40 s | 12 pass, 33.7 s (top) and 36.5 s (slice) | `signoff run --only bench`, 8088658 |
-| coverage | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage`, 8088658 |
-| mutants | 85% of 30, 70% of 20 in control | top 26 of 30 and 20 of 20; slice 27 of 30 and 19 of 20 | `signoff run --only mutants`, 8088658 |
-| placed slice WNS at SS | -45 ps or better | +4.4 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, 5bf62a3 |
-| placed top WNS at SS | -45 ps or better | -13.1 ps, TNS -50.8 ps (ideal clocks) | top placement on the views of the slice placed at 0557d78, flow of 5bf62a3 |
-| slice after the clock tree | setup and hold met | setup -45.9 ps, hold -62.1 ps | slice clock tree, 5bf62a3 |
-| slice global route | no overflow, timing met | no overflow; setup -286.6 ps after repair; detailed route not reached yet | slice global route, 5bf62a3 |
+| sustained throughput | at least 44.5 bytes a cycle | 44.75 | bench `workload`, 15bdb84 |
+| order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, 15bdb84 |
+| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, 15bdb84 |
+| coverage, in CI | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage`, 15bdb84 |
+| mutants | 85% of 30, 70% of 20 in control | both levels pass | `signoff run --only mutants`, 15bdb84 |
+| placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
+| slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
+| slice global route | no overflow, timing met | no overflow (38.3%); setup -772.3 ps (TNS -5,387 ps) on `spine_data` inputs into `u_ingress.in_data_q`, hold +2.2 ps | slice global route, 15bdb84 files |
+| placed top WNS at SS | -45 ps or better | -151.0 ps, TNS -80,696 ps | top placement on slice views from its clock tree, 15bdb84 |
+| top after the clock tree | setup and hold met | setup -295.4 ps, hold -0.4 ps, mean insertion 1,173 ps | top clock tree, 15bdb84 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
@@ -37,40 +39,40 @@ whose files made it.
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 56.0% placed | floorplan check, 5bf62a3 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | slice 7.2% after the clock tree, top 7.7% placed | slice clock tree and top placement |
-| ingress and event latency | 6 edges at most | not measured on a netlist yet | |
+| SLVT share | 32% at most | top 10.6% after the clock tree | top clock tree, 15bdb84 |
+| ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
-| scan shift, every chain | no broken chain | 4 of 4 (slice), 35 of 35 (top with slices) | `scripts/scan_shift.py` on the placed slice of 5bf62a3 and the placed top of 8088658 with chains |
-| control outputs after reset | none unknown | 7 of 7 known | `scripts/reset_xcheck.py` on the same placed netlists |
+| scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the same netlists |
+| control outputs after reset | none unknown | 7 of 7 known | `scripts/reset_xcheck.py` on the placed netlists of 8088658 |
 
 ## Open items
 
 - Sign-off: detailed routing, GDS and the full `signoff run` at both levels,
-  the top's clock tree, IR drop and flat timing are still to come. Repair at
-  the slice's global route was still running hold repair after 90 minutes.
-- After global route the slice misses setup by 287 ps at
-  `g_engine[2].u_engine.t2_byte_q[2]`, against +4.4 ps at placement. The
-  cause is not analysed yet.
-- The slice's clock tree leaves registers behind clock gates and those on the
-  free tree up to 120 ps apart at SS (400 to 522 ps), so hold repair stops with
-  misses of 62 ps and 11,041 hold buffers. A leaf-balancing step is the next
-  change to the clock script.
-- The slice's `rst_n` port fans out to every register inside the cycle that the
-  port budget leaves, and misses by 46 ps after the tree. A local reset register
-  in the slice is the planned RTL fix.
-- The top's stock clock tree reached a mean insertion of 1.9 ns over the 885 um
-  die in a trial, so the top needs a designed trunk along the spine before it is
-  routed.
+  IR drop and flat timing are still to come. The top runs on slice views from
+  the slice's clock tree database (`SLICE_VIEW_STAGE=4_cts`), which will be
+  replaced by the routed slice's views.
+- Slice global route: hold repair on placement estimates put chains of hold
+  buffers on `spine_data` inputs into `u_ingress.in_data_q`, which the
+  routed wires make up to 772 ps too slow for setup. A post-route repair stage
+  on the routed database is the planned fix; `runs/2026-12-21-slice-route.rst`.
+- Slice clock tree: the register tree and the clock gates' tree part at the
+  root, so OCV counts over their whole insertion, and hold repair stopped at
+  -34.0 ps. Register insertion spreads over 143 ps at SS.
+- Top clock: the trunk from the west pin balances the levels but makes the
+  mean insertion 1.17 ns, which costs about 110 ps of OCV on every path
+  between branches. A trunk fed at mid-spine is the next change. The top also
+  misses setup by 295 ps after the tree, mostly in the collector and on
+  `m_evt_ready`; `runs/2026-12-21-top-cts.rst`.
+- Synthesis merges the mid-die station's slice-reset register with the one in
+  `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
+  is unchanged (doc/bus_plan.rst).
 - Order held across slices behind one long job (design review S3, second part)
   gives 15.38 bytes a cycle; 16 packet slots a slice are too few, and about 52
-  would be needed. The fix is not made.
+  would be needed. The fix is not made, so RTL freeze is not declared.
 - The block is about 2.9 times the planned 224,000 cells. Most of each slice lies
   outside the engines (class maps, first-stage filter, staging), so no ENGINES
   value comes near the plan; see `runs/2026-12-20-engines.rst`.
-- Ingress and event latency are set by the spine stations in the RTL, but no
-  committed test measures them yet, on RTL or on a netlist.
-- Four top mutants and three slice mutants survive; `doc/verification.rst` says
-  why.
+- Mutant survivors at both levels are listed in `doc/verification.rst`.
 
 ## Layout of the repository
 
@@ -98,11 +100,15 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
 | `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`) and hand-off (database, DEF, netlist, SPEF, GDS) |
 | `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session |
-| `make chemung_rex-place` | the top through placement, with the finished slice's views |
+| `make chemung_rex-place` | the top through placement, with the finished slice's views (`SLICE_VIEW_STAGE=4_cts` takes views of the slice's clock tree database instead) |
+| `make LEVEL-cts`, `-grt`, `-fill`, `-route`, `-final` | the later stages of a level, each from the database of the one before |
 | `make scan-shift` | shifts a pattern through every chain of both finished levels |
 | `make reset-xcheck` | four-state reset of the finished top with its slices, no control output unknown |
+| `make latency` | ingress and event latency of every slice in simulation of the final netlists |
+| `make bus-report` | stations, repeaters and routed layers of every spine bus, for the bus plan |
+| `make -k signoff` | both levels to GDS, `signoff run` at each level and every project check (hours, outside CI) |
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
