@@ -37,13 +37,13 @@ whose files made it.
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
 | block cells | about 224,000 | about 646,700 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
-| slice utilization | 56% at RTL freeze | 56.0% placed | floorplan check, 5bf62a3 |
+| slice utilization | 56% at RTL freeze | 56.9% placed (die 204.3 x 207.4 um, 42,150 um2 of core) | floorplan check, RTL of 9b1bb95 placed with 15bdb84 files |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | top 10.6% after the clock tree | top clock tree, 15bdb84 |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
-| scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the same netlists |
-| control outputs after reset | none unknown | 7 of 7 known | `scripts/reset_xcheck.py` on the placed netlists of 8088658 |
+| scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
+| control outputs after reset | none unknown | 7 of 7 known from 64 to 127 cycles after reset | `scripts/reset_xcheck.py` on the same two netlists |
 
 ## Open items
 
