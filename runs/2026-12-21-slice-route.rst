@@ -110,7 +110,8 @@ A repair round on the routed database, with setup repair allowed to remove
 or resize hold buffers, comes next.
 
 Fill placed 120,666 cells. Detailed routing was started on this database
-(10 threads).
+(10 threads) and was still in its first pass, with 36,419 violations at 90%,
+after 80 minutes, when the session ended.
 
 What was not checked
 --------------------

@@ -73,3 +73,6 @@ insertion 1.2 ns, because the east columns wait for the whole trunk and
 everything else is padded to them. A trunk fed at the die's centre (an H-tree
 from mid-spine) would reach every tap in about 400 ps. That, and the
 collector's placement, are the next changes. SLVT is 10.6% of cells.
+
+Global route of this tree (d44bbfb files) was started and was still in its
+overflow iterations (the ninth of 50) an hour later, when the session ended.

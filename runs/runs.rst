@@ -218,3 +218,25 @@ placed standard-cell area (design area), macros excluded.
      -
      - 347,756 with the slices, 10.6% SLVT
      - Top placement and designed clock tree
+   * - 2026-12-21
+     - rex_slice
+     - d44bbfb
+     - detailed route, first pass at 90% when the session ended
+     -
+     -
+     -
+     -
+     - 36,419 in the first pass
+     -
+     - Slice clock tree, global route and detailed route
+   * - 2026-12-21
+     - chemung_rex
+     - d44bbfb, slice views of its clock tree
+     - global route, in its overflow iterations when the session ended
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - Top placement and designed clock tree

@@ -10,10 +10,11 @@ leave in packet order on a 64-bit valid/ready stream.
 <img src="runs/images/rex_slice_place.png" width="360" alt="placed slice">
 
 The design is **not signed off**. The slice has been through its clock tree
-and global route with timing repaired and is in detailed routing; the top has
-its designed clock trunk and is in global routing, on views of the slice's
-clock tree database. Neither level has a GDS or a full `signoff run` yet, and
-RTL freeze is not declared.
+and global route with timing repaired, and the top has its designed clock
+trunk, on views of the slice's clock tree database. Detailed routing of the
+slice and global routing of the top were started but have not finished, so
+neither level has a GDS or a full `signoff run` yet, and RTL freeze is not
+declared.
 
 ## Targets and results
 
