@@ -169,8 +169,8 @@ unchanged. About 52 slots per slice are therefore needed behind a 750-byte job.
 Coverage
 --------
 
-The sign-off coverage check runs the twelve runs on each level. The figures
-are for the RTL of commit 71dd2f8.
+The sign-off coverage check runs the twelve runs on each level, and CI runs it
+at both levels. The figures are for the RTL of commit 15bdb84.
 
 .. list-table::
    :header-rows: 1
@@ -179,10 +179,10 @@ are for the RTL of commit 71dd2f8.
      - lines
      - branches
    * - top
-     - 99.81% (1,042 of 1,044)
-     - 99.80% (495 of 496)
+     - 99.81% (1,048 of 1,050)
+     - 99.80% (497 of 498)
    * - slice
-     - 100% (668 of 668)
+     - 100% (671 of 671)
      - 100% (308 of 308)
 
 The test-mode arms of the reset synchronizers and of the stretch are reached
@@ -239,3 +239,39 @@ of 30 and 20 of 20. The survivors left are:
 
 The slice survivors show only as lost speed or need a hidden fragment that no
 rule set of the runs has, and are listed as weaknesses of the bench.
+
+Netlist checks
+--------------
+
+Four scripts of our own cover what the sign-off command does not. Each takes
+an OpenROAD database or a Verilog netlist of the top, with the slice's under
+it, and exits 1 on any miss or on anything it cannot run or read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - what it checks
+     - seen failing on
+   * - ``scan_shift.py``
+     - a pattern shifts through every chain with the length of its report
+       (Verilator)
+     - a cut chain
+   * - ``reset_xcheck.py``
+     - no control output is unknown after reset (Icarus, four states)
+     - a port without reset
+   * - ``latency.py``
+     - ingress and event latency of every slice, at most 6 edges, with one
+       matching packet to each slice (Verilator)
+     - a slice netlist with ``evt_valid`` cut, which loses all 8 packets
+   * - ``bus_report.py``
+     - every spine bus bit reaches its register through repeaters, with no
+       bit through a slice, and its routed wire by layer
+     - a cut repeater and a malformed DEF line (``tests/cases/bus_report``)
+
+On commit 15bdb84, with the top's clock tree netlist and the slice's
+global-route netlist, 35 of 35 chains shifted, the 7 control outputs were
+known from 64 cycles after reset, and ingress took 3 edges for columns 0 and 1
+and 4 for columns 2 and 3, events 3 and 2. No final netlist has been checked
+yet. The latency check has not been seen to fail on a latency over 6, only
+on lost packets.
