@@ -79,7 +79,7 @@ whose files made it.
 
 | path | contents |
 |---|---|
-| `doc/` | specification, interface, design review table |
+| `doc/` | specification, interface, bus plan, verification notes, design review table |
 | `rtl/` | SystemVerilog: `lib/` wrappers, `slice/` the slice, `top/` the top |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, rule compiler and vector generator |
