@@ -3,6 +3,18 @@ source [file join flow $::env(LEVEL) setup.tcl]
 open_stage 4_cts.odb {slow fast} 1
 set_dont_use $dont_use
 
+# A level may add steps of its own before routing and replace the hold repair
+# (flow/LEVEL/grt_hooks.tcl)
+proc grt_prepare {} {}
+proc grt_repair_hold {} {
+  repair_timing -hold -hold_margin $::hold_margin
+}
+set hooks [file join flow $::env(LEVEL) grt_hooks.tcl]
+if {[file exists $hooks]} {
+  source $hooks
+}
+grt_prepare
+
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
@@ -22,7 +34,7 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 global_route -start_incremental
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin
+grt_repair_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $reports grt_congestion_repair.rpt]
 estimate_parasitics -global_routing
