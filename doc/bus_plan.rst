@@ -2,7 +2,8 @@ Spine bus plan
 ==============
 
 The spine is the 60.48 um channel between the north and south slice rows. It
-runs the whole 884.7 um width of the top. Ingress, the register block and the
+runs the whole width of the top (884.7 um in the placement that this plan was
+traced on, 905.5 um since the east region was widened). Ingress, the register block and the
 reset logic sit at its west end and the collector at its east end. Every spine
 bus leaves a register, crosses the channel on wire and repeaters alone and is
 taken by a register at the far end. A bus that would cross most of the die in

@@ -110,14 +110,26 @@ them. At the top, the tree builder clocks the top's own registers with the
 slices' pins detached. A trunk then runs from the ``clk`` pin along the west
 edge to the spine and east along it, with a repeater every 100 um and one tap
 buffer for each column, which drives the clock pins of that column's north and
-south slices. Early taps get delay buffers up to the latest one. The slice's
+south slices. Long clock wires are buffered before the taps are measured, and
+early taps get delay buffers up to the latest one; the trunk, the taps and
+their delay chains are then kept from any later repair. The slice's
 registers lie its own mean insertion delay behind its ``clk`` pin (the figure
 comes with its timing views), and the top's tree is delayed at its root by
 what it takes to meet them, so the slice's registers and the top's are clocked
 together and the port budgets hold on both sides. ``axil_clk`` is balanced to
 ``clk`` by delay buffers at its root, because its tree is far smaller.
 Registers on port paths must lie within 5% of
-the period (44 ps) of their clock's mean arrival.
+the period (44 ps) of their clock's mean arrival. At the top, every register
+that a data port reaches, or that reaches one, and whose clock comes more than
+50 ps before the mean gets delay buffers at its clock pin up to the mean; the
+flow does not yet move registers that come late, nor those between 44 and
+50 ps early.
+
+Hold is repaired with the platform's delay cells (``HB1xp67`` to
+``HB4xp67``) freed for that repair alone. In the slice, the clock tree stage's
+hold buffers are taken out at global route and hold is repaired again before
+the first routing pass, so that the router places every hold cell in its
+congestion passes.
 
 Resets are ``rst_n`` (``clk``) and ``axil_rst_n`` (``axil_clk``), both active low
 and asynchronous at the pins. Every flop behind them resets synchronously,
@@ -604,17 +616,23 @@ pitches. The VSS grid is offset from the VDD grid by half a pitch in both
 directions, so every VSS bump lies between four VDD bumps. Each bump lands on
 an M9 strap of its own net and is modelled as a 16 um pad that feeds the strap
 at its centre and at 7 um either side along it. The outermost bumps keep at
-least half a pitch from the die edge, which gives 220 VDD and 190 VSS bumps on
-the 884.7 x 476.3 um die (``scripts/bumps.py`` writes them for the sign-off
-IR check).
+least half a pitch from the die edge (``scripts/bumps.py`` writes them from
+the final database for the sign-off IR check). The committed set, 220 VDD and
+190 VSS bumps, was written for the 884.7 x 476.3 um die of the first floorplan
+and is written again once the 905.5 um die is routed.
 
 Floorplan
 ---------
 
 The spine runs east-west through the middle of the top, with four slices north
 (R0) and four mirrored slices south (MX). Ingress and the AXI4-Lite slave sit in
-the west region, the collector and output in the east region. Plain channels
-between slices in a row are at most 10 um. Slice pins sit on the spine edge
+the west region, the collector and output in the east region. The east
+region is 41.5 um wide, twice the least region width, with its cells planned
+at 35% utilization in a block centred on the spine, which makes the die
+905.5 x 476.3 um. At half that width and 50%, the collector filled its part of
+the region to 70% and global routing was still clearing overflow after 33
+minutes (runs/2026-12-21-top-route.rst). Plain channels between slices in a
+row are at most 10 um. Slice pins sit on the spine edge
 (south in R0, north in MX) on vertical layers (M5), in the order of the spine
 buses. The slice width and every x position are multiples of the common pitch of
 the site and of M5; its height is an even number of rows and a multiple of the

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib clock.tcl]
 source [file join [file dirname [info script]] .. lib trunk.tcl]
 source [file join [file dirname [info script]] .. lib scan.tcl]
 source [file join [file dirname [info script]] .. lib reorder.tcl]
+source [file join [file dirname [info script]] .. lib hold.tcl]
 
 open_stage 3_place.odb {slow fast}
 set_dont_use $dont_use
@@ -60,6 +61,10 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -clk_nets [join $tree_nets " "]
 set_propagated_clock [all_clocks]
+# Long clock wires are buffered now, ahead of the balance: buffered after it,
+# the trunk's segments gained up to five BUFx16f each, which moved every tap
+# but its own and left hold misses of 600 ps (runs/2026-12-21-top-route.rst)
+repair_clock_nets
 
 # BALANCE
 # The slices' registers lie their own mean latency behind the clk pin, which
@@ -91,7 +96,26 @@ dict for {tap offset} $reach {
 }
 pad_clock [lmap iterm [[$block findNet axil_clk] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] \
   {register_mean_arrival axil_clk} [register_mean_arrival clk] $delay_buffer 5 clkbuf_delay_axil_clk
-repair_clock_nets
+
+# PORT REGISTERS
+# The collector's output register came 225 ps before the mean after the
+# first trunk, and the m_evt_ready path lost that much (runs/2026-12-21-top-cts.rst)
+pad_port_registers clk $port_register_ports $port_register_threshold $delay_buffer
+# The trunk, the taps and their delay chains now keep their cells: repair
+# must not buffer or resize them
+set balanced {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_(trunk|tap|pad|port|delay)} [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+        dict set balanced [$net getName] 1
+      }
+    }
+  }
+}
+set_dont_touch [get_nets [dict keys $balanced]]
+puts "clock nets kept as balanced: [dict size $balanced]"
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 estimate_parasitics -placement
@@ -113,7 +137,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_with_delay_cells $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect

@@ -28,7 +28,7 @@ set slice_width [expr {double([$slice_master getWidth]) / $units}]
 set slice_height [expr {double([$slice_master getHeight]) / $units}]
 set core_height [expr {2 * $slice_height + $spine_channel}]
 set west_width [snap_up [expr {max($west_area / $region_utilization / $core_height, $min_region_width)}] $x_pitch]
-set east_width [snap_up [expr {max($east_area / $region_utilization / $core_height, $min_region_width)}] $x_pitch]
+set east_width [snap_up [expr {max($east_area / $east_utilization / $core_height, $east_min_width)}] $x_pitch]
 set width [expr {$west_width + 4 * $slice_width + 3 * $slice_channel + $east_width}]
 set height [expr {$core_height + 2 * $core_margin}]
 
@@ -65,7 +65,7 @@ check_macros 0 $slice_orientations
 # region utilization. Left free, the placer pulls them toward the slices and
 # the counters in the west. Spread over the whole edge, the release logic
 # between the eight FIFO heads has wires of 100 um and more.
-set east_height [snap_up [expr {$east_area / $region_utilization / $east_width}] $row_height]
+set east_height [snap_up [expr {$east_area / $east_utilization / $east_width}] $row_height]
 set east_bottom [snap_down [expr {($height - $east_height) / 2}] $row_height]
 set region [odb::dbRegion_create $block east]
 $region setRegionType INCLUSIVE

@@ -22,6 +22,14 @@ set slice_orientations {R0 MX}
 set north_slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set south_slices {u_slice4 u_slice5 u_slice6 u_slice7}
 set east_pattern {u_collector*}
+# The collector is the densest logic of the top and takes the eight event buses
+# at the spine's east end. Its region is two region widths wide and planned at
+# a lower utilization: at one width and 0.5, the placed and repaired collector
+# filled its bins to 70% and the routing estimate overflowed at the spine's
+# east end and across the corners of slices 3 and 7
+# (runs/2026-12-21-top-route.rst).
+set east_min_width 41.472
+set east_utilization 0.35
 
 # Ports by edge, each list north to south in the order of the interface
 set west_pins {
@@ -59,6 +67,13 @@ set tap_buffer BUFx8_ASAP7_75t_L
 set trunk_spacing 100
 set band_width 110
 set delay_buffer BUFx4f_ASAP7_75t_L
+# data ports whose registers are clocked near the mean arrival, and how early
+# a register may be before it gets delay buffers (ps)
+set port_register_ports {
+  s_axis_tvalid s_axis_tready s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tuser
+  m_evt_valid m_evt_ready m_evt_data
+}
+set port_register_threshold 50
 set hold_margin 15
 
 # ROUTING

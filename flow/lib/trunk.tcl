@@ -169,3 +169,100 @@ proc pad_clock {iterms measure target buffer step prefix} {
   puts [format "%s: %d delay buffers, at %.1f ps against %.1f" $prefix $count $arrival $target]
   return $count
 }
+
+# Port registers. The tree builder balances gated against free branches only
+# coarsely, so a free register at a port can sit well before the registers'
+# mean arrival, from which the port budgets count. Every register that an
+# input port reaches, or that reaches an output port, and whose clock comes
+# more than threshold ps before the mean of clock, gets delay buffers ahead
+# of its clock pin, one chain for each clock net, up to that mean. All chains
+# grow together, by half of what each one still misses, with one parasitic
+# estimate a round. Returns the number of buffers.
+proc pad_port_registers {clock ports threshold buffer} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[regsub {\[\d+\]$} [get_name $port] {}] in $ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[regsub {\[\d+\]$} [get_name $port] {}] in $ports} {
+      lappend outputs $port
+    }
+  }
+  # timing arcs alone stop at the clock gates' enables; all arcs reach
+  # every register
+  set cells {}
+  if {[llength $inputs]} {
+    foreach cell [get_fanout -from $inputs -endpoints_only -flat -only_cells -trace_arcs all] {
+      lappend cells [sta::sta_to_db_inst $cell]
+    }
+  }
+  if {[llength $outputs]} {
+    foreach cell [get_fanin -to $outputs -startpoints_only -flat -only_cells -trace_arcs all] {
+      lappend cells [sta::sta_to_db_inst $cell]
+    }
+  }
+  set block [ord::get_db_block]
+  puts "port registers: [llength $inputs] inputs, [llength $outputs] outputs, [llength [lsort -unique $cells]] cells"
+  estimate_parasitics -placement
+  set mean [register_mean_arrival $clock]
+  set early [dict create]
+  set registers 0
+  foreach inst [lsort -unique $cells] {
+    if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
+      continue
+    }
+    incr registers
+    if {[pin_arrival $clock_pin] < $mean - $threshold} {
+      dict lappend early [[$clock_pin getNet] getName] $clock_pin
+    }
+  }
+  set arrival [dict create]
+  set per_buffer [dict create]
+  set first_arrival [dict create]
+  dict for {net iterms} $early {
+    dict set arrival $net [mean_arrival $iterms]
+    dict set first_arrival $net [mean_arrival $iterms]
+  }
+  set count 0
+  for {set round 0} {$round < 10} {incr round} {
+    set added [dict create]
+    set group 0
+    dict for {net iterms} $early {
+      incr group
+      set gap [expr {$mean - [dict get $arrival $net]}]
+      if {$gap < 5} {
+        continue
+      }
+      set add [expr {[dict exists $per_buffer $net] ? max(1, int(floor(0.5 * $gap / [dict get $per_buffer $net]))) : 1}]
+      set first [lindex $iterms 0]
+      lassign [iterm_centre $first] x y
+      insert_clock_chain [$first getNet] $buffer $add clkbuf_port_${group}_$round $x $y $iterms
+      dict set added $net $add
+      incr count $add
+    }
+    if {![dict size $added]} {
+      break
+    }
+    estimate_parasitics -placement
+    dict for {net add} $added {
+      set now [mean_arrival [dict get $early $net]]
+      dict set per_buffer $net [expr {max(1.0, ($now - [dict get $arrival $net]) / $add)}]
+      dict set arrival $net $now
+    }
+  }
+  dict for {net iterms} $early {
+    puts [format "port registers on %s: %d, from %.1f to %.1f ps" $net [llength $iterms] \
+      [dict get $first_arrival $net] [dict get $arrival $net]]
+  }
+  set padded [tcl::mathop::+ 0 {*}[lmap {net iterms} $early {llength $iterms}]]
+  puts [format "port registers: %d, %d of them more than %.0f ps before the mean of %.1f ps, %d delay buffers" \
+    $registers $padded $threshold $mean $count]
+  return $count
+}

@@ -1,0 +1,101 @@
+Top: wider east region, trunk balanced after its repair, global route
+=====================================================================
+
+The top's stages in this record ran on slice views written from the slice's
+clock tree database (``SLICE_VIEW_STAGE=4_cts``, slow-view latency 461.2 ps),
+from the top's synthesized netlist of 15bdb84, at 4 threads unless stated.
+The two trial runs below ran in build folders of their own
+(``build/flow_top2``, ``build/flow_top3``) with the stage scripts called in
+order, so that the top of runs/2026-12-21-top-cts.rst stayed in ``build/flow``
+until they were judged.
+
+First global route stopped
+--------------------------
+
+Global route of the top of runs/2026-12-21-top-cts.rst (east region 20.7 um
+wide) ran its overflow passes for 33 minutes and was stopped at pass 9 of 50,
+as it had been at the end of the session before. A routing-demand map (RUDY)
+of that clock tree database read over 100% along the spine's centre line
+from column 1 east and over the whole east end of the spine, and across the
+corners of slices 3 and 7 beside the collector. Cell area in 20 x 20 um bins
+was 65 to 70% in every bin of the east region from y = 180 to 300 um, while
+the spine's own cells filled only the band from 220 to 240 um, at about 30%.
+
+Wider east region
+-----------------
+
+The east region now has a width and a utilization of its own
+(``east_min_width`` 41.472 um, ``east_utilization`` 0.35, in
+``flow/chemung_rex/setup.tcl``). The outline grows from 884.736 to
+905.472 um; the west region, channels and slices are unchanged. Placement
+(``build/flow_top2``, 1,031 s):
+
+.. code-block:: text
+
+   worst slack max -5.07
+   tns max -5.07
+   Design area 344752 um^2 80% utilization.
+
+against -151.0 ps and -80,696 ps before. Routing-demand maps of the two
+clock tree databases (the second try below), drawn the same way:
+
+.. image:: images/chemung_rex_rudy_east20.png
+   :width: 400
+
+.. image:: images/chemung_rex_rudy_east41.png
+   :width: 400
+
+The first (east region 20.7 um) is red along the spine's centre from column 1
+east and over the east end; the second (41.5 um) stays under about 80% along
+the spine but for a spot at column 0 and the two corners where the spine meets
+the collector.
+
+Clock tree in two tries
+-----------------------
+
+Two changes went into the top's clock tree stage:
+
+- Port registers (``pad_port_registers`` in ``flow/lib/trunk.tcl``): every
+  register that a data port reaches, or that reaches one, and whose clock
+  comes more than 50 ps before the registers' mean, gets delay buffers at its
+  clock pin up to that mean. The specification allows 44 ps (5% of the
+  period), so registers between 44 and 50 ps early are not padded; that is a
+  known gap of this setting.
+- Hold repair uses the delay cells, as in the slice (``flow/lib/hold.tcl``).
+
+The first try (``build/flow_top2``, 3,417 s) buffered long clock wires after
+the taps were padded. The repair put up to five ``BUFx16f`` on trunk
+segments, which moved every tap but its own: the slowest trunk input rose to
+1,295 ps, the mean insertion to 1,778 ps, and the tree stage ended at setup
+-545.3 ps (TNS -494,517 ps) and hold -615.9 ps (``s_axis_tkeep[29]`` into
+``u_ingress.in_keep[29]``). It was not routed.
+
+The stage now buffers long clock wires before it measures the taps, and sets
+every net of the trunk, the taps and the delay chains dont_touch once they are
+balanced (419 nets). The second try (``build/flow_top3``, 3,919 s):
+
+.. code-block:: text
+
+   Clock trunk: 13 taps, 3 repeaters
+   clkbuf_tap_column_7: input 567.2 ps, registers 1096.5 ps
+   port registers: 715, 41 of them more than 50 ps before the mean of 1093.2 ps, 38 delay buffers
+   clock nets kept as balanced: 419
+   clk       registers late    8142 pins  insertion   999.8 to  1161.2 ps, mean  1107.2, spread  161.5
+   clk       macros    late       8 pins  insertion   620.7 to   637.6 ps, mean   628.9, spread   16.9
+   axil_clk  registers late     131 pins  insertion  1128.0 to  1163.3 ps, mean  1137.3, spread   35.3
+
+The slices' clock pins (``macros``) at 628.9 ps and the view's 461.2 ps put
+their registers at 1,090 ps, 17 ps before the top's mean. After repair:
+
+.. code-block:: text
+
+   worst slack max -91.76
+   worst slack min -58.34
+   tns max -4231.69
+   Design area 345724 um^2 80% utilization.
+
+Setup misses are in ingress (``u_ingress.in_select`` through the dealing
+logic, 24 cells deep); the hold miss is a shift link into
+``u_ingress.spine_data[390]``. Cells by threshold: LVT 50.4%, RVT 41.5%,
+SLVT 8.1%. The chains were reordered by leaf (leaf changes 3,224 to 542 and
+3,039 to 569; chain wire 10,046 to 34,036 um and 9,939 to 74,059 um).
