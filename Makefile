@@ -17,7 +17,7 @@ all: rex_slice
 help:
 	@echo "Stages, in order, for LEVEL = rex_slice or chemung_rex:"
 	@echo "  LEVEL-synth LEVEL-sdc LEVEL-floorplan LEVEL-pdn LEVEL-scan LEVEL-place"
-	@echo "  LEVEL-cts LEVEL-grt LEVEL-fill LEVEL-route LEVEL-final"
+	@echo "  LEVEL-cts LEVEL-grt LEVEL-route LEVEL-fill LEVEL-eco LEVEL-final"
 	@echo "  rex_slice-views (abstract and timing views of the slice for the top)"
 	@echo "  LEVEL (constraint check and placement), clean-LEVEL"
 	@echo "  scan-shift reset-xcheck latency (checks on the final netlists)"
@@ -31,13 +31,15 @@ rex_slice_PARAMS := ENGINES=$(ENGINES)
 rex_slice_BLACKBOXES :=
 rex_slice_VIEWS :=
 rex_slice_CTS_LIB :=
+rex_slice_GRT_LIB :=
 
 # The top parses the slice's RTL but keeps rex_slice as a black box
 chemung_rex_DIR := $(BUILD)/chemung_rex
 chemung_rex_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/slice/*.sv))
 chemung_rex_PARAMS :=
 chemung_rex_BLACKBOXES := rex_slice
-chemung_rex_CTS_LIB := flow/lib/trunk.tcl
+chemung_rex_CTS_LIB := flow/lib/trunk.tcl flow/lib/hold.tcl
+chemung_rex_GRT_LIB := flow/lib/hold.tcl
 chemung_rex_VIEWS := $(addprefix $(BUILD)/rex_slice/views/,rex_slice.lef rex_slice_slow.lib rex_slice_typical.lib rex_slice_fast.lib)
 
 CLOCK_PERIOD_PS := 888.9
@@ -72,14 +74,15 @@ $(1)-scan: $$($(1)_DIR)/2_3_scan.odb
 $(1)-place: $$($(1)_DIR)/3_place.odb $$($(1)_DIR)/reports/3_place.png
 $(1)-cts: $$($(1)_DIR)/4_cts.odb
 $(1)-grt: $$($(1)_DIR)/5_1_grt.odb
-$(1)-fill: $$($(1)_DIR)/5_2_fill.odb
-$(1)-route: $$($(1)_DIR)/5_route.odb
+$(1)-route: $$($(1)_DIR)/5_2_route.odb
+$(1)-fill: $$($(1)_DIR)/5_3_fill.odb
+$(1)-eco: $$($(1)_DIR)/5_4_eco.odb
 $(1)-final: $$($(1)_DIR)/6_final.odb $$($(1)_DIR)/6_final.gds $$($(1)_DIR)/reports/6_final.png
 $(1): $(1)-sdc $(1)-place
 clean-$(1):
 	rm -rf $$($(1)_DIR)
 .PHONY: $(1) $(1)-synth $(1)-sdc $(1)-floorplan $(1)-pdn $(1)-scan $(1)-place clean-$(1)
-.PHONY: $(1)-cts $(1)-grt $(1)-fill $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-fill $(1)-eco $(1)-final
 
 $$($(1)_DIR)/stamps/synth: flow/synth/synth.tcl flow/lib/platform.tcl $$($(1)_RTL) FORCE
 	$$(call stamp,$$($(1)_PARAMS) blackboxes=$$($(1)_BLACKBOXES))
@@ -125,22 +128,27 @@ $$($(1)_DIR)/stamps/cts: flow/$(1)/cts.tcl flow/lib/clock.tcl flow/lib/scan.tcl 
 $$($(1)_DIR)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_openroad,$(1),cts)
 
-$$($(1)_DIR)/stamps/grt: flow/lib/grt.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/4_cts.odb FORCE
+$$($(1)_DIR)/stamps/grt: flow/lib/grt.tcl $$(wildcard flow/$(1)/grt_hooks.tcl) $$($(1)_GRT_LIB) flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/4_cts.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
-$$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
+$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
 	$$(call stamp)
-$$($(1)_DIR)/5_2_fill.odb: $$($(1)_DIR)/stamps/fill
-	$$(call run_openroad,$(1),fill)
-
-$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_2_fill.odb FORCE
-	$$(call stamp)
-$$($(1)_DIR)/5_route.odb: $$($(1)_DIR)/stamps/route
+$$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run_openroad,$(1),route)
 
-$$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_route.odb FORCE
+$$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_2_route.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/5_3_fill.odb: $$($(1)_DIR)/stamps/fill
+	$$(call run_openroad,$(1),fill)
+
+$$($(1)_DIR)/stamps/eco: flow/lib/eco.tcl flow/lib/hold.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_3_fill.odb FORCE
+	$$(call stamp)
+$$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/stamps/eco
+	$$(call run_openroad,$(1),eco)
+
+$$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
 	$$(call run_openroad,$(1),final)

@@ -1,14 +1,11 @@
 source [file join flow $::env(LEVEL) setup.tcl]
 
-open_stage 5_1_grt.odb {slow fast} 1
-
-# ANTENNAS
-repair_antennas -iterations 5
+open_stage 5_2_route.odb {slow fast} 1
 
 # FILL
-# Fill and decap go in before detailed routing, so the router sees them. Each
-# threshold flavour has its own implant, and the placer fills a gap beside a
-# cell with fill of the same flavour.
+# Fill and decap go in after detailed routing, in the gaps that the routed
+# cells leave. Each threshold flavour has its own implant, and the placer
+# fills a gap beside a cell with fill of the same flavour.
 set fill_masters {}
 foreach cell $fill_cells {
   foreach flavour {R L SL} {
@@ -19,4 +16,4 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-save_stage 5_2_fill.odb
+save_stage 5_3_fill.odb

@@ -1,7 +1,7 @@
 source [file join flow $::env(LEVEL) setup.tcl]
 source [file join flow lib clock.tcl]
 
-open_stage 5_route.odb {slow fast} 1
+open_stage 5_4_eco.odb {slow fast} 1
 
 # HAND-OFF
 # Database and DEF are written before extraction, which drops the router's

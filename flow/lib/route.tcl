@@ -1,20 +1,17 @@
 source [file join flow $::env(LEVEL) setup.tcl]
 
-open_stage 5_2_fill.odb {slow fast} 1
+open_stage 5_1_grt.odb {slow fast} 1
 
 # DETAILED ROUTE
+# Fill and decap go in after routing, as in the platform's own flow, so that
+# the router has no first-metal shapes of theirs to keep clear of
+# (runs/2026-12-21-slice-signoff.rst).
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc [file join $reports route_drc.rpt] \
   -save_guide_updates -verbose 1
 
-# Antenna repair on the routed nets, each round followed by another route
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route -output_drc [file join $reports route_drc.rpt] \
-    -save_guide_updates -verbose 1
-  incr rounds
-}
+# The platform has no antenna diode cell (repair_antennas stops with GRT-0246),
+# so antennas are only checked here and judged at sign-off
 check_antennas -report_file [file join $reports route_antennas.txt]
 
-save_stage 5_route.odb
+save_stage 5_2_route.odb

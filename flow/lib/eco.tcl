@@ -1,0 +1,95 @@
+source [file join flow $::env(LEVEL) setup.tcl]
+source [file join flow lib hold.tcl]
+
+# POST-ROUTE REPAIR
+# Timing is repaired on the routed database with its extracted wires. Only
+# cells that repair adds, resizes or moves are placed again, and only their
+# nets are routed again; every other wire stays as the router left it.
+open_stage 5_3_fill.odb {slow fast} 1
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+define_process_corner -ext_model_index 0 X
+proc extract_routed {name} {
+  global results platform_dir
+  extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  write_spef [file join $results $name.spef]
+  read_spef [file join $results $name.spef]
+}
+
+proc placement_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+extract_routed 5_3_fill
+set setup_before [sta::worst_slack_cmd max]
+set hold_before [sta::worst_slack_cmd min]
+puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports eco_paths_before.txt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports eco_hold_paths_before.txt]
+
+set rounds 0
+if {$setup_before < 0 || $hold_before < 0} {
+  set before [placement_state]
+  set fill_masters {}
+  foreach cell $fill_cells {
+    foreach flavour {R L SL} {
+      lappend fill_masters [regsub {_R$} $cell _$flavour]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  repair_hold_with_delay_cells 0
+  detailed_placement
+
+  # Wires of every net on a cell that is new, resized or moved go, so that the
+  # router connects those nets again
+  set after [placement_state]
+  set touched {}
+  dict for {name state} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      set inst [$block findInst $name]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && $net ne "" && ![$net isSpecial]} {
+          dict set touched [$net getName] $net
+        }
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && $wire ne ""} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "cells changed: [expr {[dict size $after] - [dict size $before]}] added, nets routed again: [dict size $touched]"
+  global_route -end_incremental
+  detailed_route -output_drc [file join $reports eco_drc.rpt] -save_guide_updates -verbose 1
+  filler_placement $fill_masters
+  global_connect
+  check_antennas -report_file [file join $reports eco_antennas.txt]
+  incr rounds
+  extract_routed 5_4_eco
+}
+
+# REPORTS
+set handle [open [file join $reports eco.txt] w]
+puts $handle [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts $handle [format "after %d repair rounds: setup %.1f ps, hold %.1f ps" $rounds \
+  [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+close $handle
+report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports eco_paths.txt]
+report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports eco_hold_paths.txt]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+
+save_stage 5_4_eco.odb

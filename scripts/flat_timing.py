@@ -1,0 +1,88 @@
+"""Flat timing of both levels in OpenSTA, against each level's own sign-off.
+
+Runs scripts/flat_timing.tcl for every mode and corner, on the sign-off output
+folders of chemung_rex and rex_slice, and writes a table of worst setup and
+hold slack, flat and per level, with the difference.
+"""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+MODES = ("func", "shift")
+CORNERS = {"SS": "slow", "FF": "fast"}
+KEYS = ("setup_wns", "hold_wns", "setup_tns", "hold_tns")
+
+
+def run_corner(args, mode, corner, out):
+    report = out / f"flat_{mode}_{corner}.txt"
+    env = {
+        "CORNER": corner,
+        "MODE": mode,
+        "TOP_OUT": str(args.top),
+        "SLICE_OUT": str(args.slice),
+        "REPORT": str(report),
+        "PATH": "/usr/local/bin:/usr/bin:/bin",
+        "FLOW_HOME": args.flow_home,
+    }
+    log = out / f"flat_{mode}_{corner}.log"
+    with open(log, "w") as handle:
+        result = subprocess.run(
+            [args.sta, "-exit", "-no_init", "-no_splash", "scripts/flat_timing.tcl"],
+            env=env, stdout=handle, stderr=subprocess.STDOUT, timeout=args.timeout,
+        )
+    if result.returncode != 0 or not report.exists():
+        sys.exit(f"sta failed for {mode} {corner}, see {log}")
+    figures = {}
+    for line in report.read_text().splitlines()[1:5]:
+        match = re.fullmatch(r"(\w+) (-?[\d.]+)", line.strip())
+        if not match or match.group(1) not in KEYS:
+            sys.exit(f"{report}: cannot read '{line}'")
+        figures[match.group(1)] = float(match.group(2))
+    if set(figures) != set(KEYS):
+        sys.exit(f"{report}: missing figures")
+    return figures
+
+
+def level_figure(folder, name):
+    report = json.loads((folder / "report.json").read_text())
+    figures = report.get("figures", {})
+    if name not in figures:
+        sys.exit(f"{folder}/report.json has no figure {name}")
+    return 1000.0 * float(figures[name])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", type=Path, required=True, help="sign-off folder of chemung_rex")
+    parser.add_argument("--slice", type=Path, required=True, help="sign-off folder of rex_slice")
+    parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--sta", default="sta")
+    parser.add_argument("--flow-home", default="/opt/orfs/flow")
+    parser.add_argument("--timeout", type=int, default=1800)
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+
+    rows = []
+    for mode in MODES:
+        for corner, role in CORNERS.items():
+            flat = run_corner(args, mode, corner, args.out)
+            for check in ("setup", "hold"):
+                top = level_figure(args.top, f"{check}_slack_{mode}_{corner}_ns")
+                slice_ = level_figure(args.slice, f"{check}_slack_{mode}_{corner}_ns")
+                own = min(top, slice_)
+                rows.append((mode, corner, check, flat[f"{check}_wns"], top, slice_, flat[f"{check}_wns"] - own))
+
+    lines = [f"{'mode':6} {'corner':6} {'check':6} {'flat':>9} {'top':>9} {'slice':>9} {'flat - worse level':>19}"]
+    for mode, corner, check, flat, top, slice_, difference in rows:
+        lines.append(f"{mode:6} {corner:6} {check:6} {flat:9.1f} {top:9.1f} {slice_:9.1f} {difference:19.1f}")
+    table = "\n".join(lines)
+    (args.out / "flat_timing.txt").write_text(table + "\n")
+    print(table)
+
+
+if __name__ == "__main__":
+    main()
