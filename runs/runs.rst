@@ -240,3 +240,69 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Top placement and designed clock tree
+   * - 2026-12-21
+     - rex_slice
+     - f6dbde9 on the clock tree database of 15bdb84
+     - global route, tree-stage hold buffers replaced by delay cells
+     - -32.3
+     - -104.8
+     - +3.2
+     - 0 (37.7%)
+     -
+     - 25,158
+     - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - rex_slice
+     - f6dbde9, fill placed ahead of routing
+     - detailed route at 8 threads, stopped in its second pass
+     -
+     -
+     -
+     -
+     - 53,679 after the first pass (85 minutes)
+     -
+     - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - chemung_rex
+     - 15bdb84, east region 20.7 um
+     - global route, stopped in overflow pass 9 of 50 after 33 minutes
+     -
+     -
+     -
+     - not finished
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 2d94df9, east region 41.5 um
+     - placement
+     - -5.1
+     - -5.1
+     - not judged
+     - no route
+     -
+     - 344,752 with the slices
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 2d94df9 but clock wires buffered after the balance
+     - clock tree, trial
+     - -545.3
+     - -494,517
+     - -615.9
+     - no route
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 2d94df9
+     - clock tree
+     - -91.8
+     - -4,232
+     - -58.3
+     - no route
+     -
+     - 345,724 with the slices, 8.1% SLVT
+     - Top: wider east region, trunk balanced after its repair, global route

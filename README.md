@@ -9,12 +9,13 @@ leave in packet order on a 64-bit valid/ready stream.
 
 <img src="runs/images/rex_slice_place.png" width="360" alt="placed slice">
 
-The design is **not signed off**. The slice has been through its clock tree
-and global route with timing repaired, and the top has its designed clock
-trunk, on views of the slice's clock tree database. Detailed routing of the
-slice and global routing of the top were started but have not finished, so
-neither level has a GDS or a full `signoff run` yet, and RTL freeze is not
-declared.
+The design is **not signed off**. Neither level has a GDS or a full
+`signoff run` yet, and RTL freeze is not declared. The slice has been through
+global route with its hold cells placed before routing, and its detailed
+route was running when this version landed. The top has a wider east region
+and a clock trunk that stays balanced through repair, on views of the slice's
+clock tree database; its global route was running when this version landed.
+Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -30,9 +31,9 @@ whose files made it.
 | mutants | 85% of 30, 70% of 20 in control | both levels pass | `signoff run --only mutants`, 15bdb84 |
 | placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
 | slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
-| slice global route | no overflow, timing met | no overflow (38.3%); setup -772.3 ps (TNS -5,387 ps) on `spine_data` inputs into `u_ingress.in_data_q`, hold +2.2 ps | slice global route, 15bdb84 files |
-| placed top WNS at SS | -45 ps or better | -151.0 ps, TNS -80,696 ps | top placement on slice views from its clock tree, 15bdb84 |
-| top after the clock tree | setup and hold met | setup -295.4 ps, hold -0.4 ps, mean insertion 1,173 ps | top clock tree, 15bdb84 |
+| slice global route | no overflow, timing met | no overflow (37.7%); setup -32.3 ps (TNS -104.8 ps) into the literal table's SRAM address, hold +3.2 ps, 4,446 hold cells | slice global route, f6dbde9 files on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
+| placed top WNS at SS | -45 ps or better | -5.1 ps, TNS -5.1 ps (east region 41.5 um) | top placement on slice views from its clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
+| top after the clock tree | setup and hold met | setup -91.8 ps (TNS -4,232 ps) in ingress, hold -58.3 ps on a shift link, mean insertion 1,107 ps | top clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
@@ -40,7 +41,7 @@ whose files made it.
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 56.9% placed (die 204.3 x 207.4 um, 42,150 um2 of core) | floorplan check, RTL of 9b1bb95 placed with 15bdb84 files |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | top 10.6% after the clock tree | top clock tree, 15bdb84 |
+| SLVT share | 32% at most | slice 10.0% after global route, top 8.1% after the clock tree | the two runs above |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
 | scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
@@ -49,21 +50,26 @@ whose files made it.
 ## Open items
 
 - Sign-off: detailed routing, GDS and the full `signoff run` at both levels,
-  IR drop and flat timing are still to come. The top runs on slice views from
-  the slice's clock tree database (`SLICE_VIEW_STAGE=4_cts`), which will be
-  replaced by the routed slice's views.
-- Slice global route: hold repair on placement estimates put chains of hold
-  buffers on `spine_data` inputs into `u_ingress.in_data_q`, which the
-  routed wires make up to 772 ps too slow for setup. A post-route repair stage
-  on the routed database is the planned fix; `runs/2026-12-21-slice-route.rst`.
+  IR drop and flat timing are still to come. The slice's detailed route takes
+  about 45 minutes a pass at 12 threads and leaves tens of thousands of
+  violations after the first pass, so it did not finish within this session.
+  The post-route repair stage (`make LEVEL-eco`) and the flat-timing scripts
+  have not run yet.
+- The top runs on slice views from the slice's clock tree database
+  (`SLICE_VIEW_STAGE=4_cts`), which will be replaced by the routed slice's
+  views.
+- The top's bumps (`signoff/chemung_rex.bumps.toml`) were written for the
+  884.7 um die of the first floorplan; the die is now 905.5 um wide, and the
+  set is to be written again from the routed top.
+- Slice: the literal table's SRAM address misses setup by 32 ps at global
+  route, because its 50 ps hold takes an `HB4xp67`.
+- Top clock: port registers more than 50 ps before the mean are padded, which
+  leaves registers 44 to 50 ps early, and any that come late, outside the
+  specification's 44 ps. The top misses setup by 92 ps in ingress's dealing
+  logic and hold by 58 ps on a shift link after the tree.
 - Slice clock tree: the register tree and the clock gates' tree part at the
-  root, so OCV counts over their whole insertion, and hold repair stopped at
-  -34.0 ps. Register insertion spreads over 143 ps at SS.
-- Top clock: the trunk from the west pin balances the levels but makes the
-  mean insertion 1.17 ns, which costs about 110 ps of OCV on every path
-  between branches. A trunk fed at mid-spine is the next change. The top also
-  misses setup by 295 ps after the tree, mostly in the collector and on
-  `m_evt_ready`; `runs/2026-12-21-top-cts.rst`.
+  root, so OCV counts over their whole insertion; ingress's gated port
+  registers come 41 ps after the mean at the fast corner.
 - Synthesis merges the mid-die station's slice-reset register with the one in
   `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
   is unchanged (doc/bus_plan.rst).
@@ -103,13 +109,14 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
-| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`) and hand-off (database, DEF, netlist, SPEF, GDS) |
+| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS) |
 | `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session |
 | `make chemung_rex-place` | the top through placement, with the finished slice's views (`SLICE_VIEW_STAGE=4_cts` takes views of the slice's clock tree database instead) |
-| `make LEVEL-cts`, `-grt`, `-fill`, `-route`, `-final` | the later stages of a level, each from the database of the one before |
+| `make LEVEL-cts`, `-grt`, `-route`, `-fill`, `-eco`, `-final` | the later stages of a level, each from the database of the one before (fill after detailed route; `-eco` repairs timing on the routed database) |
 | `make scan-shift` | shifts a pattern through every chain of both finished levels |
 | `make reset-xcheck` | four-state reset of the finished top with its slices, no control output unknown |
 | `make latency` | ingress and event latency of every slice in simulation of the final netlists |
 | `make bus-report` | stations, repeaters and routed layers of every spine bus, for the bus plan |
+| `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level and every project check (hours, outside CI) |
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
