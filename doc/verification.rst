@@ -275,3 +275,11 @@ known from 64 cycles after reset, and ingress took 3 edges for columns 0 and 1
 and 4 for columns 2 and 3, events 3 and 2. No final netlist has been checked
 yet. The latency check has not been seen to fail on a latency over 6, only
 on lost packets.
+
+Flat timing (``scripts/flat_timing.py`` and ``scripts/flat_timing.tcl``)
+reads each level's final netlist from its sign-off folder, links the top and
+reads each slice's extracted parasitics by ``-path``, at the slow and fast
+corners in both modes, and sets the worst slacks beside each level's own
+sign-off figures. It stops on a missing file, a slice count other than 8 or
+an unread figure. It has not run yet, because no level has a final database,
+and it has not yet been seen to fail on a bad input.
