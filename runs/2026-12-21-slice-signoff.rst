@@ -60,3 +60,79 @@ table's SRAM, whose 50 ps hold took an ``HB4xp67`` of 139 ps at SS. Cells by
 threshold: LVT 30.8%, RVT 59.2%, SLVT 10.0%.
 
 Fill placed 122,774 cells in 81 s.
+
+Detailed route
+--------------
+
+The first detailed route of this database had fill placed ahead of it
+(``make rex_slice-route THREADS=8``, files of f6dbde9). Its first pass took
+85 minutes and left 53,679 violations; its second pass reached 10% in 9
+minutes with the same count and was stopped. Fill now goes in after routing,
+as in the platform's flow, and the route ran again at 12 threads (files of
+6ee4f96). The first pass took 58:40 and left 53,635 violations, so fill had
+made no difference to them:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Corner Spacing       0      0      0      0      0      3      0      0      0      0
+   CutSpcTbl            0      0      0      0    417      0    517      0    344      0
+   EOL                  0   3810      0    638      0    279      0     46      0      9
+   Metal Spacing      188   1145      0   4968      0    475      0    437      0    197
+   Recheck             32   4105      0   2928      0   1366      0    546      0     97
+   Short                0   3437    100   1339     51    453    112    578     66    407
+   eolKeepOut           0  20880      0   1967      0   1417      0    245      0     36
+   Total wire length = 876627 um.
+
+At about an hour a pass, the route could not end within the session, and it
+was stopped at the start of its second pass. Two thirds of the violations lie
+on M2 and a fifth on M3, while global route had left M4 to M6 at 27 to 32% of
+their capacity. The slice's global route therefore holds back more of M2
+(0.55) and M3 (0.45) and less of M4 to M6 (0.2), against 0.25 on every layer
+before, and ran again from the clock tree database.
+
+Global route with M2 and M3 held back
+-------------------------------------
+
+The stage ran again at 8 threads (2,922 s) with the new adjustments. Global
+route still had no overflow, and moved about a third of M2's demand and a
+fifth of M3's up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - demand at 0.25 on every layer
+     - demand with M2 0.55, M3 0.45, M4 to M6 0.2
+   * - M2
+     - 327,121 (43.2%)
+     - 210,831 (50.2%)
+   * - M3
+     - 516,327 (52.9%)
+     - 402,480 (59.7%)
+   * - M4
+     - 206,706 (26.7%)
+     - 289,113 (36.5%)
+   * - M5
+     - 260,148 (32.0%)
+     - 357,689 (43.2%)
+   * - M6
+     - 192,516 (29.0%)
+     - 242,485 (32.3%)
+   * - wire
+     - 1,052,432 um
+     - 1,058,809 um
+
+The stage's own report after the incremental reroute:
+
+.. code-block:: text
+
+   worst slack max -9.53
+   worst slack min -1.26
+   tns max -17.23
+   Design area 25165 um^2 60% utilization.
+
+The setup miss is still the literal table's SRAM address; the hold miss is
+an SRAM input of window bank 3 (``g_engine[3].u_engine.req_word_q[9]``).
+Cells by threshold: LVT 30.7%, RVT 59.3%, SLVT 10.0%. Detailed routing of
+this database started at 13 threads.

@@ -306,3 +306,25 @@ placed standard-cell area (design area), macros excluded.
      -
      - 345,724 with the slices, 8.1% SLVT
      - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - rex_slice
+     - this commit, M2 0.55, M3 0.45, M4 to M6 0.2
+     - global route again from the clock tree database of 15bdb84
+     - -9.5
+     - -17.2
+     - -1.3
+     - 0 (43.4%)
+     -
+     - 25,165
+     - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - rex_slice
+     - 6ee4f96, fill after routing
+     - detailed route at 12 threads, stopped at the start of its second pass
+     -
+     -
+     -
+     -
+     - 53,635 after the first pass (58:40)
+     -
+     - Slice global route again, detailed route, repair, hand-off and sign-off

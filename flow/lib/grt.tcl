@@ -3,9 +3,12 @@ source [file join flow $::env(LEVEL) setup.tcl]
 open_stage 4_cts.odb {slow fast} 1
 set_dont_use $dont_use
 
-# A level may add steps of its own before routing and replace the hold repair
-# (flow/LEVEL/grt_hooks.tcl)
+# A level may add steps of its own before routing and replace the layer
+# adjustments and the hold repair (flow/LEVEL/grt_hooks.tcl)
 proc grt_prepare {} {}
+proc grt_layer_adjustments {} {
+  set_global_routing_layer_adjustment $::signal_layers 0.25
+}
 proc grt_repair_hold {} {
   repair_timing -hold -hold_margin $::hold_margin
 }
@@ -17,7 +20,7 @@ grt_prepare
 
 # GLOBAL ROUTE
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
+grt_layer_adjustments
 pin_access
 global_route -congestion_iterations 50 -verbose -resistance_aware -critical_nets_percentage 10 \
   -congestion_report_file [file join $reports grt_congestion.rpt]

@@ -53,3 +53,14 @@ proc grt_repair_hold {} {
   estimate_parasitics -placement
   repair_hold_with_delay_cells
 }
+
+# The first detailed-route pass of this global route left 53,635 violations,
+# 33,000 of them on M2 (20,880 end-of-line keep-outs) and 10,800 on M3, while
+# M4 to M6 carried 27 to 32% of their capacity. More of each M2 and M3 gcell
+# is held back, so that global route moves wires up to M4 to M6
+# (runs/2026-12-21-slice-signoff.rst).
+proc grt_layer_adjustments {} {
+  set_global_routing_layer_adjustment M2 0.55
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4-M6 0.2
+}
