@@ -134,5 +134,24 @@ The stage's own report after the incremental reroute:
 
 The setup miss is still the literal table's SRAM address; the hold miss is
 an SRAM input of window bank 3 (``g_engine[3].u_engine.req_word_q[9]``).
-Cells by threshold: LVT 30.7%, RVT 59.3%, SLVT 10.0%. Detailed routing of
-this database started at 13 threads.
+Cells by threshold: LVT 30.7%, RVT 59.3%, SLVT 10.0%.
+
+Detailed routing of this database (files of ce71826, 13 threads) was stopped
+in its first pass, when the session landed. Its checkpoints against those of
+the route at 0.25 on every layer (12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - first pass
+     - 0.25 on every layer
+     - M2 0.55, M3 0.45, M4 to M6 0.2
+   * - 30%
+     - 12,419 violations at 8:26
+     - 10,485 violations at 6:31
+   * - 60%
+     - 23,726 violations at 23:51
+     - 19,535 violations at 20:37
+
+The thread counts differ (12 and 13), so the times are not a clean
+comparison; the violation counts are 16 to 18% lower.

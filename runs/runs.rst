@@ -328,3 +328,14 @@ placed standard-cell area (design area), macros excluded.
      - 53,635 after the first pass (58:40)
      -
      - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - rex_slice
+     - ce71826
+     - detailed route at 13 threads, stopped in its first pass at the landing
+     -
+     -
+     -
+     -
+     - 19,535 at 60% of the first pass, against 23,726
+     -
+     - Slice global route again, detailed route, repair, hand-off and sign-off

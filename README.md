@@ -31,7 +31,7 @@ whose files made it.
 | mutants | 85% of 30, 70% of 20 in control | both levels pass | `signoff run --only mutants`, 15bdb84 |
 | placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
 | slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
-| slice global route | no overflow, timing met | no overflow (43.4%, M2 and M3 held back); setup -9.5 ps (TNS -17.2 ps) into the literal table's SRAM address, hold -1.3 ps into a window bank's SRAM | slice global route, files of this commit's flow on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
+| slice global route | no overflow, timing met | no overflow (43.4%, M2 and M3 held back); setup -9.5 ps (TNS -17.2 ps) into the literal table's SRAM address, hold -1.3 ps into a window bank's SRAM | slice global route, ce71826 files on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
 | placed top WNS at SS | -45 ps or better | -5.1 ps, TNS -5.1 ps (east region 41.5 um) | top placement on slice views from its clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
 | top after the clock tree | setup and hold met | setup -91.8 ps (TNS -4,232 ps) in ingress, hold -58.3 ps on a shift link, mean insertion 1,107 ps | top clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
