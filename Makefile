@@ -1,4 +1,10 @@
 THREADS ?= 4
+# Search-and-repair passes of the detailed router after its first, for a
+# route cut short (empty: until clean); ECO_REPAIR=0 keeps the post-route
+# stage to extraction and reports
+ROUTE_END_ITER ?=
+ECO_REPAIR ?= 1
+export ROUTE_END_ITER ECO_REPAIR
 ENGINES ?= 4
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -134,7 +140,7 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
 $$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call stamp)
+	$$(call stamp,end_iter=$(ROUTE_END_ITER))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
 	$$(call run_openroad,$(1),route)
 
@@ -144,7 +150,7 @@ $$($(1)_DIR)/5_3_fill.odb: $$($(1)_DIR)/stamps/fill
 	$$(call run_openroad,$(1),fill)
 
 $$($(1)_DIR)/stamps/eco: flow/lib/eco.tcl flow/lib/hold.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_3_fill.odb FORCE
-	$$(call stamp)
+	$$(call stamp,repair=$(ECO_REPAIR))
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_openroad,$(1),eco)
 

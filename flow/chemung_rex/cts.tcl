@@ -36,16 +36,31 @@ dict for {column pins} $columns {
 }
 
 set bands {}
+set band_sinks {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isInputSignal]} {
     dict lappend bands [expr {int([lindex [iterm_centre $iterm] 0] / ($units * $band_width))}] $iterm
+    lappend band_sinks $iterm
   }
 }
+set band_groups {}
 dict for {band sinks} $bands {
   set x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]] / [llength $sinks]}]
-  lappend groups [list band_$band $x $sinks]
+  lappend band_groups [list band_$band $x $sinks]
 }
 set taps [build_trunk $groups $port_net $spine_y $trunk_repeater $tap_buffer $trunk_spacing]
+
+# The bands need about 500 ps more than the slice pins to meet the slices'
+# registers. Padded at each band tap, that delay is not common to two bands,
+# and OCV on it cost 85 ps on paths from one band to the next. The bands
+# therefore have a trunk of their own, whose root buffer at the clk pin takes
+# the delay that they share.
+lassign [iterm_centre [lindex [$port_net getBTerms] 0]] port_x port_y
+set band_root [insert_clock_chain $port_net $trunk_repeater 1 clkbuf_trunk_bands_root $port_x $port_y $band_sinks]
+set band_root_pin [[lindex [$block findInst clkbuf_trunk_bands_root_0] 0] findITerm A]
+dict for {tap loads} [build_trunk $band_groups $band_root $spine_y $trunk_repeater $tap_buffer $trunk_spacing trunk_bands] {
+  dict set taps $tap $loads
+}
 
 set tree_nets [list axil_clk]
 dict for {tap loads} $taps {
@@ -90,6 +105,17 @@ dict for {tap loads} $taps {
 set target [tcl::mathfunc::max {*}[dict values [dict map {tap offset} $reach {
   expr {[pin_arrival [$tap findITerm A]] + $offset}
 }]]]
+set shared {}
+dict for {tap offset} $reach {
+  if {[string match *band* [$tap getName]]} {
+    set need [expr {$target - $offset - [pin_arrival [$tap findITerm A]]}]
+    if {$shared eq {} || $need < $shared} {
+      set shared $need
+    }
+  }
+}
+pad_clock [list $band_root_pin] [list pin_arrival $band_root_pin] \
+  [expr {[pin_arrival $band_root_pin] + $shared - 10}] $delay_buffer 3 clkbuf_pad_bands
 dict for {tap offset} $reach {
   pad_clock [list [$tap findITerm A]] [list pin_arrival [$tap findITerm A]] [expr {$target - $offset}] \
     $delay_buffer 3 clkbuf_pad_[$tap getName]

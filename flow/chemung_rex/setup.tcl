@@ -27,9 +27,11 @@ set east_pattern {u_collector*}
 # a lower utilization: at one width and 0.5, the placed and repaired collector
 # filled its bins to 70% and the routing estimate overflowed at the spine's
 # east end and across the corners of slices 3 and 7
-# (runs/2026-12-21-top-route.rst).
+# (runs/2026-12-21-top-route.rst). Repair and the tree then take its cells
+# from 1,625 to about 2,700 um2, and at 0.35 global route overflowed by 33,000
+# in the 112 um tall region and nowhere else, so it is planned at 0.2.
 set east_min_width 41.472
-set east_utilization 0.35
+set east_utilization 0.2
 
 # Ports by edge, each list north to south in the order of the interface
 set west_pins {
@@ -54,7 +56,9 @@ set scan_exclude {u_sync_clk.* u_sync_axil.*}
 set scan_chains {clk {32 33} axil_clk {34}}
 
 # PLACEMENT
-set place_density 0.6
+# The top's own cells take under a tenth of its free area. At a density of
+# 0.6 the collector stayed packed at the spine's east end.
+set place_density 0.4
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L

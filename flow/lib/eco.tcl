@@ -33,8 +33,11 @@ puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports eco_paths_before.txt]
 report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports eco_hold_paths_before.txt]
 
+# ECO_REPAIR=0 leaves a route that was cut short as it is: its wires would
+# be routed again by every repair round
 set rounds 0
-if {$setup_before < 0 || $hold_before < 0} {
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
+if {$repair && ($setup_before < 0 || $hold_before < 0)} {
   set before [placement_state]
   set fill_masters {}
   foreach cell $fill_cells {
@@ -46,7 +49,24 @@ if {$setup_before < 0 || $hold_before < 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
   repair_hold_with_delay_cells 0
+
+  # Cells that repair left as they were are locked while the new and resized
+  # ones are legalized, so that only those move and their neighbours' wires
+  # stay valid
+  set locked {}
+  dict for {name state} [placement_state] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      set inst [$block findInst $name]
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Wires of every net on a cell that is new, resized or moved go, so that the
   # router connects those nets again

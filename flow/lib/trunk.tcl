@@ -37,11 +37,16 @@ proc insert_clock_chain {net buffer count prefix x y {loads {}}} {
 # Spine trunk. Each group {name x loads} gets a tap buffer on the spine at x,
 # which drives its loads. The trunk leaves the clock port, runs along the west
 # edge to the spine and then east along it to each tap in turn, with a
-# repeater every spacing um. Returns a dict from tap buffer to its loads.
-proc build_trunk {groups root_net spine_y repeater tap spacing} {
+# repeater every spacing um. A net without a port starts at its driver.
+# Returns a dict from tap buffer to its loads.
+proc build_trunk {groups root_net spine_y repeater tap spacing {prefix trunk}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  lassign [iterm_centre [lindex [$root_net getBTerms] 0]] from_x from_y
+  if {[llength [$root_net getBTerms]]} {
+    lassign [iterm_centre [lindex [$root_net getBTerms] 0]] from_x from_y
+  } else {
+    lassign [[[$root_net getFirstOutput] getInst] getLocation] from_x from_y
+  }
   set trunk $root_net
   set taps {}
   set repeaters 0
@@ -60,8 +65,8 @@ proc build_trunk {groups root_net spine_y repeater tap spacing} {
         set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $rise)}]
         set y $to_y
       }
-      set inst [place_clock_cell clkbuf_trunk_$repeaters $repeater $x $y]
-      set next [clock_net clknet_trunk_$repeaters]
+      set inst [place_clock_cell clkbuf_${prefix}_$repeaters $repeater $x $y]
+      set next [clock_net clknet_${prefix}_$repeaters]
       [$inst findITerm A] connect $trunk
       [$inst findITerm Y] connect $next
       set trunk $next
@@ -81,7 +86,7 @@ proc build_trunk {groups root_net spine_y repeater tap spacing} {
     set from_x $to_x
     set from_y $to_y
   }
-  puts "Clock trunk: [dict size $taps] taps, $repeaters repeaters"
+  puts "Clock trunk $prefix: [dict size $taps] taps, $repeaters repeaters"
   return $taps
 }
 
