@@ -27,8 +27,8 @@ proc placement_state {} {
 }
 
 extract_routed 5_3_fill
-set setup_before [sta::worst_slack_cmd max]
-set hold_before [sta::worst_slack_cmd min]
+set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports eco_paths_before.txt]
 report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports eco_hold_paths_before.txt]
@@ -103,7 +103,7 @@ if {$repair && ($setup_before < 0 || $hold_before < 0)} {
 set handle [open [file join $reports eco.txt] w]
 puts $handle [format "routed: setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 puts $handle [format "after %d repair rounds: setup %.1f ps, hold %.1f ps" $rounds \
-  [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
+  [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 close $handle
 report_checks -path_delay max -group_path_count 5 -digits 1 > [file join $reports eco_paths.txt]
 report_checks -path_delay min -group_path_count 5 -digits 1 > [file join $reports eco_hold_paths.txt]

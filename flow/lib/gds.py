@@ -53,7 +53,10 @@ def main():
     if errors:
         sys.exit("\n".join(errors))
 
-    merged.write(args.out)
+    # the Makefile writes to a temporary name, so the format is given
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    merged.write(args.out, options)
     print(f"wrote {args.out}: {merged.cells()} cells")
 
 
