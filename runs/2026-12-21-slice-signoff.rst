@@ -155,3 +155,68 @@ the route at 0.25 on every layer (12 threads):
 
 The thread counts differ (12 and 13), so the times are not a clean
 comparison; the violation counts are 16 to 18% lower.
+
+First pass cut short
+--------------------
+
+At about an hour a pass, the router cannot reach a clean slice inside one
+session, and a route that is stopped leaves nothing behind. For a first look
+at the routed block, the route stage now takes ``ROUTE_END_ITER``, and
+``make rex_slice-final ROUTE_END_ITER=0 ECO_REPAIR=0`` (files of 3a0d807,
+13 threads for the route, 10 for the rest) ran the first pass only, then fill,
+extraction and hand-off without post-route repair:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 44255.
+   Total wire length = 870196 um.
+   Total number of vias = 1157004.
+   [INFO ANT-0002] Found 0 net violations.
+   route  3520 s
+   fill  64 s
+   routed: setup -47.5 ps, hold -7.6 ps
+
+The pass gave the same 44,255 violations as the full route stopped in its
+second pass, so the router repeats exactly at 13 threads. The markers of
+``route_drc.rpt`` by kind and layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - layer
+     - markers
+   * - end-of-line keep-out
+     - M2
+     - 8,911
+   * - recheck
+     - M2
+     - 3,822
+   * - metal spacing
+     - M3
+     - 3,095
+   * - recheck
+     - M3
+     - 2,836
+   * - end-of-line spacing
+     - M2
+     - 2,586
+   * - recheck
+     - M4
+     - 1,585
+   * - short
+     - M2
+     - 1,386
+
+On its extracted wires, the setup miss has moved from the literal table to
+the engines: ``g_engine[2].u_engine.state_q[1]`` into
+``g_engine[3].u_engine.len_q[6]`` misses by 47.5 ps (TNS -1,184 ps), and the
+hold miss (-7.6 ps) is a literal table group register into
+``u_prefilter.u_lookup.lk_base_q[3]``. Cells by threshold: LVT 28.0%, RVT
+62.6%, SLVT 9.4%. The figures rest on wires that still break the rules in
+44,255 places, so they are estimates of the clean route.
+
+The routed slice (``runs/images/rex_slice_final.png``):
+
+.. image:: images/rex_slice_final.png
+   :width: 360

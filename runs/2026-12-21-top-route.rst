@@ -99,3 +99,91 @@ logic, 24 cells deep); the hold miss is a shift link into
 ``u_ingress.spine_data[390]``. Cells by threshold: LVT 50.4%, RVT 41.5%,
 SLVT 8.1%. The chains were reordered by leaf (leaf changes 3,224 to 542 and
 3,039 to 569; chain wire 10,046 to 34,036 um and 9,939 to 74,059 um).
+
+Global route of the second try
+------------------------------
+
+The global route of that database did not end: it was stopped at pass 29 of
+its 50 overflow passes after two hours. Each time a pass left overflow, the
+router took the non-default rule off one clock net of the collector and began
+its passes again:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_collector.g_slice\[1\].g_entry\[2\].entry_clk
+
+A short route of the same database (``build/trial``, three overflow passes,
+congestion allowed, non-default rules taken off the tree's nets below the
+trunk) gave the congestion map at once:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             2590461        764688           29.52%            13 /  1 / 15031
+   M3             3016092        454110           15.06%             1 / 11 / 3211
+   M4             2373045        596271           25.13%            10 /  1 / 10361
+   M5             2158994        239384           11.09%             2 /  5 / 1109
+   M6             1479435        252926           17.10%             6 /  1 / 3388
+   M7             1517129         21417            1.41%             1 /  1 / 16
+   Total         13135156       2328796           17.73%            33 / 20 / 33116
+
+Binned by 50 x 40 um, every overflow lay between x = 800 and 900 um and
+y = 160 and 290 um, the spine's east end. The collector's cells, 1,625 um2
+after synthesis and about 2,700 um2 after repair and the tree, sat in
+y = 180 to 300 um at about 58% of the 41.5 x 112 um region.
+
+Third try: a taller region
+--------------------------
+
+With the region planned at 0.2 (41.5 x 196 um) and a placer density of 0.4,
+placement gave +8.6 ps and the tree, with the bands on their own trunk (see
+below), setup -50.4 ps (TNS -2,211 ps) and hold -63.9 ps. The collector's
+cells then stood above and below the spine as well, and the short route of
+that database overflowed by 113,415 (M2 41,085, M4 36,136, M3 23,649), again
+only at the east end, over the corners of slices 3 and 7 and in the region.
+The cells beside the slices need horizontal tracks that only the 41.5 um
+strip has, so height made it worse. The full global route was stopped.
+
+The tree of this try hangs the top's own clock sinks on a trunk of their own.
+Padded at each band's tap, the 500 ps or so by which the bands follow the
+slice pins is not common to two bands, and the tree stage's worst path
+(``u_ingress.in_select[29]`` into ``u_ingress.packet_taken[7]``, -91.8 ps)
+lost about 85 ps of it to OCV. The bands' trunk now starts at a root buffer
+at the clk pin, and the delay that every band needs (13 buffers, 307 ps) goes
+ahead of that root:
+
+.. code-block:: text
+
+   clkbuf_pad_bands: 13 delay buffers, at 306.7 ps against 298.3
+   clk       registers late    8142 pins  insertion  1015.0 to  1234.8 ps, mean  1129.1, spread  219.8
+   worst slack max -50.36
+   worst slack min -63.90
+   tns max -2211.41
+
+The ingress paths are met now. The worst setup paths are the slices' reset
+from the mid-die station (-50.4 ps) and ``s_axis_tdata`` into
+``u_ingress.in_data``, where hold repair put two ``HB4xp67`` on the input
+(one drives 10.5 fF at a 191 ps slew).
+
+Fourth try: a wider region
+--------------------------
+
+The region is now as tall as in the second try and twice as wide
+(82.9 x 112 um, planned at 0.175), with a placer density of 0.3, and the die
+is 946.9 x 476.3 um. Placement gave +11.6 ps.
+The tree (2,677 s at 4 threads):
+
+.. code-block:: text
+
+   clkbuf_pad_bands: 14 delay buffers, at 324.1 ps against 316.7
+   clk       registers late    8142 pins  insertion   995.8 to  1209.0 ps, mean  1132.5, spread  213.1
+   clk       macros    late       8 pins  insertion   645.9 to   678.7 ps, mean   664.3, spread   32.8
+   axil_clk  registers late     131 pins  insertion  1133.8 to  1231.4 ps, mean  1155.3, spread   97.6
+   worst slack max -64.06
+   worst slack min -2.92
+   tns max -1305.36
+
+The worst setup paths now run from the collector: ``evt_credit[4]`` to
+slice 4 at the far west end (-64.1 ps), and ``m_evt_ready`` into the output
+register (-54.4 ps), whose 64 bits are spread across the wider region. SLVT
+is 6.8% of the top's cells.

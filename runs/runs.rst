@@ -339,3 +339,91 @@ placed standard-cell area (design area), macros excluded.
      - 19,535 at 60% of the first pass, against 23,726
      -
      - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - rex_slice
+     - trial RTL of 5829867, 16 to 64 packet slots (not landed)
+     - synthesis and bench
+     -
+     -
+     -
+     -
+     -
+     - 10,317 to 12,656 (synthesis)
+     - Packet slots, trial
+   * - 2026-12-21
+     - rex_slice
+     - 3a0d807
+     - detailed route, first pass only (``ROUTE_END_ITER=0``), fill, extraction and GDS, no post-route repair
+     - -47.5
+     - -1,184
+     - -7.6
+     -
+     - 44,255 (router)
+     - 25,165
+     - Slice global route again, detailed route, repair, hand-off and sign-off
+   * - 2026-12-21
+     - chemung_rex
+     - 2d94df9
+     - global route, stopped in overflow pass 29 of 50 after 2 hours; a short route of its database overflowed by 33,116 at the spine's east end
+     -
+     -
+     -
+     - 33,116
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 7147f76, east region 41.5 x 196 um, density 0.4
+     - placement
+     - +8.6
+     - 0
+     - not judged
+     -
+     -
+     -
+     -
+   * - 2026-12-21
+     - chemung_rex
+     - 7147f76
+     - clock tree, bands on their own trunk
+     - -50.4
+     - -2,211
+     - -63.9
+     -
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 7147f76
+     - short global route (3 overflow passes) of that database
+     -
+     -
+     -
+     - 113,415
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - east region 82.9 x 112 um, density 0.3 (this version's files)
+     - placement
+     - +11.6
+     - 0
+     - not judged
+     -
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - the same files
+     - clock tree
+     - -64.1
+     - -1,305
+     - -2.9
+     -
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route

@@ -23,15 +23,14 @@ set north_slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set south_slices {u_slice4 u_slice5 u_slice6 u_slice7}
 set east_pattern {u_collector*}
 # The collector is the densest logic of the top and takes the eight event buses
-# at the spine's east end. Its region is two region widths wide and planned at
-# a lower utilization: at one width and 0.5, the placed and repaired collector
-# filled its bins to 70% and the routing estimate overflowed at the spine's
-# east end and across the corners of slices 3 and 7
-# (runs/2026-12-21-top-route.rst). Repair and the tree then take its cells
-# from 1,625 to about 2,700 um2, and at 0.35 global route overflowed by 33,000
-# in the 112 um tall region and nowhere else, so it is planned at 0.2.
-set east_min_width 41.472
-set east_utilization 0.2
+# at the spine's east end. Repair and the tree take its cells from 1,625 to
+# about 2,700 um2 after global placement. Global route overflowed by 33,116 in
+# a region 41.5 um wide and 112 um tall, and by 113,415 in one 196 um tall,
+# where the cells above and below the spine needed horizontal tracks beside
+# the slices (runs/2026-12-21-top-route.rst). The region is therefore as tall
+# as the first and twice as wide.
+set east_min_width 82.944
+set east_utilization 0.175
 
 # Ports by edge, each list north to south in the order of the interface
 set west_pins {
@@ -56,9 +55,9 @@ set scan_exclude {u_sync_clk.* u_sync_axil.*}
 set scan_chains {clk {32 33} axil_clk {34}}
 
 # PLACEMENT
-# The top's own cells take under a tenth of its free area. At a density of
-# 0.6 the collector stayed packed at the spine's east end.
-set place_density 0.4
+# The top's own cells take under a tenth of its free area. The density is
+# low because the collector's cells grow by two thirds after global placement.
+set place_density 0.3
 
 # CLOCK TREE
 set clock_root_buffer BUFx12f_ASAP7_75t_L

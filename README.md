@@ -7,14 +7,15 @@ eight mirrored slices along an east-west spine, each slice scans 8 bytes a cycle
 with a hashed prefilter and confirms hits with DFA engines, and match events
 leave in packet order on a 64-bit valid/ready stream.
 
-<img src="runs/images/rex_slice_place.png" width="360" alt="placed slice">
+<img src="runs/images/rex_slice_final.png" width="360" alt="routed slice">
 
-The design is **not signed off**. Neither level has a GDS or a full
-`signoff run` yet, and RTL freeze is not declared. The slice has been through
-global route with its hold cells placed before routing, and its detailed
-route was running when this version landed. The top has a wider east region
-and a clock trunk that stays balanced through repair, on views of the slice's
-clock tree database; its global route was running when this version landed.
+The design is **not signed off**, and RTL freeze is not declared. The slice
+has a GDS and a full `signoff run`, from a detailed route that was cut after
+its first pass (`ROUTE_END_ITER=0`) and still has 44,255 routing violations,
+so its layout checks fail and its timing is an estimate of the clean route.
+The top has been through placement and its clock tree on views of the
+slice's clock tree database, but its global route overflows at the spine's
+east end, where the collector sits; a wider east region is the current try.
 Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## Targets and results
@@ -32,8 +33,12 @@ whose files made it.
 | placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
 | slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
 | slice global route | no overflow, timing met | no overflow (43.4%, M2 and M3 held back); setup -9.5 ps (TNS -17.2 ps) into the literal table's SRAM address, hold -1.3 ps into a window bank's SRAM | slice global route, ce71826 files on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
-| placed top WNS at SS | -45 ps or better | -5.1 ps, TNS -5.1 ps (east region 41.5 um) | top placement on slice views from its clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
-| top after the clock tree | setup and hold met | setup -91.8 ps (TNS -4,232 ps) in ingress, hold -58.3 ps on a shift link, mean insertion 1,107 ps | top clock tree, 2d94df9 files (`runs/2026-12-21-top-route.rst`) |
+| slice detailed route | no violations | 44,255 after the first pass, which alone was run (58:40 at 13 threads) | slice route, `ROUTE_END_ITER=0`, 3a0d807 (`runs/2026-12-21-slice-signoff.rst`) |
+| slice sign-off timing | setup and hold met in both modes | setup -47.5 ps at SS, 77 endpoints, TNS -1,184 ps (engine 2's state into engine 3's slot view); hold -8.0 ps at FF, 16 endpoints, in both modes; no post-route repair | `signoff run signoff/rex_slice.toml` on that route, 3a0d807 |
+| slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
+| placed top WNS at SS | -45 ps or better | +11.6 ps, TNS 0 (east region 82.9 x 112 um, die 946.9 x 476.3 um) | top placement on slice views from its clock tree, files of this version (`runs/2026-12-21-top-route.rst`) |
+| top after the clock tree | setup and hold met | setup -64.1 ps (TNS -1,305 ps) from the collector to slice 4, hold -2.9 ps; bands on a trunk of their own | top clock tree, east region 82.9 x 112 um, files of this version (`runs/2026-12-21-top-route.rst`) |
+| top global route | no overflow | 33,116 (east region 41.5 x 112 um) and 113,415 (41.5 x 196 um), all at the spine's east end | short global routes of the top's clock tree databases of 2d94df9 and 7147f76 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
@@ -41,7 +46,7 @@ whose files made it.
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 56.9% placed (die 204.3 x 207.4 um, 42,150 um2 of core) | floorplan check, RTL of 9b1bb95 placed with 15bdb84 files |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | slice 10.0% after global route, top 8.1% after the clock tree | the two runs above |
+| SLVT share | 32% at most | slice 9.4% routed, top 6.8% after the clock tree | slice route of 3a0d807, top clock tree of this version |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | static IR drop | 0.5% slice, 2.5% top | not run yet | |
 | scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
