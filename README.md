@@ -33,7 +33,7 @@ whose files made it.
 | placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
 | slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
 | slice global route | no overflow, timing met | no overflow (43.4%, M2 and M3 held back); setup -9.5 ps (TNS -17.2 ps) into the literal table's SRAM address, hold -1.3 ps into a window bank's SRAM | slice global route, ce71826 files on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
-| slice detailed route | no violations | 44,255 after the first pass, which alone was run (58:40 at 13 threads) | slice route, `ROUTE_END_ITER=0`, 3a0d807 (`runs/2026-12-21-slice-signoff.rst`) |
+| slice detailed route | no violations | 44,255 after the first pass, which alone was run (route stage 3,520 s at 13 threads) | slice route, `ROUTE_END_ITER=0`, 3a0d807 (`runs/2026-12-21-slice-signoff.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -47.5 ps at SS, 77 endpoints, TNS -1,184 ps (engine 2's state into engine 3's slot view); hold -8.0 ps at FF, 16 endpoints, in both modes; no post-route repair | `signoff run signoff/rex_slice.toml` on that route, 3a0d807 |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | +11.6 ps, TNS 0 (east region 82.9 x 112 um, die 946.9 x 476.3 um) | top placement on slice views from its clock tree, files of this version (`runs/2026-12-21-top-route.rst`) |
@@ -48,31 +48,57 @@ whose files made it.
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 9.4% routed, top 6.8% after the clock tree | slice route of 3a0d807, top clock tree of this version |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
-| static IR drop | 0.5% slice, 2.5% top | not run yet | |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.24% with ideal supplies at its M6 pins; top not run | `signoff run signoff/rex_slice.toml`, 3a0d807 |
 | scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | control outputs after reset | none unknown | 7 of 7 known from 64 to 127 cycles after reset | `scripts/reset_xcheck.py` on the same two netlists |
 
+## Slice sign-off
+
+`signoff run signoff/rex_slice.toml --record` on the route cut after its
+first pass (files of 3a0d807) ended in SIGNOFF FAIL. Every failed item stands
+in `signoff/pending` with its figure.
+
+| check | result |
+|---|---|
+| lock, size, placement, design, grid, crossings, equiv, coverage, bench, gatesim, parasitics, corners, macros, exceptions, constrained, sdc, rtl, power, mutants | pass |
+| ir | pass, 0.24% (1.65 mV) with ideal supplies on the 144 M6 pins of each rail, 109.7 mW of which 97.6 mW in the macros |
+| routing | fail, 76,796 router violations |
+| drc | fail, 29,851 rule markers; 26 database shapes on M2 missing from the GDS |
+| lvs | fail, 1,269 shorts and the same 26 shapes |
+| slack | fail, setup -47.5 ps at SS (77 endpoints), hold -8.0 ps at FF (16 endpoints) in both modes |
+| clocks | fail, one port register 60.6 ps before the mean (at most 44.4), clock slew 84.9 ps at 16 pins (at most 60) |
+| electrical | fail, `scan_en` to the ingress slot gates' SE pins at 1.02 ns (at most 0.32) |
+| structure | fail, 7 constant `evt_data` bits and the unread `test_mode` |
+
+The routing, DRC and LVS failures follow from the cut route. The timing was
+not repaired after routing, because every repair round reroutes its nets.
+
 ## Open items
 
-- Sign-off: detailed routing, GDS and the full `signoff run` at both levels,
-  IR drop and flat timing are still to come. The slice's detailed route takes
-  about 45 minutes a pass at 12 threads and leaves tens of thousands of
-  violations after the first pass, so it did not finish within this session.
-  The post-route repair stage (`make LEVEL-eco`) and the flat-timing scripts
-  have not run yet.
+- Sign-off: the slice's route must run to the end. One pass takes about an
+  hour at 13 threads and the first leaves 44,255 violations, so a full route
+  does not fit in one working session with the stages after it; the stage can
+  be cut short with `ROUTE_END_ITER`. The post-route repair stage
+  (`make LEVEL-eco`) has not yet repaired anything, and the flat-timing
+  scripts have not run.
+- The top's global route overflows at the spine's east end: 33,116 with the
+  collector in a 41.5 x 112 um region, 113,415 in a 41.5 x 196 um one, and
+  19,570 after three passes in the current 82.9 x 112 um one, still in the
+  region's west half next to the spine. The top has no route, GDS or
+  `signoff run` yet.
 - The top runs on slice views from the slice's clock tree database
   (`SLICE_VIEW_STAGE=4_cts`), which will be replaced by the routed slice's
   views.
 - The top's bumps (`signoff/chemung_rex.bumps.toml`) were written for the
-  884.7 um die of the first floorplan; the die is now 905.5 um wide, and the
+  884.7 um die of the first floorplan; the die is now 946.9 um wide, and the
   set is to be written again from the routed top.
-- Slice: the literal table's SRAM address misses setup by 9.5 ps at global
-  route, because its 50 ps hold takes an `HB4xp67`, and a window bank's SRAM
-  input misses hold by 1.3 ps.
+- Slice: the `scan_en` tree is not repaired (1.02 ns at the slot gates), and
+  the literal lookup's group registers see a clock slew of 84.9 ps.
 - Top clock: port registers more than 50 ps before the mean are padded, which
   leaves registers 44 to 50 ps early, and any that come late, outside the
-  specification's 44 ps. The top misses setup by 92 ps in ingress's dealing
-  logic and hold by 58 ps on a shift link after the tree.
+  specification's 44 ps. After the tree the top misses setup by 64 ps from
+  the collector to slice 4's credit and from `m_evt_ready` into the output
+  register.
 - Slice clock tree: the register tree and the clock gates' tree part at the
   root, so OCV counts over their whole insertion; ingress's gated port
   registers come 41 ps after the mean at the fast corner.
@@ -80,8 +106,10 @@ whose files made it.
   `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
   is unchanged (doc/bus_plan.rst).
 - Order held across slices behind one long job (design review S3, second part)
-  gives 15.38 bytes a cycle; 16 packet slots a slice are too few, and about 52
-  would be needed. The fix is not made, so RTL freeze is not declared.
+  gives 15.38 bytes a cycle. A trial with 64 packet slots gave 48.13 but took
+  the slice to 86,455 cells against its limit of 78,000
+  (`runs/2026-12-21-slots.rst`), so it was not landed, and RTL freeze is not
+  declared.
 - The block is about 2.9 times the planned 224,000 cells. Most of each slice lies
   outside the engines (class maps, first-stage filter, staging), so no ENGINES
   value comes near the plan; see `runs/2026-12-20-engines.rst`.
@@ -115,7 +143,7 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
-| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS) |
+| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); `ROUTE_END_ITER=N` stops the router after N passes past its first, `ECO_REPAIR=0` keeps the post-route stage to extraction and reports |
 | `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session |
 | `make chemung_rex-place` | the top through placement, with the finished slice's views (`SLICE_VIEW_STAGE=4_cts` takes views of the slice's clock tree database instead) |
 | `make LEVEL-cts`, `-grt`, `-route`, `-fill`, `-eco`, `-final` | the later stages of a level, each from the database of the one before (fill after detailed route; `-eco` repairs timing on the routed database) |
