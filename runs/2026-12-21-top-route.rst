@@ -187,3 +187,25 @@ The worst setup paths now run from the collector: ``evt_credit[4]`` to
 slice 4 at the far west end (-64.1 ps), and ``m_evt_ready`` into the output
 register (-54.4 ps), whose 64 bits are spread across the wider region. SLVT
 is 6.8% of the top's cells.
+
+A short route of this database (three overflow passes, congestion allowed):
+
+.. code-block:: text
+
+   M2             3134497        837263           26.71%            13 /  1 / 9407
+   M3             3645808        557463           15.29%             1 / 11 / 1468
+   M4             2879492        643872           22.36%            12 /  1 / 6862
+   M6             1790707        208657           11.65%             9 /  1 / 1554
+   Total         15899316       2476077           15.57%            36 / 21 / 19570
+
+The overflow fell from 33,116 to 19,570, and 17,819 of it is horizontal. It
+now lies between x = 835 and 865 um, the last 30 um of the spine channel
+before the region (which starts at 864 um), and the east half of the region
+has none. The nets named most often are the event buses (``evt_data``), the
+collector's ``release_data`` and ``m_evt_data``, so logic that feeds the
+output register sits at the region's west edge or outside it, and every
+event bus and its release path squeeze through the 60 um channel there. The
+full global route of this database was still in its overflow passes when
+the session landed. Next: hold the release logic and the output register at
+the region's east side by the m_evt pins, and spread the event buses over
+the channel's height before the region.

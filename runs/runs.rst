@@ -427,3 +427,14 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - the same files
+     - short global route (3 overflow passes) of that database
+     -
+     -
+     -
+     - 19,570
+     -
+     -
+     - Top: wider east region, trunk balanced after its repair, global route

@@ -66,7 +66,21 @@ def netlist_from(path, work, label):
         return path
     netlist = Path(work) / f"{label}.v"
     script = Path(work) / f"{label}_write.tcl"
-    script.write_text(f"read_db {{{path.resolve()}}}\nwrite_verilog {{{netlist.resolve()}}}\n")
+    # fill, decap and tap cells have no signal pins and no model, so they are
+    # left out of the netlist
+    script.write_text(
+        f"read_db {{{path.resolve()}}}\n"
+        "set physical {}\n"
+        "foreach lib [[ord::get_db] getLibs] {\n"
+        "  foreach master [$lib getMasters] {\n"
+        "    set signal 0\n"
+        "    foreach mterm [$master getMTerms] {\n"
+        "      if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }\n"
+        "    }\n"
+        "    if {!$signal} { lappend physical [$master getName] }\n"
+        "  }\n"
+        "}\n"
+        f"write_verilog -remove_cells $physical {{{netlist.resolve()}}}\n")
     run([need_tool("openroad"), "-exit", "-no_init", "-no_splash", str(script)], Path(work) / f"{label}_write.log")
     if not netlist.is_file():
         raise CheckError(f"openroad wrote no netlist from {path}")

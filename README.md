@@ -38,7 +38,7 @@ whose files made it.
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | +11.6 ps, TNS 0 (east region 82.9 x 112 um, die 946.9 x 476.3 um) | top placement on slice views from its clock tree, files of this version (`runs/2026-12-21-top-route.rst`) |
 | top after the clock tree | setup and hold met | setup -64.1 ps (TNS -1,305 ps) from the collector to slice 4, hold -2.9 ps; bands on a trunk of their own | top clock tree, east region 82.9 x 112 um, files of this version (`runs/2026-12-21-top-route.rst`) |
-| top global route | no overflow | 33,116 (east region 41.5 x 112 um) and 113,415 (41.5 x 196 um), all at the spine's east end | short global routes of the top's clock tree databases of 2d94df9 and 7147f76 |
+| top global route | no overflow | 33,116, 113,415 and 19,570 after three passes (east regions of 41.5 x 112, 41.5 x 196 and 82.9 x 112 um), all at the spine's east end | short global routes of the top's clock tree databases of 2d94df9, 7147f76 and this version |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
@@ -50,6 +50,7 @@ whose files made it.
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.24% with ideal supplies at its M6 pins; top not run | `signoff run signoff/rex_slice.toml`, 3a0d807 |
 | scan shift, every chain | no broken chain | 35 of 35 (top with slices, chains reordered) | `scripts/scan_shift.py` on the top's clock tree netlist with the slice's global-route netlist, 15bdb84 |
+| scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,534 flops each) | `scripts/scan_shift.py` on the routed slice of 3a0d807 |
 | control outputs after reset | none unknown | 7 of 7 known from 64 to 127 cycles after reset | `scripts/reset_xcheck.py` on the same two netlists |
 
 ## Slice sign-off
@@ -86,9 +87,11 @@ not repaired after routing, because every repair round reroutes its nets.
   19,570 after three passes in the current 82.9 x 112 um one, still in the
   region's west half next to the spine. The top has no route, GDS or
   `signoff run` yet.
-- The top runs on slice views from the slice's clock tree database
-  (`SLICE_VIEW_STAGE=4_cts`), which will be replaced by the routed slice's
-  views.
+- The top's runs so far used slice views of the slice's clock tree database
+  (`SLICE_VIEW_STAGE=4_cts`). Views of the routed slice (cut after its first
+  pass) are now written, one corner a session, with register latencies of
+  449.6 ps slow, 338.4 ps typical and 276.2 ps fast (461.2 ps slow from the
+  clock tree database).
 - The top's bumps (`signoff/chemung_rex.bumps.toml`) were written for the
   884.7 um die of the first floorplan; the die is now 946.9 um wide, and the
   set is to be written again from the routed top.
