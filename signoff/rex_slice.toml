@@ -33,3 +33,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after synthesis"
+
+# The event format (doc/spec.rst, Reporter) puts 0 in bits 2:0, and the match
+# start and end offsets are 16-bit fields whose values stay below 16,384,
+# since a packet holds at most 16,383 bytes: the reporter fills bits 34:33 and
+# 18:17 with zeros above its 14-bit offsets.
+[[allow]]
+what = "constant_output"
+names = ["evt_data[0]", "evt_data[1]", "evt_data[2]", "evt_data[17]", "evt_data[18]", "evt_data[33]", "evt_data[34]"]
+reason = "0 by the event format: bits 2:0, and the top two bits of the 16-bit start and end offsets of packets of at most 16,383 bytes"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "scan port declared on every partition; the slice's clock gates take scan_en, and no slice logic needs test_mode"
