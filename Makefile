@@ -1,10 +1,20 @@
 THREADS ?= 4
-# Search-and-repair passes of the detailed router after its first, for a
-# route cut short (empty: until clean); ECO_REPAIR=0 keeps the post-route
-# stage to extraction and reports
-ROUTE_END_ITER ?=
-ECO_REPAIR ?= 1
-export ROUTE_END_ITER ECO_REPAIR
+# DETAILED ROUTE SETTINGS, by level
+# LEVEL_ROUTE_END_ITER: search-and-repair passes of the detailed router after
+#   its first, for a route cut short (empty: until clean).
+# LEVEL_ROUTE_ROUNDS: further rounds of detailed routing, each from the wires
+#   of the round before and each in a process of its own, so that a route too
+#   long for one session is spread over several. One number a round: its last
+#   pass. The router leaves routed nets alone in its passes 0 to 2 and repairs
+#   violations from pass 3 on, so a round of N passes does N - 2 repair passes.
+# LEVEL_ECO_REPAIR: 0 keeps the post-route stage to extraction and reports.
+# The slice's route takes about an hour a pass at 13 threads.
+rex_slice_ROUTE_END_ITER ?= 0
+rex_slice_ROUTE_ROUNDS ?=
+rex_slice_ECO_REPAIR ?= 0
+chemung_rex_ROUTE_END_ITER ?=
+chemung_rex_ROUTE_ROUNDS ?=
+chemung_rex_ECO_REPAIR ?= 1
 ENGINES ?= 4
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -140,19 +150,19 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
 $$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call stamp,end_iter=$(ROUTE_END_ITER))
+	$$(call stamp,end_iter=$$($(1)_ROUTE_END_ITER))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
-	$$(call run_openroad,$(1),route)
+	$$(call run_openroad,$(1),route,,ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER))
 
-$$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_2_route.odb FORCE
+$$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$$($(1)_ROUTED) FORCE
 	$$(call stamp)
 $$($(1)_DIR)/5_3_fill.odb: $$($(1)_DIR)/stamps/fill
-	$$(call run_openroad,$(1),fill)
+	$$(call run_openroad,$(1),fill,,ROUTED_STAGE=$$($(1)_ROUTED))
 
 $$($(1)_DIR)/stamps/eco: flow/lib/eco.tcl flow/lib/hold.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_3_fill.odb FORCE
-	$$(call stamp,repair=$(ECO_REPAIR))
+	$$(call stamp,repair=$$($(1)_ECO_REPAIR))
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/stamps/eco
-	$$(call run_openroad,$(1),eco)
+	$$(call run_openroad,$(1),eco,,ECO_REPAIR=$$($(1)_ECO_REPAIR))
 
 $$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call stamp)
@@ -182,6 +192,20 @@ define run_image
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  -log $($(1)_DIR)/logs/$(2)_image.log flow/lib/image.tcl
 endef
+
+# ROUTE ROUNDS
+# Round K reads the database of round K-1 (round 0: the route stage) and
+# writes 5_2_route_rK.odb; fill reads the last.
+define route_round
+$$($(1)_DIR)/stamps/route_r$(2): flow/lib/reroute.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$(4) FORCE
+	$$(call stamp,end_iter=$(3))
+$$($(1)_DIR)/5_2_route_r$(2).odb: $$($(1)_DIR)/stamps/route_r$(2)
+	$$(call run_openroad,$(1),reroute,r$(2),ROUTE_IN=$(4) ROUTE_OUT=5_2_route_r$(2).odb ROUTE_END_ITER=$(3))
+endef
+$(foreach level,rex_slice chemung_rex,\
+  $(eval $(level)_ROUTED := $(if $($(level)_ROUTE_ROUNDS),5_2_route_r$(words $($(level)_ROUTE_ROUNDS)).odb,5_2_route.odb)) \
+  $(foreach k,$(shell seq 1 $(words $($(level)_ROUTE_ROUNDS)) 2>/dev/null),\
+    $(eval $(call route_round,$(level),$(k),$(word $(k),$($(level)_ROUTE_ROUNDS)),$(if $(filter 1,$(k)),5_2_route.odb,5_2_route_r$(shell expr $(k) - 1).odb)))))
 
 $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 

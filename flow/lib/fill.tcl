@@ -1,6 +1,8 @@
 source [file join flow $::env(LEVEL) setup.tcl]
 
-open_stage 5_2_route.odb {slow fast} 1
+# ROUTED_STAGE: the last round of detailed routing
+set routed [expr {[info exists ::env(ROUTED_STAGE)] ? $::env(ROUTED_STAGE) : "5_2_route.odb"}]
+open_stage $routed {slow fast} 1
 
 # FILL
 # Fill and decap go in after detailed routing, in the gaps that the routed
