@@ -7,6 +7,63 @@ check_constraints [file join $reports floorplan_constraints.txt]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# EAST CELLS
+# Flat synthesis names registers and clock gates by their module, but not the
+# gates between them. A gate whose every load is an east cell or an east port
+# is east too (the collector's read multiplexers between its FIFO entries and
+# its heads, and the release logic). Left out, the read multiplexers were
+# placed outside the region, at its west edge in the spine channel, and the
+# 3,584 entry outputs and 512 head inputs crossed the channel's last 30 um:
+# global route overflowed there by 19,570 (runs/2026-12-21-top-route.rst).
+proc east_cells {block pattern ports} {
+  set east [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      dict set east [$inst getName] 1
+    }
+  }
+  set named [dict size $east]
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $east $name] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set loads 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+          continue
+        }
+        foreach load [$net getITerms] {
+          if {$load eq $iterm || ![$load isInputSignal]} {
+            continue
+          }
+          incr loads
+          if {![dict exists $east [[$load getInst] getName]]} {
+            incr outside
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          incr loads
+          if {[lsearch -exact $ports [regsub {\[\d+\]$} [$bterm getName] {}]] < 0} {
+            incr outside
+          }
+        }
+      }
+      if {$loads > 0 && $outside == 0} {
+        dict set east $name 1
+        set added 1
+      }
+    }
+  }
+  puts [format "East cells: %d by name, %d by their loads" $named [expr {[dict size $east] - $named}]]
+  return $east
+}
+set east [east_cells $block $east_pattern $east_pins]
+
 # OUTLINE
 # The top's own cells split into the east region (collector and output) and
 # the west region (everything else).
@@ -16,7 +73,7 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     continue
   }
-  if {[string match $east_pattern [$inst getName]]} {
+  if {[dict exists $east [$inst getName]]} {
     set east_area [expr {$east_area + [planned_area $inst]}]
   } else {
     set west_area [expr {$west_area + [planned_area $inst]}]
@@ -74,7 +131,7 @@ odb::dbBox_create $region [expr {round(($width - $east_width) * $units)}] [expr 
 puts [format "East region %.3f x %.3f um" $east_width $east_height]
 set group [odb::dbGroup_create $region east]
 foreach inst [$block getInsts] {
-  if {[string match $east_pattern [$inst getName]]} {
+  if {[dict exists $east [$inst getName]]} {
     $group addInst $inst
   }
 }

@@ -5,3 +5,25 @@ source [file join flow lib hold.tcl]
 proc grt_repair_hold {} {
   repair_hold_with_delay_cells $::hold_margin
 }
+
+# The tree gives its nets a non-default rule (double spacing). Where a pass
+# of global route left overflow, the router took the rule off one collector
+# clock net at a time and began its passes again, and the top's global route
+# did not end in two hours (runs/2026-12-21-top-route.rst). The trunk keeps
+# its rule; the nets below the taps route at the default rule.
+proc grt_prepare {} {
+  set kept 0
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    if {[string match clknet_trunk* [$net getName]]} {
+      incr kept
+    } else {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "Clock nets: non-default rule kept on $kept trunk nets, taken off $cleared"
+}
