@@ -4,9 +4,8 @@ THREADS ?= 4
 #   its first, for a route cut short (empty: until clean).
 # LEVEL_ROUTE_ROUNDS: further rounds of detailed routing, each from the wires
 #   of the round before and each in a process of its own, so that a route too
-#   long for one session is spread over several. One number a round: its last
-#   pass. The router leaves routed nets alone in its passes 0 to 2 and repairs
-#   violations from pass 3 on, so a round of N passes does N - 2 repair passes.
+#   long for one session is spread over several. One number a round: the last
+#   of the router's repair passes (3 on) that it runs (flow/lib/reroute.tcl).
 # LEVEL_ECO_REPAIR: 0 keeps the post-route stage to extraction and reports.
 # The slice's route takes about an hour a pass at 13 threads.
 rex_slice_ROUTE_END_ITER ?= 0
@@ -195,17 +194,19 @@ endef
 
 # ROUTE ROUNDS
 # Round K reads the database of round K-1 (round 0: the route stage) and
-# writes 5_2_route_rK.odb; fill reads the last.
+# writes 5_2_route_rK.odb; fill reads the last. Round 1 starts at the router's
+# pass 3, its first repair pass, and each later round at the pass after the
+# last of the round before.
 define route_round
 $$($(1)_DIR)/stamps/route_r$(2): flow/lib/reroute.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$(4) FORCE
-	$$(call stamp,end_iter=$(3))
+	$$(call stamp,passes=$(5)-$(3))
 $$($(1)_DIR)/5_2_route_r$(2).odb: $$($(1)_DIR)/stamps/route_r$(2)
-	$$(call run_openroad,$(1),reroute,r$(2),ROUTE_IN=$(4) ROUTE_OUT=5_2_route_r$(2).odb ROUTE_END_ITER=$(3))
+	$$(call run_openroad,$(1),reroute,r$(2),ROUTE_IN=$(4) ROUTE_OUT=5_2_route_r$(2).odb ROUTE_FIRST_PASS=$(5) ROUTE_END_ITER=$(3))
 endef
 $(foreach level,rex_slice chemung_rex,\
   $(eval $(level)_ROUTED := $(if $($(level)_ROUTE_ROUNDS),5_2_route_r$(words $($(level)_ROUTE_ROUNDS)).odb,5_2_route.odb)) \
   $(foreach k,$(shell seq 1 $(words $($(level)_ROUTE_ROUNDS)) 2>/dev/null),\
-    $(eval $(call route_round,$(level),$(k),$(word $(k),$($(level)_ROUTE_ROUNDS)),$(if $(filter 1,$(k)),5_2_route.odb,5_2_route_r$(shell expr $(k) - 1).odb)))))
+    $(eval $(call route_round,$(level),$(k),$(word $(k),$($(level)_ROUTE_ROUNDS)),$(if $(filter 1,$(k)),5_2_route.odb,5_2_route_r$(shell expr $(k) - 1).odb),$(if $(filter 1,$(k)),3,$(shell expr $(word $(shell expr $(k) - 1),$($(level)_ROUTE_ROUNDS)) + 1))))))
 
 $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 
