@@ -5,15 +5,21 @@ THREADS ?= 4
 # LEVEL_ROUTE_ROUNDS: further rounds of detailed routing, each from the wires
 #   of the round before and each in a process of its own, so that a route too
 #   long for one session is spread over several. One number a round: the last
-#   of the router's repair passes (3 on) that it runs (flow/lib/reroute.tcl).
+#   of the router's passes that it runs (flow/lib/reroute.tcl).
 # LEVEL_ECO_REPAIR: 0 keeps the post-route stage to extraction and reports.
-# The slice's route takes about an hour a pass at 13 threads.
+# The slice's route takes about an hour a pass at 13 threads, the top's about
+# 25 minutes at 12; the first routes of both stop after the router's first
+# pass, and further passes go into rounds. The top's first route has no
+# post-route repair: its global-route stage repaired timing on
+# clock wires estimated at the platform's clock resistance, 200 to 280 ps
+# later at the collector's band than the tree stage balanced them on M5
+# (runs/2026-12-21-top-collector.rst).
 rex_slice_ROUTE_END_ITER ?= 0
 rex_slice_ROUTE_ROUNDS ?=
 rex_slice_ECO_REPAIR ?= 0
-chemung_rex_ROUTE_END_ITER ?=
+chemung_rex_ROUTE_END_ITER ?= 0
 chemung_rex_ROUTE_ROUNDS ?=
-chemung_rex_ECO_REPAIR ?= 1
+chemung_rex_ECO_REPAIR ?= 0
 ENGINES ?= 4
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
@@ -195,8 +201,8 @@ endef
 # ROUTE ROUNDS
 # Round K reads the database of round K-1 (round 0: the route stage) and
 # writes 5_2_route_rK.odb; fill reads the last. Round 1 starts at the router's
-# pass 3, its first repair pass, and each later round at the pass after the
-# last of the round before.
+# pass 1 (the route stage ran pass 0), and each later round at the pass after
+# the last of the round before.
 define route_round
 $$($(1)_DIR)/stamps/route_r$(2): flow/lib/reroute.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$(4) FORCE
 	$$(call stamp,passes=$(5)-$(3))
@@ -206,7 +212,7 @@ endef
 $(foreach level,rex_slice chemung_rex,\
   $(eval $(level)_ROUTED := $(if $($(level)_ROUTE_ROUNDS),5_2_route_r$(words $($(level)_ROUTE_ROUNDS)).odb,5_2_route.odb)) \
   $(foreach k,$(shell seq 1 $(words $($(level)_ROUTE_ROUNDS)) 2>/dev/null),\
-    $(eval $(call route_round,$(level),$(k),$(word $(k),$($(level)_ROUTE_ROUNDS)),$(if $(filter 1,$(k)),5_2_route.odb,5_2_route_r$(shell expr $(k) - 1).odb),$(if $(filter 1,$(k)),3,$(shell expr $(word $(shell expr $(k) - 1),$($(level)_ROUTE_ROUNDS)) + 1))))))
+    $(eval $(call route_round,$(level),$(k),$(word $(k),$($(level)_ROUTE_ROUNDS)),$(if $(filter 1,$(k)),5_2_route.odb,5_2_route_r$(shell expr $(k) - 1).odb),$(if $(filter 1,$(k)),1,$(shell expr $(word $(shell expr $(k) - 1),$($(level)_ROUTE_ROUNDS)) + 1))))))
 
 $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 
