@@ -3,7 +3,7 @@ Spine bus plan
 
 The spine is the 60.48 um channel between the north and south slice rows. It
 runs the whole width of the top (884.7 um in the placement that this plan was
-traced on, 905.5 um since the east region was widened). Ingress, the register block and the
+first traced on, 946.9 um in the routed top). Ingress, the register block and the
 reset logic sit at its west end and the collector at its east end. Every spine
 bus leaves a register, crosses the channel on wire and repeaters alone and is
 taken by a register at the far end. A bus that would cross most of the die in
@@ -204,12 +204,105 @@ through repeaters alone, on an output bit that reaches no register, and on a
 DEF line that it cannot read. Its tables and the latency figures of ``scripts/latency.py`` on the
 routed netlists go in this section.
 
-Measured on the routed top: not yet run.
+The first routed top (runs/2026-12-21-top-collector.rst, its detailed route
+cut after the router's first pass) was traced so. Every one of the 128 slice
+buses reached its register with no feedthrough. The full tables, by bus and
+slice, are in doc/bus_report.rst, which the script wrote. By bus, over the
+eight slices:
 
-The latencies above (ingress 3 and 4 edges, event 3 and 2) were measured on the
-RTL and on placed netlists of earlier commits, not on the routed top.
+.. list-table::
+   :header-rows: 1
 
-On the placed top of 8088658, which has no wires yet, the report traces all 128
+   * - bus
+     - bits
+     - registers
+     - repeaters
+     - gates
+     - longest bit (um)
+     - main layers
+   * - ``spine_data``
+     - 512
+     - ingress, station
+     - 4 to 6
+     - 0
+     - 586.3
+     - M2, M4
+   * - ``spine_valid``, ``spine_tag``, ``spine_first``, ``spine_last``, ``spine_bytes``, ``spine_seq``
+     - 29
+     - ingress, station
+     - 1 to 5
+     - 0
+     - 576.9
+     - M2, M4, M5
+   * - ``credit_row``, ``credit_packet``
+     - 2
+     - ingress, station
+     - 0 to 3
+     - 1 or 2
+     - 265.8
+     - M2, M4
+   * - ``evt_valid``
+     - 1
+     - collector, station
+     - 2 to 5
+     - 1 to 6
+     - 765.5
+     - M6, M2
+   * - ``evt_data``
+     - 64
+     - collector, station
+     - 4 to 6
+     - 0 to 3
+     - 779.8
+     - M6, M4, M2
+   * - ``evt_credit``
+     - 1
+     - collector
+     - 1 to 6
+     - 0
+     - 689.5
+     - M4, M6
+   * - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``
+     - 46
+     - register block, station
+     - 1 to 5
+     - 0
+     - 556.6
+     - M2, M4
+   * - ``rst_n``
+     - 1
+     - station
+     - 2 to 7
+     - 0
+     - 696.2
+     - M6
+
+``scripts/latency.py`` on the final netlists of that top and of the slice
+(route cut after its first pass) gave the latencies of the specification for
+every slice, with credits available and ``m_evt_ready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - ingress edges
+     - event edges
+   * - 0, 1, 4, 5
+     - 3
+     - 3
+   * - 2, 3, 6, 7
+     - 4
+     - 2
+
+Each slice got one packet, sent once the last event of the packet before had
+left ``m_evt``, so the wait for packet order never bound. Sign-off of that
+top finds the event buses' worst slew at the station (``u_station.evt_data_out``,
+3.27 ns against 0.32 ns), and ``evt_credit`` still crosses the die in one
+cycle.
+
+The findings below come from the placed top of 8088658.
+
+On that placed top, which has no wires yet, the report traced all 128
 slice buses with no feedthrough. Its lengths are zero. That top and its DEF
 show four things to follow up:
 
