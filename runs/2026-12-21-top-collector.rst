@@ -120,3 +120,116 @@ the global-route stage:
 
 Links must stay short: the leaves are to be ordered along the chain's route
 by place, not by their mean place in the old order.
+
+Detailed route and hand-off
+---------------------------
+
+The first detailed route (12 threads) ran the router's first pass only, as the
+slice's did, and stopped with its violations in:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17316.
+   cpu time = 04:27:29, elapsed time = 00:25:33, peak = 14954.99 (MB)
+
+A full route was started first and stopped at the start of pass 1, since its
+length was not known; the first pass repeated exactly (17,316 both times).
+Fill, extraction with the post-route repair off, DEF, netlist, SPEF and a
+267 MB GDS with the eight slice layouts followed. The post-route stage read,
+with the flow's constraints (``scan_en`` free):
+
+.. code-block:: text
+
+   routed: setup -255.0 ps, hold -59.8 ps
+
+On the final netlists of this top and of the slice (route cut after its first
+pass):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scripts/latency.py``
+     - 8 of 8 slices pass: ingress 3 edges (columns 0 and 1) and 4 (columns 2 and 3), event 3 and 2
+   * - ``scripts/reset_xcheck.py``
+     - 7 control outputs known from 64 to 127 cycles after reset (64 checks pass)
+   * - ``scripts/scan_shift.py``
+     - 35 of 35 chains shift (32 through the slices, 4,070, 4,069 and 128 flops in the top's own)
+   * - ``scripts/bus_report.py``
+     - 128 slice buses traced, no feedthrough, 41,361 of 41,389 nets routed (doc/bus_report.rst)
+
+Layout of the routed top:
+
+.. image:: images/chemung_rex_final.png
+   :width: 600
+
+GDS writer
+----------
+
+A first run of ``signoff`` on this GDS found the four south slices out of
+place (LVS ``gds/cells``). Their LEF names the layout by ``FOREIGN``, so the
+DEF reader places an empty cell, and for the flipped orientation (FS) it put
+each slice one block height below its row (y = -206.8 to 0.5 um). It also
+found 26 short M2 segments of the router missing, the same count as in the
+slice's GDS; KLayout warns that it joins paths whose first or last segment is
+shorter than half their width. Its ``joined_paths`` option keeps such
+segments, but the slice's GDS had not been written after 30 minutes with it
+(3 minutes without). A move of the placeholders' instances onto their DEF
+locations after the read was still running on the top after 30 minutes, and
+may have taken standard cells too. Both were dropped for this session, so the
+GDS of this record has both faults.
+
+Slice route rounds
+------------------
+
+The slice's route stops after the router's first pass (44,255 violations,
+about an hour). ``rex_slice_ROUTE_ROUNDS`` now continues it from the saved
+wires, one round a process (``flow/lib/reroute.tcl``). Four tries on the
+slice's first-pass database, at 8 threads, none run to its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round opened with
+     - result
+   * - ``detailed_route -droute_end_iter 4`` on the routed database
+     - passes 0 to 2 keep routed nets (rip-up mode INCR); stopped between 10 and 20% of pass 0 with ``DRT-1231`` (pin ``u_reporter.g_held[11].match_q[22]/D`` has no access point)
+   * - the router stepped (``-single_step_dr``), first pass in mode INCR
+     - the same ``DRT-1231``
+   * - stepped, first pass at offset -2 in mode ALL (the schedule's pass 1)
+     - crash in ``FlexDR::initDR_mergeBoundaryPin``
+   * - stepped, first pass at offset 0 in mode ALL (pass 0's settings)
+     - past 10% of the pass in 6 min 41 s (14.7 GB), then stopped to free memory for the top's route
+
+A round therefore opens with a full pass at offset 0 in mode ALL, which costs
+about as long as the first route, and then steps through the schedule's
+passes that it names. No round has yet run to its end, so the slice's
+sign-off still stands on the first pass.
+
+Top sign-off
+------------
+
+``signoff run signoff/chemung_rex.toml --record`` on this top (files of
+96cd6b9) had judged every check but routing and drc when this record was
+written; those two were still running, so the run has no verdict yet. The
+structure check passes with the response bits and the unused ``tuser`` bits
+listed. The misses, each in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.25497 ns, u_regs.slice_table[59] QN to u_collector.g_slice[7].g_entry[1].entry[38] SI; 513 of 21089 endpoints miss
+   fail setup/shift/SS: -0.24016 ns, rst_n to u_regs.req_word[5] D; 506 of 21122 endpoints miss
+   fail hold/func/SS: -0.054103 ns, s_axis_tdata[406] to u_ingress.in_data[406] D; 154 of 21085 endpoints miss
+   fail hold/shift/SS: -0.15275 ns, scan_in[33] to u_ingress.in_keep[46] SI; 157 of 21119 endpoints miss
+   fail port_skew/func/SS/clk: 0.087736 ns (at most 0.044445), u_ingress.in_data[21] CLK at 1.057, mean 0.9696
+   fail slew/func/TT: 107.47 ps (at most 60), u_ingress.in_data[1] CLK; 10 of 8273 pins over
+   fail slew/func/SS: 204 pins over; worst u_station.evt_data_out[161] D 3.271 ns (at most 0.32)
+   fail drop/VSS: 3.2543 % (at most 2.5), 22.8 mV at u_slice4 (122.904, 105.327)
+   fail gds/cells: u_slice4 to u_slice7 are not at their place in the GDS
+
+The station's event register for slice 4's bit 33 stands at x = 903.6 um in
+the east region, and its D net from the slice pin at x = 20.7 um has no
+repeater. VDD's drop passes with its 231 bumps; VSS, with 210, does not. The
+hold misses come from ingress's gated input registers, whose clock comes
+88 ps after the mean.

@@ -438,3 +438,80 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Top: wider east region, trunk balanced after its repair, global route
+   * - 2026-12-21
+     - chemung_rex
+     - 9fbd6f4
+     - placement, collector's gates in the east region
+     - +3.3
+     - 0
+     - not judged
+     -
+     -
+     - 344,675
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - chemung_rex
+     - 9fbd6f4
+     - clock tree
+     - -103.6
+     - -4,713
+     - -84.8
+     -
+     -
+     - 345,691
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - chemung_rex
+     - 9fbd6f4
+     - global route
+     - -231.6
+     - -21,609
+     - -30.2
+     - 0
+     -
+     - 345,821
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - chemung_rex
+     - c15ab6d
+     - detailed route, first pass (a full route was stopped at pass 1)
+     -
+     -
+     -
+     -
+     - 17,316 router violations
+     -
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - chemung_rex
+     - c15ab6d
+     - post-route extraction, flow SDC
+     - -255.0
+     -
+     - -59.8
+     -
+     -
+     -
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - rex_slice
+     - f40e461 to c15ab6d
+     - route rounds from the first pass, four openings tried, none finished
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top: collector gates in the east region, first route
+   * - 2026-12-21
+     - chemung_rex
+     - 96cd6b9
+     - signoff run (routing and drc still running at landing)
+     - -255.0
+     - -23,600
+     - -54.1
+     -
+     -
+     -
+     - Top: collector gates in the east region, first route

@@ -26,7 +26,7 @@ read_verilog [need [file join $::env(TOP_OUT) layout final.v]]
 link_design chemung_rex
 
 # PARASITICS
-set slices [get_cells u_slice*]
+set slices [get_cells -filter "ref_name == rex_slice" u_slice*]
 if {[llength $slices] != 8} {
   error "expected 8 slices, found [llength $slices]"
 }
