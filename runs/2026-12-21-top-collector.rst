@@ -233,3 +233,45 @@ the east region, and its D net from the slice pin at x = 20.7 um has no
 repeater. VDD's drop passes with its 231 bumps; VSS, with 210, does not. The
 hold misses come from ingress's gated input registers, whose clock comes
 88 ps after the mean.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` (the top's and the slice's final netlists, each
+slice's extracted parasitics by path) ran for each mode and corner, by hand,
+since ``scripts/flat_timing.py`` reads the top's sign-off report, which did
+not exist yet. Its first run stopped on its own check, which found 32 cells
+named ``u_slice*`` (tie cells among them) for 8 slices; it now takes the cells
+of rex_slice. Against the worse of the two levels' own sign-off slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - flat setup (ps)
+     - flat hold (ps)
+     - worse level, setup
+     - worse level, hold
+   * - func SS
+     - -274.8
+     - -46.2
+     - -255.0 (top)
+     - -54.1 (top)
+   * - func FF
+     - +102.6
+     - -19.8
+     - not read
+     - -28.1 (top)
+   * - shift SS
+     - -240.2
+     - -102.5
+     - -240.2 (top)
+     - -152.8 (top)
+   * - shift FF
+     - +236.2
+     - -62.6
+     - not read
+     - -65.4 (top)
+
+The FF setup slack of the top's own run was not printed (it passed) and its
+report had not been written, so those two differences are not given.

@@ -115,10 +115,15 @@ in `signoff/pending` with its figure.
 - Top GDS: the four flipped slices are streamed one block height below their
   rows, and 26 short M2 segments of the router are missing, as in the slice's
   GDS. Both fail LVS at the top (`runs/2026-12-21-top-collector.rst`).
-- Flat timing (`scripts/flat_timing.py`) has not yet given a figure: its
-  first run stopped on its own check (it found 32 cells named `u_slice*`, tie
-  cells among them, for 8 slices), and the run after the fix had not ended at
-  landing. The slice budgets are still the estimated ones.
+- Flat timing: `scripts/flat_timing.tcl` ran for each mode and corner on
+  the first routes of both levels (its first run stopped on its own check,
+  which found 32 cells named `u_slice*`, tie cells among them, for 8 slices).
+  The wrapper's table waits for the top's sign-off report. Worst slack, flat
+  against the worse of the two levels' own sign-off: func SS setup -274.8 ps
+  (-19.8 ps worse) and hold -46.2 ps (7.9 better), func FF hold -19.8 ps (8.3
+  better), shift SS setup -240.2 ps (equal) and hold -102.5 ps (50.3 better),
+  shift FF hold -62.6 ps (2.8 better). The slice budgets are still the
+  estimated ones.
 - Slice: the `scan_en` tree is not repaired (1.02 ns at the slot gates), and
   the literal lookup's group registers see a clock slew of 84.9 ps.
 - Top clock: port registers more than 50 ps before the mean are padded, which
