@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + [planned_area $inst]}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_area [expr {($placement_growth * $cell_area + $macro_area) / $target_utilization}]
 
 set macros [block_instances]
 set literal_tables {}
@@ -48,8 +48,11 @@ set pair_count [expr {([llength $transition_tables] + 1) / 2}]
 set min_width [expr {max(5 * ($sram_width + 4 * $macro_halo),
                          $pair_count * (2 * $sram_width + $engine_column + 2 * $macro_halo))}]
 set min_height [expr {$port_band + 2 * $sram_height + 8 * $macro_halo}]
-set width [snap_up [expr {max(sqrt($core_area * $aspect_ratio), $min_width)}] $x_pitch]
-set height [snap_up [expr {max($core_area / $width, $min_height) + 2 * $core_margin}] $y_pitch]
+# The height snaps to the coarser pitch, down where the macros allow, and the
+# width is set from it.
+set height [expr {max([snap_down [expr {sqrt($core_area / $aspect_ratio) + 2 * $core_margin}] $y_pitch],
+                      [snap_up [expr {$min_height + 2 * $core_margin}] $y_pitch])}]
+set width [snap_up [expr {max($core_area / ($height - 2 * $core_margin), $min_width)}] $x_pitch]
 
 # The rows stop short of the south and north edges, so the M5 straps clear
 # the spine pins and the edge rails keep their vias.

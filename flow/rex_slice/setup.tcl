@@ -8,6 +8,10 @@ set extra_liberty {}
 
 # FLOORPLAN
 set target_utilization 0.56
+# Taps, port buffers and placement repair add to the synthesized cells (flops
+# counted as scan flops): 12,028 um2 placed against 11,347.5 um2 in the first
+# slice placed at this outline's rules
+set placement_growth 1.06
 set aspect_ratio 1.0
 # rows start this far inside the south and north edges (two rows)
 set core_margin 0.54
