@@ -5,18 +5,22 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 10
 CI := build/ci
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-gds ci-function ci-flow ci-early ci-floorplan
 
-# Nine checks: model tests, vectors, function at both levels, slice flow, early
-# runs at both levels, floorplan check and its rejection of a damaged slice.
-ci: ci-model
+# Ten checks: model tests, vectors, GDS writer, function at both levels, slice
+# flow, early runs at both levels, floorplan check and its rejection of a
+# damaged slice.
+ci: ci-model ci-gds
 	$(MAKE) ci-function ci-flow -j 2
 	$(MAKE) ci-early ci-floorplan
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 10 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
 	$(PYTHON) -m model.gen_vectors --check
+
+ci-gds:
+	$(PYTHON) -m pytest -q tests/test_gds.py
 
 ci-function:
 	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants,coverage --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)

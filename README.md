@@ -155,7 +155,7 @@ in `signoff/pending` with its figure.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `slice/` the slice, `top/` the top |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, rule compiler and vector generator |
-| `tests/cases/` | rule sets and the vectors of the twelve bench runs |
+| `tests/` | GDS writer test; `cases/` holds the rule sets, the vectors of the twelve bench runs and the GDS writer's LEF and KLayout technology |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow, one folder for each level, `lib/` for shared procedures |
 | `scripts/` | project checks that the sign-off command does not make |
@@ -173,7 +173,7 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make ci` | the test command: model tests, the GDS writer test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
 | `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); per level, `LEVEL_ROUTE_END_ITER=N` stops the router after N passes past its first, `LEVEL_ROUTE_ROUNDS` continues the route in rounds from its saved wires, and `LEVEL_ECO_REPAIR=0` keeps the post-route stage to extraction and reports (the Makefile's defaults are the settings of the recorded runs) |
 | `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session |
