@@ -1,23 +1,21 @@
 THREADS ?= 4
 # DETAILED ROUTE SETTINGS, by level
-# LEVEL_ROUTE_END_ITER: search-and-repair passes of the detailed router after
-#   its first, for a route cut short (empty: until clean).
+# LEVEL_ROUTE_END_ITER: the last pass of the detailed router's schedule that
+#   the route stage runs (0: its first pass only; empty: all, until clean).
+# LEVEL_ROUTE_MINUTES: the route stage stops between passes where the next
+#   would end past this many minutes, and keeps its wires (empty: no limit).
 # LEVEL_ROUTE_ROUNDS: further rounds of detailed routing, each from the wires
-#   of the round before and each in a process of its own, so that a route too
-#   long for one session is spread over several. One number a round: the last
-#   of the router's passes that it runs (flow/lib/reroute.tcl).
+#   of the round before and each in a process of its own. One number a round:
+#   the last of the router's passes that it runs (flow/lib/reroute.tcl).
 # LEVEL_ECO_REPAIR: 0 keeps the post-route stage to extraction and reports.
-# The slice's route takes about an hour a pass at 13 threads, the top's about
-# 25 minutes at 12; the first routes of both stop after the router's first
-# pass, and further passes go into rounds. The top's first route has no
-# post-route repair: its global-route stage repaired timing on
-# clock wires estimated at the platform's clock resistance, 200 to 280 ps
-# later at the collector's band than the tree stage balanced them on M5
-# (runs/2026-12-21-top-collector.rst).
-rex_slice_ROUTE_END_ITER ?= 0
+# The slice's first pass takes about an hour at 13 threads, the top's about
+# 25 minutes at 12.
+rex_slice_ROUTE_END_ITER ?=
+rex_slice_ROUTE_MINUTES ?= 150
 rex_slice_ROUTE_ROUNDS ?=
 rex_slice_ECO_REPAIR ?= 0
-chemung_rex_ROUTE_END_ITER ?= 0
+chemung_rex_ROUTE_END_ITER ?=
+chemung_rex_ROUTE_MINUTES ?= 90
 chemung_rex_ROUTE_ROUNDS ?=
 chemung_rex_ECO_REPAIR ?= 0
 ENGINES ?= 4
@@ -43,7 +41,7 @@ help:
 	@echo "  LEVEL (constraint check and placement), clean-LEVEL"
 	@echo "  scan-shift reset-xcheck latency (checks on the final netlists)"
 	@echo "Variables: THREADS=$(THREADS) ENGINES=$(ENGINES) (rex_slice only, 3 to 6)"
-	@echo "  SLICE_VIEW_STAGE=$(SLICE_VIEW_STAGE) (4_cts gives early views with estimated wires)"
+	@echo "  TOP_SLICE_VIEWS=$(TOP_SLICE_VIEWS) (4_cts: the top's stages up to fill read the slice's tree-stage views)"
 
 # LEVELS
 rex_slice_DIR := $(BUILD)/rex_slice$(if $(filter-out 4,$(ENGINES)),/engines$(ENGINES))
@@ -51,6 +49,9 @@ rex_slice_RTL := $(sort $(wildcard rtl/lib/*.sv)) $(sort $(wildcard rtl/slice/*.
 rex_slice_PARAMS := ENGINES=$(ENGINES)
 rex_slice_BLACKBOXES :=
 rex_slice_VIEWS :=
+rex_slice_FINAL_VIEWS :=
+rex_slice_VIEW_ENV :=
+rex_slice_FINAL_VIEW_ENV :=
 rex_slice_CTS_LIB :=
 rex_slice_GRT_LIB :=
 
@@ -61,7 +62,17 @@ chemung_rex_PARAMS :=
 chemung_rex_BLACKBOXES := rex_slice
 chemung_rex_CTS_LIB := flow/lib/trunk.tcl flow/lib/hold.tcl
 chemung_rex_GRT_LIB := flow/lib/hold.tcl
-chemung_rex_VIEWS := $(addprefix $(BUILD)/rex_slice/views/,rex_slice.lef rex_slice_slow.lib rex_slice_typical.lib rex_slice_fast.lib)
+
+# The top's stages up to fill read the slice's views of TOP_SLICE_VIEWS, and
+# its post-route and final stages those of the finished slice. With 4_cts the
+# top is placed and routed beside the slice's own route.
+TOP_SLICE_VIEWS ?= 6_final
+SLICE_VIEW_FILES := rex_slice.lef rex_slice_slow.lib rex_slice_typical.lib rex_slice_fast.lib
+slice_view_dir = $(BUILD)/rex_slice/views$(if $(filter-out 6_final,$(1)),_$(1))
+chemung_rex_VIEWS := $(addprefix $(call slice_view_dir,$(TOP_SLICE_VIEWS))/,$(SLICE_VIEW_FILES))
+chemung_rex_FINAL_VIEWS := $(addprefix $(call slice_view_dir,6_final)/,$(SLICE_VIEW_FILES))
+chemung_rex_VIEW_ENV := SLICE_VIEW_DIR=$(call slice_view_dir,$(TOP_SLICE_VIEWS))
+chemung_rex_FINAL_VIEW_ENV := SLICE_VIEW_DIR=$(call slice_view_dir,6_final)
 
 CLOCK_PERIOD_PS := 888.9
 PYTHON_EXE ?= python3
@@ -154,30 +165,30 @@ $$($(1)_DIR)/stamps/grt: flow/lib/grt.tcl $$(wildcard flow/$(1)/grt_hooks.tcl) $
 $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
-$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call stamp,end_iter=$$($(1)_ROUTE_END_ITER))
+$$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/lib/route_schedule.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
+	$$(call stamp,end_iter=$$($(1)_ROUTE_END_ITER) minutes=$$($(1)_ROUTE_MINUTES))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
-	$$(call run_openroad,$(1),route,,ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER))
+	$$(call run_openroad,$(1),route,,ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ROUTE_MINUTES=$$($(1)_ROUTE_MINUTES))
 
 $$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$$($(1)_ROUTED) FORCE
 	$$(call stamp)
 $$($(1)_DIR)/5_3_fill.odb: $$($(1)_DIR)/stamps/fill
 	$$(call run_openroad,$(1),fill,,ROUTED_STAGE=$$($(1)_ROUTED))
 
-$$($(1)_DIR)/stamps/eco: flow/lib/eco.tcl flow/lib/hold.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_3_fill.odb FORCE
+$$($(1)_DIR)/stamps/eco: flow/lib/eco.tcl flow/lib/hold.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_FINAL_VIEWS) $$($(1)_DIR)/5_3_fill.odb FORCE
 	$$(call stamp,repair=$$($(1)_ECO_REPAIR))
 $$($(1)_DIR)/5_4_eco.odb: $$($(1)_DIR)/stamps/eco
-	$$(call run_openroad,$(1),eco,,ECO_REPAIR=$$($(1)_ECO_REPAIR))
+	$$(call run_openroad,$(1),eco,,ECO_REPAIR=$$($(1)_ECO_REPAIR) $$($(1)_FINAL_VIEW_ENV))
 
-$$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_VIEWS) $$($(1)_DIR)/5_4_eco.odb FORCE
+$$($(1)_DIR)/stamps/final: flow/lib/final.tcl flow/lib/clock.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$(wildcard constraints/$(1)_*.sdc) $$($(1)_FINAL_VIEWS) $$($(1)_DIR)/5_4_eco.odb FORCE
 	$$(call stamp)
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/stamps/final
-	$$(call run_openroad,$(1),final)
+	$$(call run_openroad,$(1),final,,$$($(1)_FINAL_VIEW_ENV))
 $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/lib/gds.py $$($(1)_GDS)
 	$(PYTHON_EXE) flow/lib/gds.py --def $$($(1)_DIR)/6_final.def --design $(1) \
 	  --tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --lef $(ASAP7_LEFS) $$($(1)_LEFS) --gds $(ASAP7_GDS) $$($(1)_GDS) \
-	  --allow-empty 'fakeram_.*' --out $$@.tmp > $$($(1)_DIR)/logs/gds.log && mv $$@.tmp $$@
+	  --allow-empty 'fakeram_.*' --out $$@.tmp > $$($(1)_DIR)/logs/gds.log 2>&1 && mv $$@.tmp $$@
 $$($(1)_DIR)/reports/6_final.png: $$($(1)_DIR)/6_final.odb flow/lib/image.tcl
 	$$(call run_image,$(1),6_final)
 endef
@@ -186,7 +197,7 @@ endef
 # behind its newer stamp and the stage runs again next time.
 define run_openroad
 	@mkdir -p $($(1)_DIR)/logs
-	start=$$(date +%s); RESULTS_DIR=$($(1)_DIR) MODE=$(3) LEVEL=$(1) $(4) \
+	start=$$(date +%s); RESULTS_DIR=$($(1)_DIR) MODE=$(3) LEVEL=$(1) $($(1)_VIEW_ENV) $(4) \
 	$(OPENROAD) -exit -no_init -no_splash -threads $(THREADS) \
 	  -log $($(1)_DIR)/logs/$(2)$(if $(3),_$(3)).log $(if $(wildcard flow/$(1)/$(2).tcl),flow/$(1)/$(2).tcl,flow/lib/$(2).tcl) && \
 	echo "$(2)$(if $(3),_$(3)) $(4) $$(( $$(date +%s) - start )) s" >> $($(1)_DIR)/logs/times.txt
@@ -204,7 +215,7 @@ endef
 # pass 1 (the route stage ran pass 0), and each later round at the pass after
 # the last of the round before.
 define route_round
-$$($(1)_DIR)/stamps/route_r$(2): flow/lib/reroute.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$(4) FORCE
+$$($(1)_DIR)/stamps/route_r$(2): flow/lib/reroute.tcl flow/lib/route_schedule.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$(4) FORCE
 	$$(call stamp,passes=$(5)-$(3))
 $$($(1)_DIR)/5_2_route_r$(2).odb: $$($(1)_DIR)/stamps/route_r$(2)
 	$$(call run_openroad,$(1),reroute,r$(2),ROUTE_IN=$(4) ROUTE_OUT=5_2_route_r$(2).odb ROUTE_FIRST_PASS=$(5) ROUTE_END_ITER=$(3))
@@ -217,23 +228,25 @@ $(foreach level,rex_slice chemung_rex,\
 $(foreach level,rex_slice chemung_rex,$(eval $(call level_rules,$(level))))
 
 # SLICE VIEWS FOR THE TOP
-# Abstract and one timing view per corner of the finished slice, each corner
-# written in a session of its own
-SLICE_VIEWS := $(BUILD)/rex_slice/views
-# 6_final, or 4_cts for early views with estimated wires
-SLICE_VIEW_STAGE ?= 6_final
-rex_slice-views: $(SLICE_VIEWS)/rex_slice.lef $(SLICE_VIEWS)/rex_slice_typical.lib $(SLICE_VIEWS)/rex_slice_fast.lib
-.PHONY: rex_slice-views
+# Abstract and one timing view per corner of the slice, each corner written in
+# a session of its own: of the finished slice in views/, and of the tree stage,
+# with estimated wires, in views_4_cts/ for a top that starts early
+rex_slice-views: $(chemung_rex_FINAL_VIEWS)
+rex_slice-views-4_cts: $(addprefix $(call slice_view_dir,4_cts)/,$(SLICE_VIEW_FILES))
+.PHONY: rex_slice-views rex_slice-views-4_cts
 
-$(BUILD)/rex_slice/stamps/views: flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/$(SLICE_VIEW_STAGE).odb FORCE
-	$(call stamp,stage=$(SLICE_VIEW_STAGE))
-$(SLICE_VIEWS)/rex_slice.lef: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,slow,CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE))
-$(SLICE_VIEWS)/rex_slice_slow.lib: $(SLICE_VIEWS)/rex_slice.lef
-$(SLICE_VIEWS)/rex_slice_typical.lib: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,typical,CORNER=typical VIEW_STAGE=$(SLICE_VIEW_STAGE))
-$(SLICE_VIEWS)/rex_slice_fast.lib: $(BUILD)/rex_slice/stamps/views
-	$(call run_openroad,rex_slice,views,fast,CORNER=fast VIEW_STAGE=$(SLICE_VIEW_STAGE))
+define slice_view_rules
+$(BUILD)/rex_slice/stamps/views_$(1): flow/rex_slice/views.tcl flow/rex_slice/setup.tcl $(FLOW_LIB) $(wildcard constraints/rex_slice_*.sdc) $(BUILD)/rex_slice/$(1).odb FORCE
+	$$(call stamp,stage=$(1))
+$(call slice_view_dir,$(1))/rex_slice.lef: $(BUILD)/rex_slice/stamps/views_$(1)
+	$$(call run_openroad,rex_slice,views,slow_$(1),CORNER=slow VIEW_STAGE=$(1))
+$(call slice_view_dir,$(1))/rex_slice_slow.lib: $(call slice_view_dir,$(1))/rex_slice.lef
+$(call slice_view_dir,$(1))/rex_slice_typical.lib: $(BUILD)/rex_slice/stamps/views_$(1)
+	$$(call run_openroad,rex_slice,views,typical_$(1),CORNER=typical VIEW_STAGE=$(1))
+$(call slice_view_dir,$(1))/rex_slice_fast.lib: $(BUILD)/rex_slice/stamps/views_$(1)
+	$$(call run_openroad,rex_slice,views,fast_$(1),CORNER=fast VIEW_STAGE=$(1))
+endef
+$(foreach stage,4_cts 6_final,$(eval $(call slice_view_rules,$(stage))))
 
 # NETLIST CHECKS
 # Scan shift through every chain and a four-state reset, on the finished

@@ -4,8 +4,13 @@ set design chemung_rex
 set sdc constraints/chemung_rex_func.sdc
 set sdc_modes {func constraints/chemung_rex_func.sdc shift constraints/chemung_rex_shift.sdc}
 
-# The slices are hard blocks, read from the views of the placed slice
-set slice_views [file join [file dirname $results] rex_slice views]
+# The slices are hard blocks, read from the views of the finished slice, or
+# of an earlier stage where the Makefile names them
+if {[info exists ::env(SLICE_VIEW_DIR)] && $::env(SLICE_VIEW_DIR) ne ""} {
+  set slice_views $::env(SLICE_VIEW_DIR)
+} else {
+  set slice_views [file join [file dirname $results] rex_slice views]
+}
 set extra_lefs [list [file join $slice_views rex_slice.lef]]
 set extra_liberty [dict create \
   slow [file join $slice_views rex_slice_slow.lib] \
@@ -53,6 +58,8 @@ set scan_exclude {u_sync_clk.* u_sync_axil.*}
 # chains by clock port, as bits of scan_in and scan_out. Bits 0 to 31 belong
 # to the slices.
 set scan_chains {clk {32 33} axil_clk {34}}
+# the tree's leaves are walked in runs no more than this far apart (um)
+set scan_leaf_gap 30
 
 # PLACEMENT
 # The top's own cells take under a tenth of its free area. The density is
@@ -76,7 +83,9 @@ set port_register_ports {
   s_axis_tvalid s_axis_tready s_axis_tdata s_axis_tkeep s_axis_tlast s_axis_tuser
   m_evt_valid m_evt_ready m_evt_data
 }
-set port_register_threshold 50
+# At 50 ps, registers 44 to 50 ps early were left unpadded and failed the
+# port skew of 44.4 ps at sign-off
+set port_register_threshold 30
 set hold_margin 15
 
 # ROUTING

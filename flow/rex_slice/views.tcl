@@ -34,11 +34,23 @@ if {$stage eq "6_final"} {
 }
 set_propagated_clock [all_clocks]
 
-set views [file join $results views]
+set views [file join $results [expr {$stage eq "6_final" ? "views" : "views_$stage"}]]
 file mkdir $views
 write_timing_model -library_name ${design}_$corner [file join $views ${design}_$corner.lib.tmp]
 file rename -force [file join $views ${design}_$corner.lib.tmp] [file join $views ${design}_$corner.lib]
+# Before routing only the cells' and the grid's layers are occupied, so each
+# signal layer gets a blockage over the die, and the early abstract blocks the
+# same layers as the routed slice's.
 if {$corner eq "slow"} {
+  if {$stage ne "6_final"} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    regexp {M(\d+)-M(\d+)} $signal_layers -> bottom top
+    for {set level $bottom} {$level <= $top} {incr level} {
+      odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M$level] \
+        [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+    }
+  }
   write_abstract_lef -bloat_occupied_layers [file join $views $design.lef.tmp]
   file rename -force [file join $views $design.lef.tmp] [file join $views $design.lef]
 }
