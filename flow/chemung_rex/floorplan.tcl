@@ -15,6 +15,18 @@ set units [$block getDbUnitsPerMicron]
 # placed outside the region, at its west edge in the spine channel, and the
 # 3,584 entry outputs and 512 head inputs crossed the channel's last 30 um:
 # global route overflowed there by 19,570 (runs/2026-12-21-top-route.rst).
+# Registers never join by their loads. The mid-die station's event registers
+# for columns 0 and 1 load only the collector, and once in the region they
+# sat 880 um from their slices' pins on unbuffered nets.
+proc is_register {inst} {
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc east_cells {block pattern ports} {
   set east [dict create]
   foreach inst [$block getInsts] {
@@ -23,12 +35,13 @@ proc east_cells {block pattern ports} {
     }
   }
   set named [dict size $east]
+
   set added 1
   while {$added} {
     set added 0
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {[dict exists $east $name] || [[$inst getMaster] isBlock]} {
+      if {[dict exists $east $name] || [[$inst getMaster] isBlock] || [is_register $inst]} {
         continue
       }
       set loads 0

@@ -11,7 +11,13 @@ proc grt_repair_hold {} {
 # clock net at a time and began its passes again, and the top's global route
 # did not end in two hours (runs/2026-12-21-top-route.rst). The trunk keeps
 # its rule; the nets below the taps route at the default rule.
+#
+# Clock wires are estimated on M5, as the tree stage balanced them. At the
+# platform's clock resistance the collector's band read 280 ps late, and the
+# hold repair of this stage ran on that estimate
+# (runs/2026-12-21-top-collector.rst).
 proc grt_prepare {} {
+  set_wire_rc -clock -layer M5
   set kept 0
   set cleared 0
   foreach net [[ord::get_db_block] getNets] {

@@ -24,9 +24,11 @@ proc reorder_scan_chains {chains report} {
       }
       set keyed {}
       dict for {leaf members} $leaves {
-        set positions [lmap member $members {lindex $member 0}]
-        lappend keyed [list [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}] \
-          [lmap member $members {lindex $member 1}]]
+        foreach run [scan_leaf_runs $members] {
+          set positions [lmap member $run {lindex $member 0}]
+          lappend keyed [list [expr {[tcl::mathop::+ {*}$positions] / double([llength $positions])}] \
+            [lmap member $run {lindex $member 1}]]
+        }
       }
       set point [scan_box_center [[[ord::get_db_block] findBTerm scan_in\[$bit\]] getBBox]]
       set new_order {}
@@ -53,6 +55,34 @@ proc reorder_scan_chains {chains report} {
   puts $handle "buffers removed: $removed"
   close $handle
   puts [exec cat $report]
+}
+
+# A leaf whose flops lie on both legs of a U chain, or along a long strip,
+# would be walked as one group from its mean position, with links back across
+# the die: at the top the reorder took the chains on clk from 11,657 and
+# 12,577 um to 32,431 and 98,176 um (runs/2026-12-21-top-collector.rst).
+# Where a level sets scan_leaf_gap, a leaf is split wherever the chain's next
+# flop on it lies more than that many um away.
+proc scan_leaf_runs {members} {
+  if {![info exists ::scan_leaf_gap]} {
+    return [list $members]
+  }
+  set limit [expr {$::scan_leaf_gap * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set runs {}
+  set run {}
+  set previous {}
+  foreach member $members {
+    set center [scan_box_center [[lindex $member 1] getBBox]]
+    if {$previous ne {} && abs([lindex $center 0] - [lindex $previous 0]) +
+        abs([lindex $center 1] - [lindex $previous 1]) > $limit} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $member
+    set previous $center
+  }
+  lappend runs $run
+  return $runs
 }
 
 proc scan_nearest_walk {insts point} {
