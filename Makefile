@@ -4,6 +4,7 @@ THREADS ?= 4
 #   the route stage runs (0: its first pass only; empty: all, until clean).
 # LEVEL_ROUTE_MINUTES: the route stage stops between passes where the next
 #   would end past this many minutes, and keeps its wires (empty: no limit).
+# LEVEL_ROUTE_SKIP: passes of the schedule that the route stage leaves out.
 # LEVEL_ROUTE_ROUNDS: further rounds of detailed routing, each from the wires
 #   of the round before and each in a process of its own. One number a round:
 #   the last of the router's passes that it runs (flow/lib/reroute.tcl).
@@ -12,10 +13,12 @@ THREADS ?= 4
 # 25 minutes at 12.
 rex_slice_ROUTE_END_ITER ?=
 rex_slice_ROUTE_MINUTES ?= 150
+rex_slice_ROUTE_SKIP ?= 1 2
 rex_slice_ROUTE_ROUNDS ?=
 rex_slice_ECO_REPAIR ?= 0
 chemung_rex_ROUTE_END_ITER ?=
 chemung_rex_ROUTE_MINUTES ?= 90
+chemung_rex_ROUTE_SKIP ?= 1 2
 chemung_rex_ROUTE_ROUNDS ?=
 chemung_rex_ECO_REPAIR ?= 0
 ENGINES ?= 4
@@ -166,9 +169,9 @@ $$($(1)_DIR)/5_1_grt.odb: $$($(1)_DIR)/stamps/grt
 	$$(call run_openroad,$(1),grt)
 
 $$($(1)_DIR)/stamps/route: flow/lib/route.tcl flow/lib/route_schedule.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/5_1_grt.odb FORCE
-	$$(call stamp,end_iter=$$($(1)_ROUTE_END_ITER) minutes=$$($(1)_ROUTE_MINUTES))
+	$$(call stamp,end_iter=$$($(1)_ROUTE_END_ITER) minutes=$$($(1)_ROUTE_MINUTES) skip=$$($(1)_ROUTE_SKIP))
 $$($(1)_DIR)/5_2_route.odb: $$($(1)_DIR)/stamps/route
-	$$(call run_openroad,$(1),route,,ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ROUTE_MINUTES=$$($(1)_ROUTE_MINUTES))
+	$$(call run_openroad,$(1),route,,ROUTE_END_ITER=$$($(1)_ROUTE_END_ITER) ROUTE_MINUTES=$$($(1)_ROUTE_MINUTES) ROUTE_SKIP="$$($(1)_ROUTE_SKIP)")
 
 $$($(1)_DIR)/stamps/fill: flow/lib/fill.tcl flow/$(1)/setup.tcl $(FLOW_LIB) $$($(1)_VIEWS) $$($(1)_DIR)/$$($(1)_ROUTED) FORCE
 	$$(call stamp)

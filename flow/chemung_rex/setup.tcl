@@ -58,8 +58,9 @@ set scan_exclude {u_sync_clk.* u_sync_axil.*}
 # chains by clock port, as bits of scan_in and scan_out. Bits 0 to 31 belong
 # to the slices.
 set scan_chains {clk {32 33} axil_clk {34}}
-# the tree's leaves are walked in runs no more than this far apart (um)
-set scan_leaf_gap 30
+# the reorder walks each clock leaf in runs of the chain, split where the
+# next flop on the leaf comes more than this many flops later
+set scan_leaf_gap 16
 
 # PLACEMENT
 # The top's own cells take under a tenth of its free area. The density is

@@ -57,29 +57,27 @@ proc reorder_scan_chains {chains report} {
   puts [exec cat $report]
 }
 
-# A leaf whose flops lie on both legs of a U chain, or along a long strip,
-# would be walked as one group from its mean position, with links back across
-# the die: at the top the reorder took the chains on clk from 11,657 and
-# 12,577 um to 32,431 and 98,176 um (runs/2026-12-21-top-collector.rst).
-# Where a level sets scan_leaf_gap, a leaf is split wherever the chain's next
-# flop on it lies more than that many um away.
+# A leaf whose flops lie on both legs of a U chain would be walked as one
+# group from its mean position, which lies near the chain's far end, with
+# links across the die and back: at the top the reorder took the chains on
+# clk from about 12,000 um to 28,925 and 83,411 um. Where a level sets
+# scan_leaf_gap, a leaf is split wherever the chain's next flop on it comes
+# more than that many flops later.
 proc scan_leaf_runs {members} {
   if {![info exists ::scan_leaf_gap]} {
     return [list $members]
   }
-  set limit [expr {$::scan_leaf_gap * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set runs {}
   set run {}
   set previous {}
   foreach member $members {
-    set center [scan_box_center [[lindex $member 1] getBBox]]
-    if {$previous ne {} && abs([lindex $center 0] - [lindex $previous 0]) +
-        abs([lindex $center 1] - [lindex $previous 1]) > $limit} {
+    set position [lindex $member 0]
+    if {$previous ne {} && $position - $previous > $::scan_leaf_gap} {
       lappend runs $run
       set run {}
     }
     lappend run $member
-    set previous $center
+    set previous $position
   }
   lappend runs $run
   return $runs

@@ -8,32 +8,44 @@ open_stage 5_1_grt.odb {slow fast} 1
 # (runs/2026-12-21-slice-signoff.rst).
 # The router is stepped through its pass schedule, so that a route can stop
 # between passes and keep its wires. It ends when a pass leaves no violation,
-# after pass ROUTE_END_ITER, or, with ROUTE_MINUTES set, when the next pass
-# would not end in that time at the pace of the last one. One pass of the
-# slice takes about an hour.
+# after pass ROUTE_END_ITER, or, with ROUTE_MINUTES set, once that time has
+# passed or the next pass that rips up every window would end past it at the
+# pace of the last such pass. ROUTE_SKIP names passes left out: on the slice
+# each pass that rips up every window takes about an hour and a half at 8
+# threads, and the schedule's second and third such passes would take the
+# whole budget, while the passes around violations that follow take minutes.
 source [file join flow lib route_schedule.tcl]
 set last_pass [expr {[info exists ::env(ROUTE_END_ITER)] && $::env(ROUTE_END_ITER) ne "" ?
                      $::env(ROUTE_END_ITER) : [lindex $schedule end-1]}]
 set budget [expr {[info exists ::env(ROUTE_MINUTES)] && $::env(ROUTE_MINUTES) ne "" ?
                   60 * $::env(ROUTE_MINUTES) : 0}]
+set skipped [expr {[info exists ::env(ROUTE_SKIP)] ? $::env(ROUTE_SKIP) : {}}]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -single_step_dr -output_drc [file join $reports route_drc.rpt] \
   -save_guide_updates -verbose 1
 set start [clock seconds]
+set full_pass 0
 foreach {pass settings} $schedule {
   if {$pass > $last_pass} {
     break
   }
-  set pass_start [clock seconds]
-  drt::detailed_route_step_drt {*}$settings
+  if {$pass in $skipped} {
+    continue
+  }
+  set full [expr {[lindex $settings 7] == 1}]
   set now [clock seconds]
-  set violations [drt::detailed_route_num_drvs]
-  puts "route: pass $pass, $violations violations, [expr {$now - $pass_start}] s"
-  if {$violations == 0} {
+  if {$budget > 0 && ($now - $start >= $budget || ($full && $now - $start + $full_pass > $budget))} {
+    puts "route: stopped before pass $pass, at [expr {($now - $start) / 60}] of [expr {$budget / 60}] minutes"
     break
   }
-  if {$budget > 0 && $now - $start + $now - $pass_start > $budget} {
-    puts "route: stopped after pass $pass, as the next would end past [expr {$budget / 60}] minutes"
+  drt::detailed_route_step_drt {*}$settings
+  set duration [expr {[clock seconds] - $now}]
+  if {$full} {
+    set full_pass $duration
+  }
+  set violations [drt::detailed_route_num_drvs]
+  puts "route: pass $pass, $violations violations, $duration s"
+  if {$violations == 0} {
     break
   }
 }
