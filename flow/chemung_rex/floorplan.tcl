@@ -27,11 +27,20 @@ proc is_register {inst} {
   return 0
 }
 
-proc east_cells {block pattern ports} {
+proc east_cells {block pattern exclude ports} {
   set east [dict create]
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
-      dict set east [$inst getName] 1
+    set name [$inst getName]
+    if {![[$inst getMaster] isBlock] && [string match $pattern $name]} {
+      set kept 1
+      foreach excluded $exclude {
+        if {[string match $excluded $name]} {
+          set kept 0
+        }
+      }
+      if {$kept} {
+        dict set east $name 1
+      }
     }
   }
   set named [dict size $east]
@@ -75,7 +84,7 @@ proc east_cells {block pattern ports} {
   puts [format "East cells: %d by name, %d by their loads" $named [expr {[dict size $east] - $named}]]
   return $east
 }
-set east [east_cells $block $east_pattern $east_pins]
+set east [east_cells $block $east_pattern $east_exclude $east_pins]
 
 # OUTLINE
 # The top's own cells split into the east region (collector and output) and

@@ -27,6 +27,11 @@ set slice_orientations {R0 MX}
 set north_slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set south_slices {u_slice4 u_slice5 u_slice6 u_slice7}
 set east_pattern {u_collector*}
+# The event credits go to all eight slices and the event counters' pulses to
+# the registers block in the west. Held in the east region, the credit to
+# slice 4 missed setup by 126 ps after the tree, so these registers are
+# placed freely.
+set east_exclude {u_collector.evt_credit* u_collector.match_pulse* u_collector.sent_pulse*}
 # The collector is the densest logic of the top and takes the eight event buses
 # at the spine's east end. Repair and the tree take its cells from 1,625 to
 # about 2,700 um2 after global placement. Global route overflowed by 33,116 in
