@@ -5,15 +5,15 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 10
 CI := build/ci
 
-.PHONY: ci ci-model ci-gds ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-gds ci-budgets ci-function ci-flow ci-early ci-floorplan
 
-# Ten checks: model tests, vectors, GDS writer, function at both levels, slice
-# flow, early runs at both levels, floorplan check and its rejection of a
-# damaged slice.
-ci: ci-model ci-gds
+# Eleven checks: model tests, vectors, GDS writer, slice port budgets, function
+# at both levels, slice flow, early runs at both levels, floorplan check and
+# its rejection of a damaged slice.
+ci: ci-model ci-gds ci-budgets
 	$(MAKE) ci-function ci-flow -j 2
 	$(MAKE) ci-early ci-floorplan
-	@echo "ci: 10 passed, 0 failed"
+	@echo "ci: 11 passed, 0 failed"
 
 ci-model:
 	$(PYTHON) -m pytest -q model/tests
@@ -21,6 +21,9 @@ ci-model:
 
 ci-gds:
 	$(PYTHON) -m pytest -q tests/test_gds.py
+
+ci-budgets:
+	$(PYTHON) -m pytest -q tests/test_slice_budgets.py
 
 ci-function:
 	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants,coverage --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)

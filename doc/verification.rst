@@ -283,3 +283,21 @@ corners in both modes, and sets the worst slacks beside each level's own
 sign-off figures. It stops on a missing file, a slice count other than 8 or
 an unread figure. It has not run yet, because no level has a final database,
 and it has not yet been seen to fail on a bad input.
+
+The slice's port budgets come from the same reads (``scripts/flat_read.tcl``):
+``scripts/slice_budgets.tcl`` measures every port bit of every slice against
+that slice's own mean register clock arrival, the mean that
+``at_mean_arrival`` takes. An input's ``-max`` and ``-min`` delays are its
+latest and earliest arrival at the slice's first cells, less the mean. An
+output's are the clk period plus the mean late arrival less the earliest
+setup required time at the slice's driver, and the mean early arrival less
+the latest hold required time, both carried back from the loads in the top
+with the top's clock uncertainty taken out, as the slice's SDC applies its
+own. ``scripts/slice_budgets.py`` (or ``flat_timing.py --budgets FILE``)
+takes the worst over the slices, modes and corners for each bus, adds a
+margin of 10 ps and writes the budget SDC and a report naming the worst
+slice; bits without a timed path keep the estimate and are listed with their
+reason. ``tests/test_slice_budgets.py`` runs it on two copies of a small slice
+under a small top with hand-assigned delays (``tests/cases/budgets``) and
+compares every budget with figures worked out by hand; it failed when the
+mean was taken over all registers of the design instead of each slice's.

@@ -12,6 +12,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+import slice_budgets
+
 MODES = ("func", "shift")
 CORNERS = {"SS": "slow", "FF": "fast"}
 KEYS = ("setup_wns", "hold_wns", "setup_tns", "hold_tns")
@@ -63,8 +65,18 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--flow-home", default="/opt/orfs/flow")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--budgets", type=Path, help="slice budget SDC to write from the same reads")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
+
+    # Budgets first: they need no sign-off figures of either level
+    if args.budgets:
+        try:
+            slice_budgets.run(args.top, args.slice, args.out, args.budgets, MODES, tuple(CORNERS),
+                              sta=args.sta, flow_home=args.flow_home, timeout=args.timeout)
+        except slice_budgets.BudgetError as error:
+            sys.exit(str(error))
+        print(f"budgets: {args.budgets}, per slice in {args.out / 'slice_budgets.txt'}")
 
     rows = []
     for mode in MODES:

@@ -1,0 +1,197 @@
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASE = ROOT / "tests" / "cases" / "budgets"
+NLDM = Path("/opt/orfs/flow/platforms/asap7/lib/NLDM")
+LIBERTY = [
+    NLDM / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib",
+    NLDM / "asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz",
+    NLDM / "asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz",
+]
+MARGIN = 10.0
+SLICES = ("u_slice0", "u_slice1")
+MODES = ("func", "shift")
+
+# DELAYS OF THE CASE (ps)
+# As annotated in delays.tcl and the shift SDC, under the SDC's derates
+LATE, EARLY = 1.05, 0.95
+CLOCK_ROOT, CLOCK_EAST, SLICE_CLOCK_BUFFER = 20, 30, 12
+CLOCK_TO_Q, SETUP, HOLD = 40, 12, 6
+REPEATERS = 3 * 25
+INVERTERS = 2 * 20
+WIRES_INTO_SLICE1 = {
+    "func": {"spine_valid": 18, "spine_data[0]": 10, "spine_data[1]": 30},
+    "shift": {"spine_valid": 18, "spine_data[0]": 10, "spine_data[1]": 40},
+}
+WIRES_OUT = {("u_slice0", "evt_valid"): 5, ("u_slice1", "evt_data[1]"): 50}
+INPUTS = ("spine_valid", "spine_data[0]", "spine_data[1]")
+OUTPUTS = ("evt_valid", "evt_data[0]", "evt_data[1]")
+
+
+def clock_at_slice(slice_):
+    return CLOCK_ROOT + (CLOCK_EAST if slice_ == "u_slice1" else 0)
+
+
+def mean_arrival(slice_):
+    # Three of the six registers sit behind the slice's clock buffer, and the
+    # derates are even about the nominal delay, so the midpoint is nominal
+    return clock_at_slice(slice_) + 3 * SLICE_CLOCK_BUFFER / 6
+
+
+def input_delays(slice_, port, mode):
+    # Launched in the top off clk_root, through the repeaters to u_slice1
+    path = CLOCK_ROOT + CLOCK_TO_Q
+    if slice_ == "u_slice1":
+        path += REPEATERS + WIRES_INTO_SLICE1[mode][port]
+    return LATE * path - mean_arrival(slice_), EARLY * path - mean_arrival(slice_)
+
+
+def output_delays(slice_, port, mode):
+    # Captured in the top off clk_root; the launch and capture clocks share the
+    # root buffer, whose late and early difference comes back as pessimism.
+    # Outputs count from the mean late and early clock arrival.
+    after = WIRES_OUT.get((slice_, port), 0) + (INVERTERS if (slice_, port) == ("u_slice1", "evt_valid") else 0)
+    credit = (LATE - EARLY) * CLOCK_ROOT
+    spread = (LATE - EARLY) / 2 * mean_arrival(slice_)
+    late = mean_arrival(slice_) + spread + LATE * after + SETUP - credit - EARLY * CLOCK_ROOT
+    early = mean_arrival(slice_) - spread + EARLY * after - HOLD + credit - LATE * CLOCK_ROOT
+    return late, early
+
+
+def worst(delays, ports):
+    figures = [(delays(slice_, port, mode), slice_, port, mode) for slice_ in SLICES for port in ports for mode in MODES]
+    late = max(figures, key=lambda figure: figure[0][0])
+    early = min(figures, key=lambda figure: figure[0][1])
+    return (late[0][0], late[1:]), (early[0][1], early[1:])
+
+
+def environment(**extra):
+    env = dict(os.environ, FLAT_CONSTRAINTS=str(CASE), FLAT_SLICE_COUNT="2", FLAT_LIBERTY=" ".join(str(lib) for lib in LIBERTY))
+    env.update(extra)
+    return env
+
+
+def generate(out, **extra):
+    return subprocess.run(
+        [sys.executable, str(ROOT / "scripts" / "slice_budgets.py"), "--top", str(CASE / "chemung_rex"),
+         "--slice", str(CASE / "rex_slice"), "--out", str(out), "--budgets", str(out / "rex_slice_budgets.sdc"),
+         "--margin", str(MARGIN), "--corner", "SS"],
+        env=environment(**extra), capture_output=True, text=True, timeout=120)
+
+
+@pytest.fixture(scope="module")
+def generated(tmp_path_factory):
+    out = tmp_path_factory.mktemp("budgets")
+    result = generate(out)
+    assert result.returncode == 0, result.stdout + result.stderr
+    return out
+
+
+def budget_lines(sdc):
+    found = {}
+    for line in sdc.read_text().splitlines():
+        if line.startswith("set_"):
+            match = re.fullmatch(r"set_(input|output)_delay \{\*\}\$outside -(max|min) (-?\d+) \[get_ports (.+)\]", line)
+            assert match, f"cannot read '{line}'"
+            ports = match[4].strip("{}").split()
+            for port in ports:
+                assert (match[1], match[2], port) not in found, f"{port} has two -{match[2]} delays"
+                found[match[1], match[2], port] = int(match[3])
+    return found
+
+
+def budget(found, direction, side, port):
+    bus = re.sub(r"\[\d+\]$", "", port)
+    for key in ((direction, side, port), (direction, side, f"{bus}[*]")):
+        if key in found:
+            return found[key]
+    raise AssertionError(f"no -{side} {direction} delay for {port}")
+
+
+def worst_rows(report):
+    rows = {}
+    section = report.read_text().split("BUDGETS PER BUS (ps)\n", 1)[1].split("\n\n", 1)[0]
+    for line in section.splitlines()[1:]:
+        words = line.split()
+        if words[2] != "-":
+            rows[words[0]] = (words[3:7], words[8:12])
+    return rows
+
+
+@pytest.mark.parametrize("direction, delays, bus, ports", [
+    ("input", input_delays, "spine_valid", ("spine_valid",)),
+    ("input", input_delays, "spine_data", ("spine_data[0]", "spine_data[1]")),
+    ("output", output_delays, "evt_valid", ("evt_valid",)),
+    ("output", output_delays, "evt_data", ("evt_data[0]", "evt_data[1]")),
+])
+def test_budgets_match_hand_figures(generated, direction, delays, bus, ports):
+    found = budget_lines(generated / "rex_slice_budgets.sdc")
+    (late, late_at), (early, early_at) = worst(delays, ports)
+    for port in ports:
+        assert 0 <= budget(found, direction, "max", port) - (late + MARGIN) < 1
+        assert 0 <= (early - MARGIN) - budget(found, direction, "min", port) < 1
+
+    at_late, at_early = worst_rows(generated / "slice_budgets.txt")[bus]
+    assert at_late[0] == late_at[0]
+    assert at_early[0] == early_at[0]
+    if bus == "spine_data":
+        assert at_late[:3] == [late_at[0], late_at[1], late_at[2]]
+
+
+def test_untimed_ports_keep_the_estimate(generated):
+    sdc = generated / "rex_slice_budgets.sdc"
+    found = budget_lines(sdc)
+    text = sdc.read_text()
+    for direction, port, reason in (("input", "cfg_mode", "unread (u_slice0, u_slice1)"),
+                                    ("output", "evt_data[2]", "constant 0 (u_slice0)")):
+        assert (found[direction, "max", port], found[direction, "min", port]) == (400, 0)
+        assert re.search(rf"^# {re.escape(port)}: .*{re.escape(reason)}", text, re.M)
+    assert not any(port == "clk" for _, _, port in found)
+
+
+def test_first_line_names_generator_and_inputs(generated):
+    first = (generated / "rex_slice_budgets.sdc").read_text().splitlines()[0]
+    assert first.startswith("# Generated by scripts/slice_budgets.py")
+    assert str(CASE / "chemung_rex") in first and str(CASE / "rex_slice") in first
+
+
+def test_slice_alone_reads_the_budgets(generated, tmp_path):
+    script = tmp_path / "alone.tcl"
+    script.write_text("\n".join([
+        f"foreach lib {{{' '.join(str(lib) for lib in LIBERTY)}}} {{ read_liberty $lib }}",
+        f"read_verilog {CASE / 'rex_slice' / 'layout' / 'final.v'}",
+        "link_design rex_slice",
+        "create_clock -name clk -period 888.9 [get_ports clk]",
+        "set ::clock_tree_built 1",
+        f"read_sdc {generated / 'rex_slice_budgets.sdc'}",
+        "check_setup -no_input_delay -unconstrained_endpoints -verbose",
+        ""]))
+    result = subprocess.run(["sta", "-exit", "-no_init", "-no_splash", str(script)],
+                            capture_output=True, text=True, timeout=60)
+    output = result.stdout + result.stderr
+    assert result.returncode == 0, output
+    for complaint in ("not found", "missing set_input_delay", "unconstrained endpoint", "Error"):
+        assert complaint not in output, output
+
+
+def test_wrong_slice_count_fails(tmp_path):
+    result = generate(tmp_path, FLAT_SLICE_COUNT="3")
+    assert result.returncode != 0
+    assert "sta failed" in result.stderr
+    assert "expected 3 slices, found 2" in (tmp_path / "budgets_func_SS.log").read_text()
+
+
+def test_unread_table_line_fails(generated, tmp_path):
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import slice_budgets
+
+    table = tmp_path / "table.txt"
+    table.write_text((generated / "budgets_func_SS.txt").read_text() + "port u_slice0 spine_valid input 12.0\n")
+    with pytest.raises(slice_budgets.BudgetError, match="cannot read"):
+        slice_budgets.generate([table], tmp_path / "budgets.sdc", tmp_path / "report.txt")
