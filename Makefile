@@ -280,11 +280,12 @@ latency: $(BUILD)/rex_slice/6_final.odb $(BUILD)/chemung_rex/6_final.odb
 	  --work $(BUILD)/chemung_rex/latency
 
 # Flat timing of the top with the slice netlists under it, against each
-# level's own sign-off timing
+# level's own sign-off timing, and the slice's port budgets that hold in all
+# eight places
 .PHONY: flat-timing
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top build/signoff/chemung_rex --slice build/signoff/rex_slice \
-	  --out $(BUILD)/flat_timing
+	  --out $(BUILD)/flat_timing --budgets $(BUILD)/flat_timing/rex_slice_budgets.sdc
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level
