@@ -51,7 +51,7 @@ wires for each slice.
      - 1 per slice
      - west
      - collector credit register
-     - none
+     - columns 0 and 1
    * - configuration
      - ``cfg_valid``, ``cfg_addr``, ``cfg_wdata``
      - 46, shared
@@ -97,7 +97,7 @@ at the far end.
      - 1
      - collector FIFO
    * - event credits
-     - 1
+     - 2
      - 1
      - slice credit counter
    * - configuration
@@ -312,9 +312,11 @@ show four things to follow up:
   from x = 556.7 um in the placed top. A synthesis of the current RTL merges
   them in the same way. The station register needs a keep attribute, or the
   two registers must differ, before the reset has a station at all.
-* ``evt_credit`` has no station, so the credits of columns 0 and 1 cross the
-  whole die in one cycle. The placed top has 7 repeaters on those of slices 0
-  and 4.
+* ``evt_credit`` had no station, so the credits of columns 0 and 1 crossed the
+  whole die in one cycle. The placed top had 7 repeaters on those of slices 0
+  and 4, and after the clock tree the credit to slice 0 missed setup by 141 ps.
+  The credits of columns 0 and 1 now pass the station, one cycle later, which
+  the eight credits of each slice absorb.
 * ``evt_valid`` of columns 2 and 3 passes up to 8 logic cells in the
   collector before a register, against at most 3 on every other bus.
 * Neither the station nor the ingress tag register is held in place. The

@@ -119,7 +119,9 @@ module chemung_rex (
   logic [7:0]       slice_credit_packet;
   logic [7:0]       slice_evt_valid;
   logic [7:0][63:0] slice_evt_data;
+  logic [7:0]       collector_credit;
   logic [7:0]       evt_credit;
+  logic [3:0]       near_evt_credit;
   logic [7:0]       credit_row;
   logic [7:0]       credit_packet;
   logic [7:0]       evt_valid;
@@ -180,6 +182,8 @@ module chemung_rex (
     .evt_data_in       ({slice_evt_data[5:4], slice_evt_data[1:0]}),
     .evt_valid_out     (near_evt_valid),
     .evt_data_out      (near_evt_data),
+    .evt_credit_in     ({collector_credit[5:4], collector_credit[1:0]}),
+    .evt_credit_out    (near_evt_credit),
     .credit_row_in     ({slice_credit_row[7:6], slice_credit_row[3:2]}),
     .credit_packet_in  ({slice_credit_packet[7:6], slice_credit_packet[3:2]}),
     .credit_row_out    (far_credit_row),
@@ -194,15 +198,16 @@ module chemung_rex (
     .slice_rst_n_out   (slice_rst_n_far)
   );
 
-  // Columns 0 and 1 (slices 0, 1, 4, 5) return credits directly and send
-  // events through the station. Columns 2 and 3 do the opposite.
+  // Columns 0 and 1 (slices 0, 1, 4, 5) return credits directly, and send
+  // events and take event credits through the station. Columns 2 and 3 do
+  // the opposite.
   assign credit_row    = {far_credit_row[3:2], slice_credit_row[5:4], far_credit_row[1:0], slice_credit_row[1:0]};
   assign credit_packet = {far_credit_packet[3:2], slice_credit_packet[5:4], far_credit_packet[1:0], slice_credit_packet[1:0]};
   assign evt_valid     = {slice_evt_valid[7:6], near_evt_valid[3:2], slice_evt_valid[3:2], near_evt_valid[1:0]};
   assign evt_data      = {slice_evt_data[7:6], near_evt_data[3:2], slice_evt_data[3:2], near_evt_data[1:0]};
+  assign evt_credit    = {collector_credit[7:6], near_evt_credit[3:2], collector_credit[3:2], near_evt_credit[1:0]};
 
   // COLLECTOR
-  // The event credit registers drive every slice directly, with no station.
   rex_collector u_collector (
     .clk         (clk),
     .rst         (rst_core),
@@ -210,7 +215,7 @@ module chemung_rex (
     .scan_en     (scan_en),
     .evt_valid   (evt_valid),
     .evt_data    (evt_data),
-    .evt_credit  (evt_credit),
+    .evt_credit  (collector_credit),
     .m_evt_valid (m_evt_valid),
     .m_evt_ready (m_evt_ready),
     .m_evt_data  (m_evt_data),

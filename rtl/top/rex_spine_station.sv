@@ -25,6 +25,10 @@ module rex_spine_station (
   output logic [3:0]       evt_valid_out,
   output logic [3:0][63:0] evt_data_out,
 
+  // EVENT CREDITS TO COLUMNS 0 AND 1
+  input  logic [3:0]       evt_credit_in,
+  output logic [3:0]       evt_credit_out,
+
   // CREDIT RETURNS OF COLUMNS 2 AND 3 (slices 2, 3, 6, 7)
   input  logic [3:0]       credit_row_in,
   input  logic [3:0]       credit_packet_in,
@@ -47,12 +51,14 @@ module rex_spine_station (
     if (rst) begin
       east_valid        <= 1'b0;
       evt_valid_out     <= '0;
+      evt_credit_out    <= '0;
       credit_row_out    <= '0;
       credit_packet_out <= '0;
       cfg_valid_out     <= 1'b0;
     end else begin
       east_valid        <= west_valid;
       evt_valid_out     <= evt_valid_in;
+      evt_credit_out    <= evt_credit_in;
       credit_row_out    <= credit_row_in;
       credit_packet_out <= credit_packet_in;
       cfg_valid_out     <= cfg_valid_in;
