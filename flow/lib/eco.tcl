@@ -47,7 +47,10 @@ if {$repair && ($setup_before < 0 || $hold_before < 0)} {
   }
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+  # Buffering rebuilds a net's tree from global routes, which a database read
+  # back from disk does not match (RSZ-0074 on the slice), so setup is
+  # repaired by sizing and pin swaps alone
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -skip_buffering -skip_gate_cloning
   repair_hold_with_delay_cells 0
 
   # Cells that repair left as they were are locked while the new and resized
