@@ -26,6 +26,11 @@ proc placement_state {} {
   return $state
 }
 
+# Extraction drops the router's patches, so the database is written before
+# it, and again only if a repair round changes it. Written after it, the
+# slice lost about 15,000 patches and sign-off found them as corner spacing
+# errors.
+save_stage 5_4_eco.odb
 extract_routed 5_3_fill
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -115,4 +120,6 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-save_stage 5_4_eco.odb
+if {$rounds > 0} {
+  save_stage 5_4_eco.odb
+}
