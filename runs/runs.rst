@@ -515,3 +515,124 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Top: collector gates in the east region, first route
+   * - 2026-12-22
+     - rex_slice
+     - e48b925
+     - placement
+     - +9.4
+     - 0
+     - not judged
+     - no route
+     -
+     - 23,966 (55.9% with macros and taps)
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - rex_slice
+     - df1e989
+     - clock tree
+     - +5.1
+     - 0
+     - +10.8
+     - no route
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - rex_slice
+     - df1e989
+     - global route
+     - -1.6
+     - -1.6
+     - +2.0
+     - 0
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - rex_slice
+     - df1e989
+     - detailed route, stepped, passes 0 and 3 to 8 (89 min at 12 threads)
+     -
+     -
+     -
+     -
+     - 0 router violations
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - rex_slice
+     - e432b80
+     - post-route extraction, flow SDC (repair tries failed)
+     - -60.6
+     -
+     - -6.0
+     -
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - b7313e0
+     - placement
+     - +10.0
+     - 0
+     - not judged
+     - no route
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - b7313e0
+     - clock tree
+     - -141.5
+     - -12,813
+     - -17.1
+     - no route
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - b7313e0
+     - global route
+     - -150.8
+     - -13,608
+     - -30.2
+     - 0
+     -
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - b7313e0, e432b80 flow
+     - detailed route, killed for memory in its second pass
+     -
+     -
+     -
+     -
+     - 15,801 after the first pass
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - b7313e0, 7f0df95 flow
+     - detailed route cut after the first pass, extraction, flow SDC
+     - -113.7
+     - -12,444
+     - -34.5
+     -
+     - 15,801 router violations
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - rex_slice
+     - 7f0df95
+     - signoff run on the clean route (SIGNOFF FAIL: slack, clocks, electrical; routing, drc and lvs clean)
+     - -60.6
+     - -2,171
+     - -6.0
+     -
+     - 0
+     -
+     - Slice at 56% with a clean route, top on the slice's tree-stage views

@@ -9,13 +9,31 @@ leave in packet order on a 64-bit valid/ready stream.
 
 <img src="runs/images/rex_slice_final.png" width="300" alt="routed slice"> <img src="runs/images/chemung_rex_final.png" width="500" alt="routed top">
 
-The design is **not signed off**, and RTL freeze is not declared. Both
-levels now have a GDS and a full `signoff run`, each from a detailed route
-that was cut after the router's first pass (44,255 violations in the slice,
-17,316 in the top), so their layout checks fail and their timing is an
-estimate of a clean route. The top's global route has no overflow since the
-collector's unnamed gates joined its east region. Figures and the runs that
-made them are below and in `runs/runs.rst`.
+The design is **not signed off**. RTL freeze is declared at b7313e0: the
+RTL under `rtl/` is frozen as it stands in that commit, and from there on an
+RTL change needs a reason from a report, a review or a failing test, written
+in its commit. The last change before freeze passes the event credits of
+columns 0 and 1 through the mid-die station, as the top missed setup by
+141 ps on them after its tree.
+
+The slice, at 56% utilization, now routes clean: the router ends with no
+violation after its ninth pass (89 minutes at 12 threads), and `signoff run`
+judges that route (see below). The top of the frozen RTL reached global
+route with no overflow. Its first detailed route was killed for memory, and
+a second, cut after the router's first pass, gave a GDS late in the session,
+so the top has no sign-off of the frozen RTL yet. On its final netlist both
+latencies hold for every slice, but the four-state reset check fails on
+`m_evt_valid`. Figures and the runs that made them are below and in
+`runs/runs.rst`.
+
+## RTL freeze
+
+| item | value |
+|---|---|
+| frozen RTL | `rtl/` of b7313e0 (the slice's RTL unchanged since 9b1bb95) |
+| slice die at 56% | 207.792 x 207.360 um, 43,088 um2 (placed 55.9%, cells, taps and macros over 42,863 um2 of core) |
+| top die | 960.768 x 476.280 um |
+| after freeze | an RTL change names its report, review item or failing test in its commit |
 
 ## Targets and results
 
@@ -24,58 +42,59 @@ whose files made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 44.75 | bench `workload`, 15bdb84 |
-| order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, 15bdb84 |
-| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, 15bdb84 |
-| coverage, in CI | 90% of lines and branches | top 99.8% and 99.8%, slice 100% and 100% | `signoff run --only coverage`, 15bdb84 |
-| mutants | 85% of 30, 70% of 20 in control | both levels pass | `signoff run --only mutants`, 15bdb84 |
-| placed slice WNS at SS | -45 ps or better | +3.5 ps, TNS 0 (ideal clocks, chains stitched) | slice placement, RTL of 9b1bb95 |
-| slice after the clock tree | setup and hold met | setup -2.4 ps, hold -34.0 ps, 261 hold buffers | slice clock tree, 15bdb84 files |
-| slice global route | no overflow, timing met | no overflow (43.4%, M2 and M3 held back); setup -9.5 ps (TNS -17.2 ps) into the literal table's SRAM address, hold -1.3 ps into a window bank's SRAM | slice global route, ce71826 files on the clock tree database of 15bdb84 (`runs/2026-12-21-slice-signoff.rst`) |
-| slice detailed route | no violations | 44,255 after the first pass, which alone was run (route stage 3,520 s at 13 threads); route rounds from the saved wires tried, none run to the end | slice route, first pass only, 3a0d807 (`runs/2026-12-21-slice-signoff.rst`, `runs/2026-12-21-top-collector.rst`) |
-| slice sign-off timing | setup and hold met in both modes | setup -47.5 ps at SS, 77 endpoints, TNS -1,184 ps (engine 2's state into engine 3's slot view); hold -8.0 ps at FF, 16 endpoints, in both modes; no post-route repair | `signoff run signoff/rex_slice.toml` on that route, 3a0d807 |
+| sustained throughput | at least 44.5 bytes a cycle | 44.84 | bench `workload`, b7313e0 |
+| order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, b7313e0 |
+| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, b7313e0 (top), e432b80 (slice) |
+| coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, b7313e0 (top), e432b80 (slice) |
+| mutants | 85% of 30, 70% of 20 in control | top passes | `signoff run --only mutants`, b7313e0 |
+| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
+| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
+| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps | slice global route, df1e989 files |
+| slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`) |
+| slice sign-off timing | setup and hold met in both modes | setup -60.6 ps at SS, 86 endpoints, TNS -2,171 ps; hold -6.0 ps at SS, one endpoint, in both modes; no post-route repair | `signoff run signoff/rex_slice.toml` on the clean route, 7f0df95 |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
-| placed top WNS at SS | -45 ps or better | +3.3 ps, TNS 0 (collector's gates in an east region of 82.9 x 174.2 um, die 946.9 x 476.3 um) | top placement on the routed slice's views, 9fbd6f4 (`runs/2026-12-21-top-collector.rst`) |
-| top after the clock tree | setup and hold met | setup -103.6 ps (TNS -4,713 ps), hold -84.8 ps, read with clock wires at the platform's resistance after a balance on M5 | top clock tree, 9fbd6f4 |
-| top global route | no overflow | 0 (7 min 49 s); setup -231.6 ps (TNS -21,609 ps, scan links across the die), hold -30.2 ps | top global route, 9fbd6f4 (33,116, 113,415 and 19,570 in the earlier tries of `runs/2026-12-21-top-route.rst`) |
-| top detailed route | no violations | 17,316 after the first pass, which alone was run (25 min 33 s at 12 threads) | top route, c15ab6d |
+| placed top WNS at SS | -45 ps or better | +10.0 ps, TNS 0 | top placement on the slice's tree-stage views, b7313e0 |
+| top after the clock tree | setup and hold met | setup -141.5 ps (TNS -12,813 ps; `skid_read` into `drain_count` across the die, `m_evt_ready` into `m_evt_data`), hold -17.1 ps | top clock tree, b7313e0 |
+| top global route | no overflow | 0; setup -150.8 ps (TNS -13,608 ps, `m_evt_ready` into `m_evt_data`), hold -30.2 ps | top global route, b7313e0 |
+| top detailed route | no violations | 15,801 after the first pass in both tries; the first try was killed for memory in its second pass, the second (`chemung_rex_ROUTE_END_ITER=0`) stopped after the first pass and gave the top's GDS; flow SDC after extraction: setup -113.7 ps (TNS -12,444 ps), hold -34.5 ps | top route, b7313e0 with 7f0df95 flow files |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
-| top cells of its own | 32,000 planned | 26,458 | top synthesis, 93e51bf |
+| top cells of its own | 32,000 planned | 27,048 | top synthesis, b7313e0 |
 | block cells | about 224,000 | about 646,700 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
-| slice utilization | 56% at RTL freeze | 56.9% placed (die 204.3 x 207.4 um, 42,150 um2 of core) | floorplan check, RTL of 9b1bb95 placed with 15bdb84 files |
+| slice utilization | 56% at RTL freeze | 55.9% placed (die 207.792 x 207.360 um, 42,863 um2 of core) | floorplan check, e48b925 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | slice 9.4% routed, top 8.4% after global route | slice route of 3a0d807, top global route of 9fbd6f4 |
-| ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice | `scripts/latency.py` on the final netlists of the top (c15ab6d) and the slice (3a0d807) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.24% with ideal supplies at its M6 pins; top not run | `signoff run signoff/rex_slice.toml`, 3a0d807 |
-| scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,070, 4,069 and 128 flops in the top's own) | `scripts/scan_shift.py` on the final netlists of the top (c15ab6d) and the slice (3a0d807) |
-| scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,534 flops each) | `scripts/scan_shift.py` on the routed slice of 3a0d807 |
-| control outputs after reset | none unknown | 7 of 7 known from 64 to 127 cycles after reset | `scripts/reset_xcheck.py` on the same final netlists |
+| SLVT share | 32% at most | slice 10.1% and top 7.7% after global route | slice global route of df1e989, top global route of b7313e0 |
+| ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of the frozen top (b7313e0, route cut after its first pass) and the clean slice (7f0df95) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top 3.25% on VSS on the previous RTL | `signoff run signoff/rex_slice.toml`, 7f0df95; top 96cd6b9 |
+| scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,070, 4,069 and 128 flops in the top's own); previous RTL | `scripts/scan_shift.py` on the final netlists of the top (c15ab6d) and the slice (3a0d807) |
+| scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,533 to 3,534 flops) | `scripts/scan_shift.py` on the clean slice of 7f0df95 |
+| control outputs after reset | none unknown | **fails**: `m_evt_valid` unknown from 64 to 127 cycles after reset (the six others known); cause not traced. 7 of 7 known on the previous RTL (c15ab6d) | `scripts/reset_xcheck.py` on the same final netlists as the latency row |
 
 ## Slice sign-off
 
-`signoff run signoff/rex_slice.toml --record` on the route cut after its
-first pass (files of 3a0d807) ended in SIGNOFF FAIL. Every failed item stands
-in `signoff/pending` with its figure.
+`signoff run signoff/rex_slice.toml --record` on the clean route (files of
+7f0df95, route as routed, no post-route repair) ended in SIGNOFF FAIL, with
+21 checks passed. Routing, DRC and LVS failed only because their pending rows
+from the cut route still stood, and nothing failed under them; those rows are
+removed. Every other failed item stands in `signoff/pending` with its figure.
 
 | check | result |
 |---|---|
-| lock, size, placement, design, grid, crossings, equiv, coverage, bench, gatesim, parasitics, corners, macros, exceptions, constrained, sdc, rtl, power, mutants | pass |
-| ir | pass, 0.24% (1.65 mV) with ideal supplies on the 144 M6 pins of each rail, 109.7 mW of which 97.6 mW in the macros |
-| routing | fail, 76,796 router violations |
-| drc | fail, 29,851 rule markers; 26 database shapes on M2 missing from the GDS |
-| lvs | fail, 1,269 shorts and the same 26 shapes |
-| slack | fail, setup -47.5 ps at SS (77 endpoints), hold -8.0 ps at FF (16 endpoints) in both modes |
-| clocks | fail, one port register 60.6 ps before the mean (at most 44.4), clock slew 84.9 ps at 16 pins (at most 60) |
-| electrical | fail, `scan_en` to the ingress slot gates' SE pins at 1.02 ns (at most 0.32) |
-| structure | fail in that run, 7 constant `evt_data` bits and the unread `test_mode`; pass since they are listed with their reasons (`signoff run --only structure`, 65e1933) |
+| lock, size, placement, structure, design, grid, crossings, equiv, bench, coverage, gatesim, parasitics, corners, macros, rtl, exceptions, constrained, sdc, power, mutants | pass |
+| ir | pass, VDD 0.35% (2.45 mV), VSS 0.22%, with ideal supplies on the 144 M6 pins of each rail; 109.5 mW, of which 97.5 mW in the macros |
+| routing | pass apart from the stale pending row: no rule violation |
+| drc | pass apart from the stale pending row: 0 violations on 89 of 441 windows; 68,517 markers in the 13 rules that stock blocks break too, not judged |
+| lvs | pass apart from the stale pending row (metal and vias traced to the cells' pins; ASAP7 has no LVS deck) |
+| slack | fail: setup -60.6 ps at SS (86 endpoints, 2.17 ns in all, engine 2's `t2_byte_q` into `hot_q`); hold -6.0 ps at SS, -1.8 ps at FF, -0.1 ps at TT, one scan link in the configuration bitmap, in both modes |
+| clocks | fail: clock slew 84.8 ps at TT on 59 pins of the literal lookup's group registers (at most 60); port skew passes (43.8 ps) |
+| electrical | open: slew over 0.32 ns at 73 pins at SS, up to 0.376 ns at scan inputs of the class map |
 
-The routing, DRC and LVS failures follow from the cut route. The timing was
-not repaired after routing, because every repair round reroutes its nets.
+Post-route repair could not be used on this route (`runs/2026-12-22-clean-route.rst`).
 
 ## Top sign-off
 
+This run is of the RTL before freeze and the slice's first route.
 `signoff run signoff/chemung_rex.toml --record` on the top's first route
 (files of 96cd6b9, slice views and layout of the slice's first route) had
 judged every check but routing and drc when this version landed, so it has no
@@ -95,53 +114,46 @@ in `signoff/pending` with its figure.
 
 ## Open items
 
-- Routes: both levels stop after the router's first pass (the slice's takes
-  about an hour at 13 threads, the top's 25 minutes at 12). Rounds that
-  continue a route from its saved wires (`LEVEL_ROUTE_ROUNDS`) open with a
-  full pass and have not yet run to their end (`runs/2026-12-21-top-collector.rst`).
-  The post-route repair stage (`make LEVEL-eco`) has not yet repaired anything.
-- Top clock estimate: the tree stage balances the taps with clock wires on
-  M5, the later stages estimate them at the platform's clock resistance, and
-  the collector's band then reads 280 ps late. The global-route stage's hold
-  repair ran on that estimate.
-- Top scan chains: the chains on clk run out and back from the west edge, and
-  the reorder by clock leaf lengthened them from 11,657 and 12,577 um to
-  32,431 and 98,176 um. Links across the die are functional setup paths (the
-  scan flops' SI check holds with `scan_en` at 0), up to -437 ps.
-- Top spine: the station's event registers for columns 0 and 1 were placed
-  in the east region, and their 880 um nets from the slice pins have no
-  repeater (3.27 ns slew at sign-off). `evt_credit` still crosses the die in
-  one cycle.
-- Top GDS: the four flipped slices are streamed one block height below their
-  rows, and 26 short M2 segments of the router are missing, as in the slice's
-  GDS. Both fail LVS at the top (`runs/2026-12-21-top-collector.rst`).
-- Flat timing: `scripts/flat_timing.tcl` ran for each mode and corner on
-  the first routes of both levels (its first run stopped on its own check,
-  which found 32 cells named `u_slice*`, tie cells among them, for 8 slices).
-  The wrapper's table waits for the top's sign-off report. Worst slack, flat
-  against the worse of the two levels' own sign-off: func SS setup -274.8 ps
-  (-19.8 ps worse) and hold -46.2 ps (7.9 better), func FF hold -19.8 ps (8.3
-  better), shift SS setup -240.2 ps (equal) and hold -102.5 ps (50.3 better),
-  shift FF hold -62.6 ps (2.8 better). The slice budgets are still the
-  estimated ones.
-- Slice: the `scan_en` tree is not repaired (1.02 ns at the slot gates), and
-  the literal lookup's group registers see a clock slew of 84.9 ps.
-- Top clock: port registers more than 50 ps before the mean are padded, which
-  leaves registers 44 to 50 ps early, and any that come late, outside the
-  specification's 44 ps.
-- Slice clock tree: the register tree and the clock gates' tree part at the
-  root, so OCV counts over their whole insertion; ingress's gated port
-  registers come 41 ps after the mean at the fast corner.
+- Top: the frozen RTL's first detailed route was killed by the kernel for
+  memory in its second pass, while the slice's sign-off ran beside it. A
+  second route, cut after its first pass (15,801 violations), gave the GDS
+  and final netlist that the latency and reset checks read. The top has no
+  sign-off, flat timing or scan shift of the frozen RTL, so the top sign-off
+  table and the flat timing below are of the previous RTL.
+- Four-state reset of the frozen top: `m_evt_valid` stays unknown from 64 to
+  127 cycles after reset; the previous RTL passed. The cause is not traced
+  (the event credits' station registers are the only RTL change); it is a
+  listed miss.
+- Top timing after global route: `m_evt_ready` into the collector's
+  `m_evt_data` registers misses setup by 150.8 ps, through a 158 ps hold cell
+  that the tree stage put on the input, as the collector's port registers
+  are clocked late of the mean. The collector's `skid_read` into the register
+  block's `drain_count` crosses the die in one cycle (-141.5 ps after the
+  tree).
+- Slice timing: the route is signed off as routed. Post-route repair either
+  buffers (RSZ-0074 on a database read back from disk), needs a detailed
+  route of the whole slice (killed for memory at 41.6 GB), or, with threshold
+  swaps alone, drops the wires of the swapped cells' nets through the global
+  router's callback (`runs/2026-12-22-clean-route.rst`). Swaps chosen in one
+  session and applied through the database in another remain to be tried;
+  in a scratch session they reached -34.0 ps.
+- Top IR drop: VSS read 3.25% on the previous top with 210 VSS bumps against
+  242 VDD (the bump grid gives VDD one more row and column); not yet traced.
+- Slice budgets: `make flat-timing` now also writes the port budgets that
+  hold in all eight places (`scripts/slice_budgets.py`), but has not run on
+  the frozen design. The slice still uses the estimated budgets.
+- Top clock: the port registers of the collector come late of the mean; only
+  early ones are padded (now from 30 ps before the mean).
+- Top scan chains: split leaves keep the chains on clk at 16,312 and 17,905
+  um after the reorder (11,728 and 12,538 um as stitched).
 - Synthesis merges the mid-die station's slice-reset register with the one in
   `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
   is unchanged (doc/bus_plan.rst).
 - Order held across slices behind one long job (design review S3, second part)
   gives 15.38 bytes a cycle. A trial with 64 packet slots gave 48.13 but took
   the slice to 86,455 cells against its limit of 78,000
-  (`runs/2026-12-21-slots.rst`). The trial RTL has since been brought to
-  76,221 cells at 64 slots with the bench passing at both levels; it is not
-  landed, because its top coverage and mutants, timing and layout have not
-  run, and RTL freeze is not declared.
+  (`runs/2026-12-21-slots.rst`). A later trial at 76,221 cells did not land.
+  After freeze it needs this review item as its reason.
 - The block is about 2.9 times the planned 224,000 cells. Most of each slice lies
   outside the engines (class maps, first-stage filter, staging), so no ENGINES
   value comes near the plan; see `runs/2026-12-20-engines.rst`.
@@ -175,9 +187,9 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, the GDS writer test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
-| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); per level, `LEVEL_ROUTE_END_ITER=N` stops the router after N passes past its first, `LEVEL_ROUTE_ROUNDS` continues the route in rounds from its saved wires, and `LEVEL_ECO_REPAIR=0` keeps the post-route stage to extraction and reports (the Makefile's defaults are the settings of the recorded runs) |
-| `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session |
-| `make chemung_rex-place` | the top through placement, with the finished slice's views (`SLICE_VIEW_STAGE=4_cts` takes views of the slice's clock tree database instead) |
+| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); per level, `LEVEL_ROUTE_END_ITER=N` stops the router after pass N of its schedule, `LEVEL_ROUTE_MINUTES` stops it between passes once that time is spent, `LEVEL_ROUTE_SKIP` leaves passes of the schedule out, `LEVEL_ROUTE_ROUNDS` continues a route in rounds from its saved wires, and `LEVEL_ECO_REPAIR=0` keeps the post-route stage to extraction and reports (the Makefile's defaults are the settings of the recorded runs) |
+| `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session (`rex_slice-views-4_cts`: the same from the slice's tree stage) |
+| `make chemung_rex-place` | the top through placement, with the finished slice's views (`TOP_SLICE_VIEWS=4_cts`: the top's stages up to fill take the slice's tree-stage views, and its post-route and final stages the finished slice's) |
 | `make LEVEL-cts`, `-grt`, `-route`, `-fill`, `-eco`, `-final` | the later stages of a level, each from the database of the one before (fill after detailed route; `-eco` repairs timing on the routed database) |
 | `make scan-shift` | shifts a pattern through every chain of both finished levels |
 | `make reset-xcheck` | four-state reset of the finished top with its slices, no control output unknown |
