@@ -49,9 +49,13 @@ module rex_ingress (
 
   assign accept = s_axis_tvalid & s_axis_tready;
 
+  // The gate also opens in reset, so that the lookup's one-hot select and
+  // the first flag start known: the netlist's dealing logic does not mask
+  // them with in_valid everywhere, and left unknown they made m_evt_valid
+  // unknown in four-state simulation of the final netlist.
   rex_clock_gate u_in_gate (
     .clk       (clk),
-    .enable    (s_axis_tready),
+    .enable    (s_axis_tready | rst),
     .scan_en   (scan_en),
     .gated_clk (in_clk)
   );
@@ -60,8 +64,13 @@ module rex_ingress (
     in_data   <= s_axis_tdata;
     in_keep   <= s_axis_tkeep;
     in_last   <= s_axis_tlast;
-    in_select <= 64'd1 << s_axis_hash;
-    in_first  <= ~port_open;
+    if (rst) begin
+      in_select <= '0;
+      in_first  <= 1'b0;
+    end else begin
+      in_select <= 64'd1 << s_axis_hash;
+      in_first  <= ~port_open;
+    end
   end
 
   always_ff @(posedge clk) begin

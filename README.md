@@ -34,6 +34,7 @@ latencies hold for every slice, but the four-state reset check fails on
 | slice die at 56% | 207.792 x 207.360 um, 43,088 um2 (placed 55.9%, cells, taps and macros over 42,863 um2 of core) |
 | top die | 960.768 x 476.280 um |
 | after freeze | an RTL change names its report, review item or failing test in its commit |
+| changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
 
 ## Targets and results
 
