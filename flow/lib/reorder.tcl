@@ -9,6 +9,7 @@
 # removed.
 proc reorder_scan_chains {chains report} {
   set block [ord::get_db_block]
+  set function [scan_function_drivers]
   set rows {}
   dict for {clock bits} $chains {
     foreach bit $bits {
@@ -44,6 +45,7 @@ proc reorder_scan_chains {chains report} {
     }
   }
   set removed [scan_remove_dead_buffers]
+  scan_check_function $function
 
   set handle [open $report w]
   puts $handle [format "%-13s %-7s %6s %6s %15s %15s" input clock length leaves "leaf changes" "wire um"]
@@ -175,14 +177,24 @@ proc scan_chain_order {bit} {
 }
 
 # The first SI takes the net that came from scan_in, and the output link moves
-# at the first buffer after the old last flop.
+# at the buffer nearest the old last flop that serves scan_out alone. Repair
+# can hang functional loads on the buffers of that link: moving the first
+# buffer after the flop then moved those loads to the new last flop, which
+# changed the function of the top (u_regs.w_data[29] read another register's
+# output, runs/2026-12-22-top-signoff.rst).
 proc scan_relink_chain {bit old_order order} {
   set block [ord::get_db_block]
   set net [[$block findBTerm scan_out\[$bit\]] getNet]
+  if {[llength [scan_net_loads $net]] != 0} {
+    error "the net of scan_out\[$bit\] has loads besides the port"
+  }
   set buffer_input {}
   while {![string match SDF* [[[[scan_net_driver $net] getInst] getMaster] getName]]} {
     set buffer_input [[[scan_net_driver $net] getInst] findITerm A]
     set net [$buffer_input getNet]
+    if {[llength [scan_net_loads $net]] != 1} {
+      break
+    }
   }
   if {$buffer_input eq {}} {
     error "scan_out\[$bit\] has no buffer"
@@ -199,6 +211,78 @@ proc scan_relink_chain {bit old_order order} {
   }
   $buffer_input disconnect
   $buffer_input connect $net
+}
+
+# Input pins on a net, ports left out
+proc scan_net_loads {net} {
+  return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+# The driver of every input pin that is no SI, by pin name, traced back
+# through buffers to the cell that is no buffer. The reorder may change SI
+# pins and the buffers that serve only the chains, and nothing else.
+proc scan_function_drivers {} {
+  set drivers [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || $net eq ""} {
+        continue
+      }
+      dict set drivers [$inst getName]/[[$iterm getMTerm] getName] [scan_root_driver $net]
+    }
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && ![string match scan_out* [$bterm getName]]} {
+      dict set drivers port:[$bterm getName] [scan_root_driver [$bterm getNet]]
+    }
+  }
+  return $drivers
+}
+
+proc scan_root_driver {net} {
+  for {set hops 0} {$hops < 1000} {incr hops} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return port:[$bterm getName]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq {}} {
+      return net:[$net getName]
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "buffer loop behind [$net getName]"
+}
+
+proc scan_check_function {before} {
+  set after [scan_function_drivers]
+  set changed {}
+  dict for {pin driver} $before {
+    if {![dict exists $after $pin] || [dict get $after $pin] ne $driver} {
+      lappend changed "$pin: $driver -> [expr {[dict exists $after $pin] ? [dict get $after $pin] : {gone}}]"
+    }
+  }
+  if {[llength $changed]} {
+    error "the scan reorder changed [llength $changed] functional connections: [lrange $changed 0 9]"
+  }
 }
 
 proc scan_remove_dead_buffers {} {
