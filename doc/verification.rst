@@ -263,7 +263,8 @@ it, and exits 1 on any miss or on anything it cannot run or read.
    * - ``latency.py``
      - ingress and event latency of every slice, at most 6 edges, with one
        matching packet to each slice (Verilator)
-     - a slice netlist with ``evt_valid`` cut, which loses all 8 packets
+     - a slice netlist with ``evt_valid`` cut, which loses all 8 packets; a
+       top whose scan reorder had moved a functional load (16 of 16 lost)
    * - ``bus_report.py``
      - every spine bus bit reaches its register through repeaters, with no
        bit through a slice, and its routed wire by layer
@@ -272,9 +273,19 @@ it, and exits 1 on any miss or on anything it cannot run or read.
 On commit 15bdb84, with the top's clock tree netlist and the slice's
 global-route netlist, 35 of 35 chains shifted, the 7 control outputs were
 known from 64 cycles after reset, and ingress took 3 edges for columns 0 and 1
-and 4 for columns 2 and 3, events 3 and 2. No final netlist has been checked
-yet. The latency check has not been seen to fail on a latency over 6, only
-on lost packets.
+and 4 for columns 2 and 3, events 3 and 2. The results on the final netlists
+are in ``runs/2026-12-22-top-signoff.rst``. There the reset check failed on
+the frozen top (``m_evt_valid`` unknown, traced to the ingress input
+register's unreset select and first flag, reset since 4032ecf), and the
+latency check lost every packet on a top whose scan reorder had moved a
+functional load (fixed in 3f38fc7). The latency check has not been seen to
+fail on a latency over 6, only on lost packets.
+
+The tree stage's scan reorder checks its own result: after the chains are
+relinked, every input pin but SI, and every output port but ``scan_out``,
+must have the driver it had before, traced through buffers. On the top's
+placed database, a relink of chain 34 with the procedure before 3f38fc7 fails
+that check.
 
 Flat timing (``scripts/flat_timing.py`` and ``scripts/flat_timing.tcl``)
 reads each level's final netlist from its sign-off folder, links the top and

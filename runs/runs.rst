@@ -636,3 +636,80 @@ placed standard-cell area (design area), macros excluded.
      - 0
      -
      - Slice at 56% with a clean route, top on the slice's tree-stage views
+   * - 2026-12-22
+     - chemung_rex
+     - 4032ecf
+     - placement, routed slice's views
+     - -12.0
+     - -40
+     - not judged
+     - no route
+     -
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 4032ecf
+     - clock tree
+     - -88.6
+     - -24,271
+     - -31.8
+     - no route
+     -
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 4032ecf
+     - global route
+     - -78.0
+     - -4,442
+     - -7.2
+     - 0
+     -
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 4032ecf
+     - detailed route (0 violations after pass 22), extraction, flow SDC
+     - -65.0
+     - -8,056
+     - -35.5
+     -
+     - 0
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 4032ecf
+     - signoff run (SIGNOFF FAIL: equiv, rtl, gatesim, power, ir on the scan reorder fault; levels; slack, clocks, electrical open)
+     - -65.0
+     - -4,538
+     - -88.0 (shift SS)
+     -
+     - 0
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 3f38fc7
+     - clock tree, reorder fixed
+     - -88.6
+     - -24,271
+     - -31.8
+     - no route
+     -
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+   * - 2026-12-22
+     - chemung_rex
+     - 3f38fc7
+     - global route
+     - -78.8
+     - -4,480
+     - -7.2
+     - 0
+     -
+     -
+     - Top on the routed slice's views: reset fix, scan reorder fault, sign-off

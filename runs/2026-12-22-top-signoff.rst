@@ -1,0 +1,214 @@
+Top on the routed slice's views: reset fix, scan reorder fault, sign-off
+=======================================================================
+
+Every result below comes from ``build/`` on the machine of the previous run
+record (15 cores, 47 GB), with the slice of that record (files of 7f0df95,
+routed clean) unchanged. The top ran at 12 threads, on the routed slice's
+views (``TOP_SLICE_VIEWS=6_final``, the default).
+
+Reset four-state check
+----------------------
+
+The check had failed on the frozen top's final netlist, with ``m_evt_valid``
+unknown from 64 to 127 cycles after the reset pins (48 cycles after the
+release). The cause was traced in a copy of the check's Icarus run, with a
+value dump of the top's nets and a walk back from ``m_evt_valid`` through the
+netlist to the first net that turned unknown:
+
+.. code-block:: text
+
+   m_evt_valid <- u_collector.m_evt_valid <- u_collector.head_valid[2]
+     <- slice 2 evt_valid <- slice 2 spine_valid <- u_station.east_valid
+     <- u_ingress.spine_valid <- u_ingress.skid_count[0] (D unknown at 45.8 ns)
+     <- logic whose other inputs are unknown from time 0:
+        u_ingress.in_first, u_ingress.in_select[0..63]
+
+Those 65 flops of the ingress input register have no reset, and their
+clock gate opens only with ``s_axis_tready``, which stays low in the check,
+as no slice table is written. The RTL masks them with ``in_valid``; the
+netlist's dealing logic, restructured by synthesis, does not mask them
+everywhere. With the 65 flops forced to a known value in that copy of the
+run, every control output stayed known. The RTL change (4032ecf, the reason
+written in its commit, under the freeze rule) opens the gate in reset and
+resets ``in_select`` to 0 and ``in_first`` to 0. The check then passed on the
+synthesized top with the routed slice (64 of 64), and the top bench (16 of
+16), coverage and mutants passed (the same three survivors as before,
+``doc/verification.rst``).
+
+First top route (files of 4032ecf)
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - placement (772 s)
+     - -12.0
+     - -40
+     - not judged
+     -
+   * - clock tree (1,747 s)
+     - -88.6
+     - -24,271
+     - -31.8
+     - 71 port registers padded (51 buffers) to the mean of 1,078.5 ps
+   * - global route (784 s)
+     - -78.0
+     - -4,442
+     - -7.2
+     - no overflow (13.0% of the routing resource); 8.8% SLVT
+   * - detailed route (3,990 s)
+     -
+     -
+     -
+     - 0 violations after pass 22
+   * - extraction, flow SDC
+     - -65.0
+     - -8,056
+     - -35.5
+     - no post-route repair (``chemung_rex_ECO_REPAIR = 0``)
+
+The stepped route (schedule of ec0291c, full passes 1 and 2 left out):
+
+.. code-block:: text
+
+   route: pass 0, 17525 violations, 751 s
+   route: pass 3, 6262 violations, 2521 s
+   route: pass 4, 616 violations, 351 s
+   route: pass 5, 227 violations, 70 s
+   ...
+   route: pass 16, 122 violations, 9 s
+   route: pass 17, 307 violations, 11 s
+   route: pass 20, 19 violations, 7 s
+   route: pass 22, 0 violations, 17 s
+   route: 0 violations at the end
+
+From pass 6 to pass 19 the count stayed between 120 and 310, mostly shorts
+and spacing on M4; the passes with higher shape and fixed-shape costs
+(18 to 22) cleared them. The router peaked at about 25 GB.
+
+Sign-off of that route
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/chemung_rex.toml --record`` on it gave:
+
+.. code-block:: text
+
+   FAIL  equiv     1 of 8277 registers' next states differ from the synthesised netlist: u_regs.w_data[29]
+   FAIL  rtl       1 of 8280 registers' next states differ from the RTL: u_regs.w_data[29]
+   FAIL  gatesim   12 of 24: every test fails on the final netlist (unexpected events)
+   ERROR power, ir the workload fails on the final netlist
+   OPEN  slack     setup/func/SS -65.0 ps, 294 of 21097 endpoints, 4.538 ns in all
+                   (u_collector.sent_pulse into u_regs.u_event_count.count_q)
+                   hold/func -5.0 SS, -17.0 TT, -47.1 FF (m_evt_ready into m_evt_data)
+                   setup/shift/SS -131.3 ps (rst_n into u_ingress.packet_return[1])
+                   hold/shift -88.0 SS, -65.3 TT, -53.2 FF (scan_in[34] into u_regs.ar_addr[11] SI)
+   OPEN  clocks    slew/TT 80.3 ps at 5 clock pins (u_regs.req_counter_index[1]);
+                   port_skew TT 54.3 ps and FF 64.9 ps (u_ingress.in_data[291]); SS passes
+   OPEN  electrical slew 62 pins over 0.32 ns at SS, worst 0.489 ns (collector entries' D from the station)
+   PASS  routing, lvs (the lvs row of signoff/pending is stale), placement, grid, crossings,
+         structure, design, bench, coverage, mutants, macros, parasitics, corners, exceptions,
+         constrained, sdc, size, lock
+
+The equivalence failure is a fault of the flow, found there: the top's net
+feeding ``_41494_/A`` (the hold term of ``u_regs.w_data[29]``'s write
+enable) came from ``u_regs.s_axil_rdata[13]`` instead of ``w_data[29]``. The
+placed database was right; the tree stage's scan reorder moved it. Its
+output relink moved the first buffer after the old last flop of chain 34
+(``w_data[29]``) onto the new last flop, and that buffer, ``load_slew28818``
+of ``repair_design``, also drove the functional NOR. The project's latency
+check on the same netlist lost all 16 packets, since every configuration
+write's bit 29 was wrong; the reset and scan checks passed (35 of 35 chains
+shifted).
+
+The fix (3f38fc7) moves the link at the buffer nearest the old last flop
+that serves ``scan_out`` alone, and checks after the reorder that no pin but
+SI, and no output port but ``scan_out``, changed its driver (traced through
+buffers). On the top's placed database, relinking chain 34 in reverse with
+the old procedure fails that check (``_41494_/A: w_data[29] QN -> ar_addr[11]
+QN``), and the fixed procedure passes it. The slice's sign-off had passed
+equivalence, so its reorder had not met such a buffer.
+
+Second top route (files of 3f38fc7)
+-----------------------------------
+
+The top ran again from its tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - notes
+   * - clock tree (1,715 s)
+     - -88.6
+     - -24,271
+     - -31.8
+     - chains as before: 16,250, 17,965 and 1,407 um, 46 buffers removed
+   * - global route (957 s)
+     - -78.8
+     - -4,480
+     - -7.2
+     - no overflow
+
+The layout picture ``runs/images/chemung_rex_final.png`` is of the first
+route (4032ecf).
+
+Checks on the first route's final netlists
+-------------------------------------------
+
+With the routed slice (7f0df95):
+
+.. code-block:: text
+
+   scan_shift.py:   rex_slice 4 chains, 4 passed, 0 failed
+   scan_shift.py:   chemung_rex 35 chains (32 through the slices, 4,072, 4,071 and 128 flops), 35 passed, 0 failed
+   reset_xcheck.py: 64 passed, 0 failed; the 7 control outputs known from 12 cycles before the release
+   latency.py:      0 passed, 16 failed: every packet lost (the reorder fault corrupts bit 29 of every configuration write)
+   bus_report.py:   128 passed, 0 failed
+
+The same scan shift, run on the frozen top of the previous record (route cut
+after its first pass), also passed 35 of 35.
+
+Timing read on the first route
+------------------------------
+
+The flow's own timing (slow corner, flow SDC, extracted) put the 323 setup
+misses into these groups, by start and end:
+
+.. code-block:: text
+
+   count  worst (ps)  start -> end
+     1     -65.0   u_collector.sent_pulse -> u_regs.u_event_count.count_q
+   149     -58.9   s_axis_tdata[] -> u_ingress.in_data[]
+     1     -52.1   u_slice3/credit_row -> u_station.credit_row_out[]
+     1     -46.1   u_slice7/credit_row -> u_station.credit_row_out[]
+    62     -45.0   s_axis_tuser[] -> u_ingress.in_select[]
+    38     -31.7   s_axis_tkeep[] -> u_ingress.in_keep[]
+    64     -31.4   m_evt_ready -> u_collector.m_evt_data[]
+     2     -21.2   u_station.east_data[] -> u_slice3/spine_data[]
+     2     -21.1   u_station.east_data[] -> u_slice7/spine_data[]
+     2     -12.7   u_station.evt_data_out[] -> u_collector.head_data[]
+     1      -0.5   m_evt_ready -> u_collector.skid_write
+
+On the frozen top's cut route of the previous record, the same read gave 478
+misses, worst -113.7 ps on ``m_evt_ready``, and -86.9 ps from ingress's spine
+registers into slices 1 and 5. The ``in_select`` group grew from 14
+endpoints (-26.3 ps) to 62 (-45.0 ps) with the reset term that 4032ecf adds
+to its D input.
+
+The input paths carry the derates on the whole clock tree: an input's delay
+counts from a reference register at the mean, launched late (+5%) and
+captured early (-5%) over about 1.08 ns of insertion. In the flow's report
+of ``m_evt_ready`` into ``m_evt_data`` after global route on the previous
+RTL, the reconvergence credit was 0.0 ps, while a register-to-register path
+sharing the same trunk got 47.3 ps. Every register of the top is delayed to
+the latency of the far slices' registers (about 1,080 ps at SS), so the
+trunk cannot be shortened without a new balance between the top's registers
+and the slices'.

@@ -12,19 +12,18 @@ leave in packet order on a 64-bit valid/ready stream.
 The design is **not signed off**. RTL freeze is declared at b7313e0: the
 RTL under `rtl/` is frozen as it stands in that commit, and from there on an
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit. The last change before freeze passes the event credits of
-columns 0 and 1 through the mid-die station, as the top missed setup by
-141 ps on them after its tree.
+in its commit. One change has been made since: the ingress input register's
+lookup select and first flag are reset (4032ecf), as the four-state reset
+check failed on the final netlist.
 
-The slice, at 56% utilization, now routes clean: the router ends with no
-violation after its ninth pass (89 minutes at 12 threads), and `signoff run`
-judges that route (see below). The top of the frozen RTL reached global
-route with no overflow. Its first detailed route was killed for memory, and
-a second, cut after the router's first pass, gave a GDS late in the session,
-so the top has no sign-off of the frozen RTL yet. On its final netlist both
-latencies hold for every slice, but the four-state reset check fails on
-`m_evt_valid`. Figures and the runs that made them are below and in
-`runs/runs.rst`.
+The slice, at 56% utilization, routes clean and its sign-off judges that route
+(see below). The top of the frozen RTL, on the routed slice's views, now also
+routes clean (0 violations after pass 22 of the schedule). Its full sign-off
+run found a fault of the flow: the tree stage's scan reorder had moved a
+functional load, so equivalence and every gate-level test failed. The reorder
+is fixed and checks itself (3f38fc7), and the top was routed again from its
+tree stage; see the top sign-off section for what was judged on which route.
+Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## RTL freeze
 
@@ -45,27 +44,27 @@ whose files made it.
 |---|---|---|---|
 | sustained throughput | at least 44.5 bytes a cycle | 44.84 | bench `workload`, b7313e0 |
 | order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, b7313e0 |
-| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, b7313e0 (top), e432b80 (slice) |
-| coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, b7313e0 (top), e432b80 (slice) |
-| mutants | 85% of 30, 70% of 20 in control | top passes | `signoff run --only mutants`, b7313e0 |
+| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, 4032ecf (top), e432b80 (slice) |
+| coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, 4032ecf (top), e432b80 (slice) |
+| mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps | slice global route, df1e989 files |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -60.6 ps at SS, 86 endpoints, TNS -2,171 ps; hold -6.0 ps at SS, one endpoint, in both modes; no post-route repair | `signoff run signoff/rex_slice.toml` on the clean route, 7f0df95 |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
-| placed top WNS at SS | -45 ps or better | +10.0 ps, TNS 0 | top placement on the slice's tree-stage views, b7313e0 |
-| top after the clock tree | setup and hold met | setup -141.5 ps (TNS -12,813 ps; `skid_read` into `drain_count` across the die, `m_evt_ready` into `m_evt_data`), hold -17.1 ps | top clock tree, b7313e0 |
-| top global route | no overflow | 0; setup -150.8 ps (TNS -13,608 ps, `m_evt_ready` into `m_evt_data`), hold -30.2 ps | top global route, b7313e0 |
-| top detailed route | no violations | 15,801 after the first pass in both tries; the first try was killed for memory in its second pass, the second (`chemung_rex_ROUTE_END_ITER=0`) stopped after the first pass and gave the top's GDS; flow SDC after extraction: setup -113.7 ps (TNS -12,444 ps), hold -34.5 ps | top route, b7313e0 with 7f0df95 flow files |
+| placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
+| top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures) |
+| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf) |
+| top detailed route | no violations | 0 after pass 22 of the schedule (passes 1 and 2 left out), 66 minutes at 12 threads; flow SDC after extraction: setup -65.0 ps (TNS -8,056 ps), hold -35.5 ps, no post-route repair | top route, 4032ecf |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
-| top cells of its own | 32,000 planned | 27,048 | top synthesis, b7313e0 |
+| top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
 | block cells | about 224,000 | about 646,700 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 55.9% placed (die 207.792 x 207.360 um, 42,863 um2 of core) | floorplan check, e48b925 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
-| SLVT share | 32% at most | slice 10.1% and top 7.7% after global route | slice global route of df1e989, top global route of b7313e0 |
+| SLVT share | 32% at most | slice 10.1% and top 8.8% after global route | slice global route of df1e989, top global route of 4032ecf |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of the frozen top (b7313e0, route cut after its first pass) and the clean slice (7f0df95) |
 | static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top 3.25% on VSS on the previous RTL | `signoff run signoff/rex_slice.toml`, 7f0df95; top 96cd6b9 |
 | scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,070, 4,069 and 128 flops in the top's own); previous RTL | `scripts/scan_shift.py` on the final netlists of the top (c15ab6d) and the slice (3a0d807) |
@@ -95,42 +94,56 @@ Post-route repair could not be used on this route (`runs/2026-12-22-clean-route.
 
 ## Top sign-off
 
-This run is of the RTL before freeze and the slice's first route.
-`signoff run signoff/chemung_rex.toml --record` on the top's first route
-(files of 96cd6b9, slice views and layout of the slice's first route) had
-judged every check but routing and drc when this version landed, so it has no
-verdict yet; its routing and drc were still running. Every failed item stands
-in `signoff/pending` with its figure.
+`signoff run signoff/chemung_rex.toml --record` on the top's first clean route
+(files of 4032ecf, the routed slice's views and GDS) ended in SIGNOFF FAIL,
+with 19 checks passed, every check judged (`runs/2026-12-22-top-signoff.rst`).
+Equivalence, the gate-level runs, power and IR failed on a fault of the
+flow, since fixed (3f38fc7): the tree stage's scan reorder had given the
+hold term of `u_regs.w_data[29]` another register's output. The top was
+routed again from its tree stage with the fix; see the open items for what
+of that route was judged in this session.
 
-| check | result |
+| check | result on the first clean route (4032ecf) |
 |---|---|
-| lock, size, design, structure, crossings, equiv, bench, coverage, parasitics, corners, gatesim, placement, power, grid, macros, mutants, exceptions, constrained, sdc, rtl | pass |
-| slack | fail: setup -255.0 ps func (513 endpoints, scan links across the die) and -240.2 ps shift at SS; hold -54.1 ps func and -152.8 ps shift at SS (ingress's late gated registers) |
-| clocks | fail: port skew 87.7 ps at SS (at most 44.4), clock slew 107.5 ps at 10 pins at TT (at most 60) |
-| electrical | fail: 3.27 ns slew on the unbuffered event nets into the misplaced station registers (204 pins over) |
-| ir | fail on VSS, 3.25% (22.8 mV) at slice 4 (at most 2.5%); VDD passes; bumps at 43.2 um, slices at 109.7 mW each |
-| lvs | fail: flipped slices out of place in the GDS and 26 short M2 segments missing, so connections were not traced |
-| routing | not yet judged: still running at landing (17,316 violations after the router's first pass) |
-| drc | not yet judged: still running at landing |
+| lock, size, structure, crossings, design, placement, bench, grid, coverage, macros, parasitics, corners, mutants, exceptions, constrained, sdc, routing, goals | pass |
+| drc | pass, 0 violations (6,391 s) |
+| lvs | pass apart from the stale pending row from the cut route, now removed |
+| equiv, rtl | fail: `u_regs.w_data[29]` differs (the reorder fault) |
+| gatesim | fail: every test on the final netlist (the reorder fault); 12 of 24 pass on the synthesized netlist |
+| power, ir | error: the workload fails on the final netlist, so neither was judged |
+| slack | open: setup -65.0 ps func at SS (294 endpoints, 4.54 ns in all), -131.3 ps shift; hold -5.0 ps SS, -17.0 TT, -47.1 FF in func (`m_evt_ready` into `m_evt_data`), -88.0 ps SS in shift (`scan_in[34]`) |
+| clocks | open: port skew passes at SS, 54.3 ps at TT and 64.9 ps at FF (at most 44.4); clock slew 80.3 ps at 5 pins at TT (at most 60) |
+| electrical | open: 62 pins over 0.32 ns at SS, up to 0.49 ns (collector entries' D from the station) |
+| levels | fail: the slice's sign-off says FAIL and predates the ingress change, whose file the slice's bench reads |
 
 ## Open items
 
-- Top: the frozen RTL's first detailed route was killed by the kernel for
-  memory in its second pass, while the slice's sign-off ran beside it. A
-  second route, cut after its first pass (15,801 violations), gave the GDS
-  and final netlist that the latency and reset checks read. The top has no
-  sign-off, flat timing or scan shift of the frozen RTL, so the top sign-off
-  table and the flat timing below are of the previous RTL.
-- Four-state reset of the frozen top: `m_evt_valid` stays unknown from 64 to
-  127 cycles after reset; the previous RTL passed. The cause is not traced
-  (the event credits' station registers are the only RTL change); it is a
-  listed miss.
-- Top timing after global route: `m_evt_ready` into the collector's
-  `m_evt_data` registers misses setup by 150.8 ps, through a 158 ps hold cell
-  that the tree stage put on the input, as the collector's port registers
-  are clocked late of the mean. The collector's `skid_read` into the register
-  block's `drain_count` crosses the die in one cycle (-141.5 ps after the
-  tree).
+- Top: the second clean route (files of 3f38fc7, with the reorder fixed) has
+  no full sign-off run yet; its status is in `runs/2026-12-22-top-signoff.rst`.
+  The full run of the first route took 107 minutes for DRC alone.
+- Flat timing and the slice's port budgets from it: see
+  `runs/2026-12-22-top-signoff.rst` for whether they ran on the second route.
+  The slice still uses the estimated budgets unless that record says
+  otherwise.
+- The slice's sign-off must run again: its bench reads the top's RTL, which
+  changed in 4032ecf, so the top's `levels` check takes it as stale.
+- Top timing. The input ports' first registers (`s_axis_tdata` into
+  `in_data`, `s_axis_tuser` into `in_select`, `m_evt_ready` into
+  `m_evt_data`) miss setup by 30 to 60 ps: their budgets count from a
+  reference register at the mean, and the 5% derates on a tree of about
+  1.08 ns cost about 100 ps, with no reconvergence credit in the flow's
+  report between the reference register's clock path and the capture
+  register's. The top's registers are delayed to the far slices' latency,
+  so a shorter tree needs a change of that balance. Hold at FF misses on
+  `m_evt_ready` (-47.1 ps), and no post-route repair runs at the top.
+- Shift mode at the top: `rst_n`, bypassed to every register in test mode,
+  misses the 4.0 ns budget by 131 ps, and `scan_in[34]` misses hold at its
+  first flop by 88 ps.
+- Port skew at TT and FF: the port registers are padded to the mean at SS
+  alone, and the ingress's come 54 to 65 ps early at the faster corners.
+- Top scan chains: the reorder by clock leaf leaves the chains on clk at
+  16,250 and 17,965 um (11,657 and 12,450 um as stitched); links that cross
+  the die are timed at full speed in the flow.
 - Slice timing: the route is signed off as routed. Post-route repair either
   buffers (RSZ-0074 on a database read back from disk), needs a detailed
   route of the whole slice (killed for memory at 41.6 GB), or, with threshold
@@ -138,15 +151,9 @@ in `signoff/pending` with its figure.
   router's callback (`runs/2026-12-22-clean-route.rst`). Swaps chosen in one
   session and applied through the database in another remain to be tried;
   in a scratch session they reached -34.0 ps.
-- Top IR drop: VSS read 3.25% on the previous top with 210 VSS bumps against
-  242 VDD (the bump grid gives VDD one more row and column); not yet traced.
-- Slice budgets: `make flat-timing` now also writes the port budgets that
-  hold in all eight places (`scripts/slice_budgets.py`), but has not run on
-  the frozen design. The slice still uses the estimated budgets.
-- Top clock: the port registers of the collector come late of the mean; only
-  early ones are padded (now from 30 ps before the mean).
-- Top scan chains: split leaves keep the chains on clk at 16,312 and 17,905
-  um after the reorder (11,728 and 12,538 um as stitched).
+- Top IR drop: not judged on a route of the frozen RTL (the workload failed
+  on the first route); VSS read 3.25% on the previous RTL with 210 VSS bumps
+  against 242 VDD.
 - Synthesis merges the mid-die station's slice-reset register with the one in
   `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
   is unchanged (doc/bus_plan.rst).
