@@ -156,9 +156,38 @@ The top ran again from its tree stage.
      - -4,480
      - -7.2
      - no overflow
+   * - detailed route (5,930 s)
+     -
+     -
+     -
+     - 5 violations after pass 25, the schedule's last (shorts and EOL on M3 and M4)
+   * - extraction, flow SDC
+     - -74.6
+     - -7,268
+     - -37.8
+     - no post-route repair
 
-The layout picture ``runs/images/chemung_rex_final.png`` is of the first
-route (4032ecf).
+The second route ran the same schedule, slower in its pass 3 (3,702 s
+against 2,521 s, with the first route's DRC running beside it), and came
+down to 5 violations at its last pass:
+
+.. code-block:: text
+
+   route: pass 0, 17637 violations, 1206 s
+   route: pass 3, 6283 violations, 3702 s
+   route: pass 4, 607 violations, 484 s
+   ...
+   route: pass 16, 94 violations, 11 s
+   route: pass 17, 271 violations, 13 s
+   route: pass 20, 23 violations, 15 s
+   route: pass 23, 6 violations, 3 s
+   route: pass 25, 5 violations, 6 s
+   route: 5 violations at the end
+
+The router peaked at 27.0 GB.
+
+The layout picture ``runs/images/chemung_rex_final.png`` is of the second
+route (3f38fc7); the first looks the same at that scale.
 
 Checks on the first route's final netlists
 -------------------------------------------
@@ -212,3 +241,58 @@ sharing the same trunk got 47.3 ps. Every register of the top is delayed to
 the latency of the far slices' registers (about 1,080 ps at SS), so the
 trunk cannot be shortened without a new balance between the top's registers
 and the slices'.
+
+Sign-off of the second route
+----------------------------
+
+``signoff run signoff/chemung_rex.toml --only lock,size,structure,crossings,
+design,placement,bench,grid,coverage,equiv,rtl,power,ir,macros,gatesim,
+parasitics,electrical,slack,corners,exceptions,clocks,constrained,sdc,levels,
+goals`` on it (files of 3f38fc7), so that its figures came in time for flat
+timing; routing, drc and lvs (107 minutes of drc on the first route) and
+mutants (run on this RTL before) were left out. It ended SIGNOFF PARTIAL with
+20 checks passed and none failed outright:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6
+   PASS  rtl          6 of 6
+   PASS  power        4 of 4      893.6 mW (876.3 mW in the slices, 7.2 mW in the clock)
+   PASS  gatesim      24 of 24
+   OPEN  ir           1 of 2      drop/VSS 2.7571 % (at most 2.5), 19.3 mV at u_slice4 (124.632, 105.327); VDD 2.35 %
+   OPEN  slack        22 of 30    setup/func/SS -63.9 ps, 238 endpoints, 3.888 ns in all
+                                  (u_collector.sent_pulse into u_regs.u_event_count.count_q)
+                                  setup/shift/SS -154.1 ps, 306 endpoints (rst_n into u_ingress.packet_return[1])
+                                  hold/func -6.3 SS (slice 5 evt_data[57] into the station), -22.3 TT, -50.0 FF (m_evt_ready into m_evt_data[9])
+                                  hold/shift -89.1 SS, -65.9 TT, -53.1 FF (scan_in[34] into u_regs.ar_addr[11] SI)
+                                  setup/func TT +71.8 ps and FF +118.1 ps pass
+   OPEN  clocks       12 of 16    port_skew TT 54.5 ps, FF 65.1 ps (u_ingress.in_data[291], at most 44.4); SS passes
+                                  clock slew TT 78.1 ps at 5 pins (u_regs.req_counter_index[1], at most 60)
+   OPEN  electrical   7 of 13     slew 61 pins over 0.32 ns at SS, worst 0.52 ns (collector entries' D)
+   OPEN  levels       0 of 1      the slice's report says FAIL and predates rtl/top/rex_ingress.sv
+   figures: clock latency 1.023 ns, clock skew 0.201 ns at the top's registers
+
+The IR drop was judged at the workload's power with the top fed at its bump
+positions (``signoff/chemung_rex.bumps.toml``) and each slice at its own run's
+power. Its worst point on both rails lies at slice 4, in the die's
+south-west.
+
+Checks on the second route's final netlists, with the routed slice:
+
+.. code-block:: text
+
+   scan_shift.py:   chemung_rex 35 chains, 35 passed, 0 failed
+   reset_xcheck.py: 64 passed, 0 failed (7 control outputs known from 12 cycles before the release)
+   latency.py:      8 passed, 0 failed
+
+   slice  ingress edges  event edges
+       0              3            3
+       1              3            3
+       2              4            2
+       3              4            2
+       4              3            3
+       5              3            3
+       6              4            2
+       7              4            2
+
+The slice's final netlist shifted 4 of 4 chains on its own.

@@ -56,7 +56,8 @@ whose files made it.
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
 | top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures) |
 | top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf) |
-| top detailed route | no violations | 0 after pass 22 of the schedule (passes 1 and 2 left out), 66 minutes at 12 threads; flow SDC after extraction: setup -65.0 ps (TNS -8,056 ps), hold -35.5 ps, no post-route repair | top route, 4032ecf |
+| top detailed route | no violations | first route (4032ecf): 0 after pass 22 of the schedule (passes 1 and 2 left out), 66 minutes at 12 threads; second route (3f38fc7): 5 after pass 25, the schedule's last, 99 minutes; flow SDC after extraction of the second: setup -74.6 ps (TNS -7,268 ps), hold -37.8 ps, no post-route repair | top routes, `runs/2026-12-22-top-signoff.rst` |
+| top sign-off timing | setup and hold met in both modes | setup -63.9 ps func at SS (238 endpoints, TNS -3,888 ps), -154.1 ps shift; hold -50.0 ps func at FF, -89.1 ps shift at SS | `signoff run` B, 3f38fc7 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
@@ -65,11 +66,11 @@ whose files made it.
 | slice utilization | 56% at RTL freeze | 55.9% placed (die 207.792 x 207.360 um, 42,863 um2 of core) | floorplan check, e48b925 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 10.1% and top 8.8% after global route | slice global route of df1e989, top global route of 4032ecf |
-| ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of the frozen top (b7313e0, route cut after its first pass) and the clean slice (7f0df95) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top 3.25% on VSS on the previous RTL | `signoff run signoff/rex_slice.toml`, 7f0df95; top 96cd6b9 |
-| scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,070, 4,069 and 128 flops in the top's own); previous RTL | `scripts/scan_shift.py` on the final netlists of the top (c15ab6d) and the slice (3a0d807) |
+| ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of the top's second clean route (3f38fc7) and the routed slice (7f0df95) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top VDD 2.35%, VSS **2.76%** (19.3 mV) at slice 4, fed at the bumps | `signoff run signoff/rex_slice.toml`, 7f0df95; top run B, 3f38fc7 |
+| scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,072, 4,071 and 128 flops in the top's own) | `scripts/scan_shift.py` on the same final netlists |
 | scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,533 to 3,534 flops) | `scripts/scan_shift.py` on the clean slice of 7f0df95 |
-| control outputs after reset | none unknown | **fails**: `m_evt_valid` unknown from 64 to 127 cycles after reset (the six others known); cause not traced. 7 of 7 known on the previous RTL (c15ab6d) | `scripts/reset_xcheck.py` on the same final netlists as the latency row |
+| control outputs after reset | none unknown | 7 of 7 known, 64 of 64 cycles pass (failed on the frozen RTL before 4032ecf) | `scripts/reset_xcheck.py` on the same final netlists |
 
 ## Slice sign-off
 
@@ -94,33 +95,42 @@ Post-route repair could not be used on this route (`runs/2026-12-22-clean-route.
 
 ## Top sign-off
 
-`signoff run signoff/chemung_rex.toml --record` on the top's first clean route
-(files of 4032ecf, the routed slice's views and GDS) ended in SIGNOFF FAIL,
-with 19 checks passed, every check judged (`runs/2026-12-22-top-signoff.rst`).
-Equivalence, the gate-level runs, power and IR failed on a fault of the
-flow, since fixed (3f38fc7): the tree stage's scan reorder had given the
-hold term of `u_regs.w_data[29]` another register's output. The top was
-routed again from its tree stage with the fix; see the open items for what
-of that route was judged in this session.
+Two runs of `signoff run signoff/chemung_rex.toml` judge the top of the frozen
+RTL (`runs/2026-12-22-top-signoff.rst`):
 
-| check | result on the first clean route (4032ecf) |
-|---|---|
-| lock, size, structure, crossings, design, placement, bench, grid, coverage, macros, parasitics, corners, mutants, exceptions, constrained, sdc, routing, goals | pass |
-| drc | pass, 0 violations (6,391 s) |
-| lvs | pass apart from the stale pending row from the cut route, now removed |
-| equiv, rtl | fail: `u_regs.w_data[29]` differs (the reorder fault) |
-| gatesim | fail: every test on the final netlist (the reorder fault); 12 of 24 pass on the synthesized netlist |
-| power, ir | error: the workload fails on the final netlist, so neither was judged |
-| slack | open: setup -65.0 ps func at SS (294 endpoints, 4.54 ns in all), -131.3 ps shift; hold -5.0 ps SS, -17.0 TT, -47.1 FF in func (`m_evt_ready` into `m_evt_data`), -88.0 ps SS in shift (`scan_in[34]`) |
-| clocks | open: port skew passes at SS, 54.3 ps at TT and 64.9 ps at FF (at most 44.4); clock slew 80.3 ps at 5 pins at TT (at most 60) |
-| electrical | open: 62 pins over 0.32 ns at SS, up to 0.49 ns (collector entries' D from the station) |
-| levels | fail: the slice's sign-off says FAIL and predates the ingress change, whose file the slice's bench reads |
+- **A**, `--record`, every check, on the first clean route (files of 4032ecf):
+  SIGNOFF FAIL, 19 passed. Equivalence, the gate-level runs, power and IR
+  failed on a fault of the flow: the tree stage's scan reorder had given the
+  hold term of `u_regs.w_data[29]` another register's output. The reorder is
+  fixed and checks itself (3f38fc7).
+- **B**, every check but routing, drc, lvs and mutants (`--only`), on the
+  second route, from the tree stage with the fix (files of 3f38fc7):
+  SIGNOFF PARTIAL, 20 passed; no check failed outright. Its routing, drc and
+  lvs were not run in this session (drc alone took 107 minutes in A), and
+  mutants ran on this RTL with `--only lock,design,bench,mutants,coverage`.
+
+| check | A (4032ecf, first route) | B (3f38fc7, second route) |
+|---|---|---|
+| lock, size, structure, crossings, design, placement, bench, grid, coverage, macros, parasitics, corners, exceptions, constrained, sdc, goals | pass | pass |
+| equiv, rtl | fail: `u_regs.w_data[29]` differs (the reorder fault) | pass |
+| gatesim | fail: every test on the final netlist | pass, 24 of 24 |
+| power | error: the workload fails on the final netlist | pass: 893.6 mW, of which 876.3 mW in the slices |
+| ir | error, as power | open: VDD 2.35% passes; VSS 2.76% (19.3 mV) at slice 4 (at most 2.5%) |
+| slack | open: setup -65.0 ps func, -131.3 ps shift at SS; hold down to -47.1 ps func (FF), -88.0 ps shift (SS) | open: setup -63.9 ps func at SS (238 endpoints, 3.89 ns in all), -154.1 ps shift at SS; hold -6.3 SS, -22.3 TT, -50.0 FF func (`m_evt_ready` into `m_evt_data`), -89.1 ps SS shift (`scan_in[34]`) |
+| clocks | open: port skew 54.3 ps TT, 64.9 ps FF; clock slew 80.3 ps at 5 pins (TT) | open: port skew 54.5 ps TT, 65.1 ps FF (SS passes; at most 44.4); clock slew 78.1 ps at 5 pins (TT, at most 60) |
+| electrical | open: 62 pins over 0.32 ns at SS, up to 0.49 ns | open: 61 pins over 0.32 ns at SS, up to 0.52 ns (collector entries' D from the station) |
+| routing | pass | not run (the router left 5 violations) |
+| drc | pass, 0 violations (6,391 s) | not run |
+| lvs | pass apart from the stale pending row of the cut route, now removed | not run |
+| levels | fail: the slice's sign-off says FAIL and predates the ingress change, whose file the slice's bench reads | open, the same |
+| mutants | pass | not run in B; pass on this RTL with `--only` |
 
 ## Open items
 
-- Top: the second clean route (files of 3f38fc7, with the reorder fixed) has
-  no full sign-off run yet; its status is in `runs/2026-12-22-top-signoff.rst`.
-  The full run of the first route took 107 minutes for DRC alone.
+- Top: the second route (files of 3f38fc7, with the reorder fixed) ended
+  with 5 router violations after the schedule's last pass, and its routing,
+  drc and lvs were not judged; a full `--record` run of it is next. The full
+  run of the first route took 107 minutes for drc alone.
 - Flat timing and the slice's port budgets from it: see
   `runs/2026-12-22-top-signoff.rst` for whether they ran on the second route.
   The slice still uses the estimated budgets unless that record says
@@ -151,9 +161,9 @@ of that route was judged in this session.
   router's callback (`runs/2026-12-22-clean-route.rst`). Swaps chosen in one
   session and applied through the database in another remain to be tried;
   in a scratch session they reached -34.0 ps.
-- Top IR drop: not judged on a route of the frozen RTL (the workload failed
-  on the first route); VSS read 3.25% on the previous RTL with 210 VSS bumps
-  against 242 VDD.
+- Top IR drop: VSS 2.76% (19.3 mV) at slice 4 on the second route, against
+  2.5%; VDD passes at 2.35%. The bump grid gives VSS 210 bumps against 242 on
+  VDD; not yet traced further.
 - Synthesis merges the mid-die station's slice-reset register with the one in
   `u_reset`, so one register drives `rst_n` of all eight slices. The edge count
   is unchanged (doc/bus_plan.rst).
