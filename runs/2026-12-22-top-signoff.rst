@@ -296,3 +296,47 @@ Checks on the second route's final netlists, with the routed slice:
        7              4            2
 
 The slice's final netlist shifted 4 of 4 chains on its own.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` in sta (the top's and the slice's final netlists
+from their sign-off folders, each slice's extracted parasitics read by
+``-path``) on sign-off run B of the top and the slice's sign-off of 7f0df95.
+``scripts/flat_timing.py`` ran the functional slow corner; the other three
+mode and corner runs were started by hand in parallel with the same
+environment (each takes about 12 minutes and 9 GB), and the table was then
+built by the script's own reading of the four reports:
+
+.. code-block:: text
+
+   mode   corner check       flat       top     slice  flat - worse level
+   func   SS     setup     -199.2     -63.9     -60.6              -135.3
+   func   SS     hold       -20.3      -6.3      -6.0               -14.0
+   func   FF     setup       96.1     118.1     191.6               -22.0
+   func   FF     hold       -32.5     -50.0      -1.8                17.5
+   shift  SS     setup     -154.1    -154.1    9050.5                -0.0
+   shift  SS     hold       -89.1     -89.1      -6.0                -0.0
+   shift  FF     setup      182.0     182.0    9302.7                -0.0
+   shift  FF     hold       -53.1     -53.1      -1.8                 0.0
+
+Flat setup at SS is 135 ps worse than either level: the worst paths run from
+the mid-die station's ``east_data`` registers into ``in_data_q`` of slices 3
+and 7 (-199.2 and -193.0 ps; -138 ps on other bits). The top, timing the
+slice by its view, saw -21 ps on them in the flow; the slice keeps its side
+within the estimated 400 ps input budget, so the two budgets together do not
+close. Hold in func at SS is 14 ps worse flat (slice 5's ``evt_data`` into
+the station, -20.3 ps), and at FF 17.5 ps better than the top read it from
+the view. In shift mode the worst paths are the top's own.
+
+Not done in this session
+------------------------
+
+- Routing, drc and lvs of the second route, and a full ``--record`` run of
+  it; the router's 5 violations are in ``signoff/pending``.
+- Post-route repair at the top (``chemung_rex_ECO_REPAIR = 0``): hold at FF
+  on ``m_evt_ready`` and the slew misses remain.
+- The slice's sign-off run again on the changed top RTL (the ``levels``
+  check), and the slice built with budgets from flat timing.
+- The long scan links at the top (the chains on clk grow from about 12,000
+  to 17,000 um in the reorder) and the shift-mode reset path.

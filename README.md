@@ -58,6 +58,7 @@ whose files made it.
 | top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf) |
 | top detailed route | no violations | first route (4032ecf): 0 after pass 22 of the schedule (passes 1 and 2 left out), 66 minutes at 12 threads; second route (3f38fc7): 5 after pass 25, the schedule's last, 99 minutes; flow SDC after extraction of the second: setup -74.6 ps (TNS -7,268 ps), hold -37.8 ps, no post-route repair | top routes, `runs/2026-12-22-top-signoff.rst` |
 | top sign-off timing | setup and hold met in both modes | setup -63.9 ps func at SS (238 endpoints, TNS -3,888 ps), -154.1 ps shift; hold -50.0 ps func at FF, -89.1 ps shift at SS | `signoff run` B, 3f38fc7 |
+| flat timing | compared with each level's sign-off | func SS setup -199.2 ps flat against -63.9 (top) and -60.6 (slice), hold -20.3 against -6.3; func FF hold -32.5 against -50.0; shift equal to the top's | `scripts/flat_timing.tcl` on run B and the slice's 7f0df95 run (`runs/2026-12-22-top-signoff.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
@@ -131,10 +132,12 @@ RTL (`runs/2026-12-22-top-signoff.rst`):
   with 5 router violations after the schedule's last pass, and its routing,
   drc and lvs were not judged; a full `--record` run of it is next. The full
   run of the first route took 107 minutes for drc alone.
-- Flat timing and the slice's port budgets from it: see
-  `runs/2026-12-22-top-signoff.rst` for whether they ran on the second route.
-  The slice still uses the estimated budgets unless that record says
-  otherwise.
+- Flat timing (top run B with the slice of 7f0df95) reads setup -199.2 ps in
+  func at SS, 135 ps worse than either level: the station's `east_data`
+  registers into `in_data_q` of slices 3 and 7. The slice's port budgets
+  generated from the same reads are in `runs/2026-12-22-top-signoff.rst`;
+  the slice still uses the estimated budgets, as adopting them rebuilds the
+  slice.
 - The slice's sign-off must run again: its bench reads the top's RTL, which
   changed in 4032ecf, so the top's `levels` check takes it as stale.
 - Top timing. The input ports' first registers (`s_axis_tdata` into
