@@ -17,12 +17,13 @@ lookup select and first flag are reset (4032ecf), as the four-state reset
 check failed on the final netlist.
 
 The slice, at 56% utilization, routes clean and its sign-off judges that route
-(see below). The top of the frozen RTL, on the routed slice's views, now also
-routes clean (0 violations after pass 22 of the schedule). Its full sign-off
+(see below). The top of the frozen RTL, on the routed slice's views, routed
+clean once (0 violations after pass 22 of the schedule). Its full sign-off
 run found a fault of the flow: the tree stage's scan reorder had moved a
 functional load, so equivalence and every gate-level test failed. The reorder
-is fixed and checks itself (3f38fc7), and the top was routed again from its
-tree stage; see the top sign-off section for what was judged on which route.
+is fixed and checks itself (3f38fc7). The top was routed again from its tree
+stage, and that route left 5 router violations. See the top sign-off section
+for what was judged on which route.
 Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## RTL freeze
