@@ -340,3 +340,46 @@ Not done in this session
   check), and the slice built with budgets from flat timing.
 - The long scan links at the top (the chains on clk grow from about 12,000
   to 17,000 um in the reorder) and the shift-mode reset path.
+
+Slice port budgets from flat timing
+-----------------------------------
+
+``scripts/slice_budgets.tcl`` ran in sta for both modes at SS and FF on the
+same two sign-off folders. Three runs were started by hand in parallel, with
+the environment that ``scripts/slice_budgets.py`` gives. The func FF run was
+stopped once with its driver and run again. The budget SDC and its report
+were then written by that script's own ``generate``. The budgets per bus,
+worst over the eight slices, with its 10 ps margin:
+
+.. code-block:: text
+
+   BUDGETS PER BUS (ps)
+   bus                  direction worst max  at                                 worst min  at                                  -max  -min
+   cfg_addr             input        543.88  u_slice3 cfg_addr[7] shift SS          -5.18  u_slice4 cfg_addr[7] func FF         554   -16
+   cfg_valid            input        454.56  u_slice5 cfg_valid shift SS             8.07  u_slice4 cfg_valid func FF           465    -2
+   cfg_wdata            input        542.96  u_slice3 cfg_wdata[21] shift SS        -3.21  u_slice4 cfg_wdata[3] func FF        553   -14
+   evt_credit           input        467.29  u_slice2 evt_credit shift SS            3.43  u_slice7 evt_credit func FF          478    -7
+   rst_n                input        556.12  u_slice3 rst_n shift SS                22.90  u_slice5 rst_n func FF               567    12
+   scan_in              input       6099.75  u_slice3 scan_in[2] shift SS          160.14  u_slice4 scan_in[3] shift SS        6110   150
+   spine_bytes          input        559.58  u_slice3 spine_bytes[1] shift SS      -31.10  u_slice4 spine_bytes[6] func FF      570   -42
+   spine_data           input        631.56  u_slice3 spine_data[434] shift SS     -33.68  u_slice0 spine_data[210] func FF     642   -44
+   spine_first          input        496.37  u_slice3 spine_first shift SS         -10.04  u_slice1 spine_first func FF         507   -21
+   spine_last           input        505.25  u_slice3 spine_last shift SS            1.81  u_slice1 spine_last func FF          516    -9
+   spine_seq            input        526.69  u_slice3 spine_seq[7] shift SS        -40.90  u_slice1 spine_seq[11] func FF       537   -51
+   spine_tag            input        423.50  u_slice3 spine_tag[2] shift SS        -13.43  u_slice1 spine_tag[0] func FF        434   -24
+   spine_valid          input        387.45  u_slice1 spine_valid shift SS         -14.62  u_slice2 spine_valid func FF         398   -25
+   credit_packet        output       722.51  u_slice3 credit_packet func SS        -44.38  u_slice4 credit_packet shift SS      733   -55
+   credit_row           output       788.49  u_slice7 credit_row func SS           -45.54  u_slice4 credit_row shift SS         799   -56
+   evt_data             output       478.04  u_slice3 evt_data[30] func SS        -157.52  u_slice5 evt_data[19] shift SS       489  -168
+   evt_valid            output       641.63  u_slice2 evt_valid func SS           -111.38  u_slice0 evt_valid shift SS          652  -122
+   scan_out             output      5099.16  u_slice7 scan_out[0] shift SS         174.56  u_slice4 scan_out[0] shift FF       5110   164
+   
+   (slice_id, the tied evt_data bits and scan_out[3:1] keep the estimate:
+   constants, or no arrival)
+
+These are what the present top leaves the slice, and they are not adopted.
+An input's -max above 489 ps (spine_data 642, rst_n 567, spine_bytes 570)
+leaves the slice less than its setup path needs. Output -max values of 733
+and 799 ps on the credit ports leave it less than a clock-to-output. The
+top's wires and stations into slices 3 and 7 must come down first: the
+estimate of 400 ps on each side stays in ``constraints/rex_slice_budgets.sdc``.

@@ -136,9 +136,10 @@ RTL (`runs/2026-12-22-top-signoff.rst`):
 - Flat timing (top run B with the slice of 7f0df95) reads setup -199.2 ps in
   func at SS, 135 ps worse than either level: the station's `east_data`
   registers into `in_data_q` of slices 3 and 7. The slice's port budgets
-  generated from the same reads are in `runs/2026-12-22-top-signoff.rst`;
-  the slice still uses the estimated budgets, as adopting them rebuilds the
-  slice.
+  generated from the same reads (`runs/2026-12-22-top-signoff.rst`) ask up to
+  642 ps outside the slice on `spine_data` and 799 ps on `credit_row`, which
+  no slice can meet; the top's side comes down first, and the slice keeps the
+  estimated 400 ps budgets.
 - The slice's sign-off must run again: its bench reads the top's RTL, which
   changed in 4032ecf, so the top's `levels` check takes it as stale.
 - Top timing. The input ports' first registers (`s_axis_tdata` into
