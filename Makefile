@@ -23,7 +23,7 @@ rex_slice_ROUTE_SKIP ?= 1 2
 rex_slice_ROUTE_ROUNDS ?=
 rex_slice_ROUTE_REPAIR ?= 0
 rex_slice_ECO_REPAIR ?= 0
-rex_slice_ECO_VT ?= 0
+rex_slice_ECO_VT ?= 1
 chemung_rex_ROUTE_END_ITER ?=
 chemung_rex_ROUTE_MINUTES ?= 150
 chemung_rex_ROUTE_SKIP ?= 1 2
@@ -337,7 +337,8 @@ FLAT_JOBS ?= 2
 .PHONY: flat-timing
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top build/signoff/chemung_rex --slice build/signoff/rex_slice \
-	  --out $(BUILD)/flat_timing --budgets $(BUILD)/flat_timing/rex_slice_budgets.sdc --jobs $(FLAT_JOBS)
+	  --out $(BUILD)/flat_timing --budgets $(BUILD)/flat_timing/rex_slice_budgets.sdc \
+	  --limits $(BUILD)/flat_timing/rex_slice.budgets.toml --jobs $(FLAT_JOBS)
 
 # SIGN-OFF
 # Both levels from a clean checkout to GDS, the sign-off command at each level

@@ -29,8 +29,8 @@ rex_slice,excepted_endpoints,0
 rex_slice,exceptions,4
 rex_slice,hold_slack_ns,-0.006024
 rex_slice,period_ns,0.8889
-rex_slice,power_mw,109.537
-rex_slice,setup_slack_ns,-0.060597
+rex_slice,power_mw,109.539
+rex_slice,setup_slack_ns,-0.034713
 rex_slice,synth_cells,77429
 rex_slice,timed_endpoints,59534
 rex_slice,wire_length_um,845615

@@ -156,14 +156,24 @@ estimate_parasitics -placement
 # from the registers' mean arrival
 set ::clock_tree_built 1
 read_constraints $sdc
+limit_slew
 source [file join $platform_dir setRC.tcl]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # REPAIR
+# Setup repair runs with test_mode free, so that rst_n through the reset
+# bypass to every register it reaches is held to the bound of one clk period
+# that the shift mode sets (it missed by 160 ps in sign-off run C). Hold
+# repair runs with scan_en and scan_in free, so that the scan paths, which
+# only the shift mode times, get it too (scan_in[34] missed by 89 ps).
 repair_design
+free_test_ports {test_mode}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+hold_test_ports {test_mode}
+free_test_ports {scan_en scan_in*}
 repair_hold_with_delay_cells $hold_margin
+hold_test_ports {scan_en scan_in*}
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,9 +1,13 @@
-# Top steps of the global-route stage (sourced by flow/lib/grt.tcl): hold
-# repair with the platform's delay cells, as at the tree stage.
+# Top steps of the global-route stage (sourced by flow/lib/grt.tcl): the slew
+# limit, test ports freed as at the tree stage, and hold repair with the
+# platform's delay cells.
 source [file join flow lib hold.tcl]
 
 proc grt_repair_hold {} {
+  hold_test_ports {test_mode}
+  free_test_ports {scan_en scan_in*}
   repair_hold_with_delay_cells $::hold_margin
+  hold_test_ports {scan_en scan_in*}
 }
 
 # The tree gives its nets a non-default rule (double spacing). Where a pass
@@ -17,6 +21,8 @@ proc grt_repair_hold {} {
 # hold repair of this stage ran on that estimate
 # (runs/2026-12-21-top-collector.rst).
 proc grt_prepare {} {
+  limit_slew
+  free_test_ports {test_mode}
   set_wire_rc -clock -layer M5
   set kept 0
   set cleared 0

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. lib scan.tcl]
 
 open_stage 2_3_scan.odb
 set_dont_use $dont_use
+limit_slew
 
 # NETLIST PREPARATION
 # Synthesis leaves one tie cell per constant, and each load gets its own.
@@ -73,6 +74,7 @@ estimate_parasitics -placement
 unset_case_analysis $test_ports
 repair_design
 set_case_analysis 0 $test_ports
+free_test_ports {test_mode}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 estimate_parasitics -placement
 
@@ -84,6 +86,7 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 5 -repair_tns 100
+hold_test_ports {test_mode}
 detailed_placement
 check_placement -verbose
 global_connect

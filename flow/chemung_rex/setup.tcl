@@ -93,6 +93,23 @@ set port_register_ports {
 # port skew of 44.4 ps at sign-off
 set port_register_threshold 30
 set hold_margin 15
+# The slices' timing views set no slew limit on their input pins, so repair
+# left a spine net from the station reaching slice 3 at 646 ps, far outside
+# the view's tables, and flat timing found 194 ps more delay there than the
+# top's own timing (runs/2026-12-23-top-route-repair.rst). Every pin of the
+# top is held to this slew in the flow (ps).
+set max_slew 200
+proc limit_slew {} {
+  set_max_transition $::max_slew [current_design]
+}
+# The functional SDC holds the test ports at 0. Repair frees some of them for
+# a step, and holds them again after it.
+proc free_test_ports {names} {
+  unset_case_analysis [get_ports $names]
+}
+proc hold_test_ports {names} {
+  set_case_analysis 0 [get_ports $names]
+}
 
 # ROUTING
 set signal_layers M2-M7

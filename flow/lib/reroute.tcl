@@ -13,6 +13,25 @@ source [file join flow $::env(LEVEL) setup.tcl]
 # Stepped first, a pass at another offset crashed the router (in
 # initDR_mergeBoundaryPin). Passes named in ROUTE_SKIP are left out, as in the
 # route stage, and the round ends at the first pass that leaves no violation.
+#
+# A round that continues a clean route keeps it as it is: the opening pass
+# ripped up the top's clean route and left 19,995 violations for the later
+# passes to repair.
+set round [string range $::env(ROUTE_OUT) 10 end-4]
+set last_report [file join $reports [regsub {^5_2_(.*)\.odb$} $::env(ROUTE_IN) {\1}]_drc.rpt]
+if {![file exists $last_report]} {
+  error "no violation report of the last route at $last_report"
+}
+set handle [open $last_report]
+set last_violations [regexp -all -line {^violation type:} [read $handle]]
+close $handle
+if {$last_violations == 0} {
+  file copy -force $last_report [file join $reports route_${round}_drc.rpt]
+  file copy -force [file join $results $::env(ROUTE_IN)] [file join $results $::env(ROUTE_OUT)]
+  puts "round $round: $::env(ROUTE_IN) has no violations and is kept as it is"
+  exit
+}
+
 open_stage $::env(ROUTE_IN) {slow fast} 1
 
 source [file join flow lib route_schedule.tcl]
@@ -26,7 +45,6 @@ if {[llength $passes] == 0} {
   error "no passes from $first to $last in the schedule"
 }
 
-set round [string range $::env(ROUTE_OUT) 10 end-4]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -single_step_dr -output_drc [file join $reports route_${round}_drc.rpt] \
   -save_guide_updates -verbose 1
