@@ -167,7 +167,7 @@ estimate_parasitics -placement
 # that the shift mode sets (it missed by 160 ps in sign-off run C). Hold
 # repair runs with scan_en and scan_in free, so that the scan paths, which
 # only the shift mode times, get it too (scan_in[34] missed by 89 ps).
-repair_design
+repair_design -max_wire_length $max_wire_length
 free_test_ports {test_mode}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
 hold_test_ports {test_mode}

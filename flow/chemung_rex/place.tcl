@@ -72,7 +72,7 @@ estimate_parasitics -placement
 # Setup repair aims 5 ps above zero, which the small moves of legalization
 # would otherwise take back.
 unset_case_analysis $test_ports
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 $test_ports
 free_test_ports {test_mode}
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp

@@ -99,6 +99,12 @@ set hold_margin 15
 # top's own timing (runs/2026-12-23-top-route-repair.rst). Every pin of the
 # top is held to this slew in the flow (ps).
 set max_slew 200
+# The slew limit alone left eight two-pin nets of 450 to 625 um between
+# repeaters of the event bus: their estimates met it, while extracted after
+# routing one reached 1.6 ns of slew and 710 ps of delay (run D,
+# runs/2026-12-23-top-run-d.rst). Repair also keeps every wire under this
+# length (um).
+set max_wire_length 200
 proc limit_slew {} {
   set_max_transition $::max_slew [current_design]
 }
