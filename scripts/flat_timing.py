@@ -67,6 +67,7 @@ def main():
     parser.add_argument("--flow-home", default="/opt/orfs/flow")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--budgets", type=Path, help="slice budget SDC to write from the same reads")
+    parser.add_argument("--limits", type=Path, help="sign-off limits of the same budgets to write (TOML)")
     parser.add_argument("--jobs", type=int, default=1, help="mode and corner runs side by side (about 9 GB each)")
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
@@ -75,7 +76,8 @@ def main():
     if args.budgets:
         try:
             slice_budgets.run(args.top, args.slice, args.out, args.budgets, MODES, tuple(CORNERS),
-                              sta=args.sta, flow_home=args.flow_home, timeout=args.timeout)
+                              limits=args.limits, jobs=args.jobs, sta=args.sta, flow_home=args.flow_home,
+                              timeout=args.timeout)
         except slice_budgets.BudgetError as error:
             sys.exit(str(error))
         print(f"budgets: {args.budgets}, per slice in {args.out / 'slice_budgets.txt'}")

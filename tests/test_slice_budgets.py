@@ -2,6 +2,8 @@ import os
 import re
 import subprocess
 import sys
+import tomllib
+from fnmatch import fnmatch
 from pathlib import Path
 
 import pytest
@@ -81,7 +83,7 @@ def generate(out, **extra):
     return subprocess.run(
         [sys.executable, str(ROOT / "scripts" / "slice_budgets.py"), "--top", str(CASE / "chemung_rex"),
          "--slice", str(CASE / "rex_slice"), "--out", str(out), "--budgets", str(out / "rex_slice_budgets.sdc"),
-         "--margin", str(MARGIN), "--corner", "SS"],
+         "--limits", str(out / "rex_slice.budgets.toml"), "--margin", str(MARGIN), "--corner", "SS", "--jobs", "2"],
         env=environment(**extra), capture_output=True, text=True, timeout=120)
 
 
@@ -195,3 +197,43 @@ def test_unread_table_line_fails(generated, tmp_path):
     table.write_text((generated / "budgets_func_SS.txt").read_text() + "port u_slice0 spine_valid input 12.0\n")
     with pytest.raises(slice_budgets.BudgetError, match="cannot read"):
         slice_budgets.generate([table], tmp_path / "budgets.sdc", tmp_path / "report.txt")
+
+
+def port_limits(path):
+    entries = tomllib.loads(path.read_text())["timing"]["port"]
+    assert entries[0]["name"] == "*"
+    return entries
+
+
+def limit_for(entries, direction, port):
+    matched = [entry for entry in entries[1:] if direction + "_ns" in entry and fnmatch(port, entry["name"])]
+    assert len(matched) == 1, f"{port}: {len(matched)} entries"
+    return matched[0][direction + "_ns"]
+
+
+def test_limits_repeat_the_sdc(generated):
+    found = budget_lines(generated / "rex_slice_budgets.sdc")
+    entries = port_limits(generated / "rex_slice.budgets.toml")
+    ports = {(direction, port) for direction, _, port in found}
+    for direction, port in ports:
+        early, late = limit_for(entries, direction, port)
+        bus = [other for side, other in ports if side == direction and re.sub(r"\[\d+\]$", "", other)
+               == re.sub(r"\[\d+\]$", "", port)]
+        assert round(early * 1000) == max(budget(found, direction, "min", other) for other in bus)
+        assert round(late * 1000) == min(budget(found, direction, "max", other) for other in bus)
+    for direction in ("input", "output"):
+        early, late = entries[0][direction + "_ns"]
+        assert late * 1000 == min(value for (side, bound, _), value in found.items()
+                                  if side == direction and bound == "max")
+        assert early * 1000 == max(value for (side, bound, _), value in found.items()
+                                   if side == direction and bound == "min")
+    assert entries[0]["driver"] == "BUFx2_ASAP7_75t_R"
+
+
+def test_pattern_that_reaches_another_port_fails():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    import slice_budgets
+
+    groups = [("input", ["spine_data*"], 500, -20)]
+    with pytest.raises(slice_budgets.BudgetError, match="would also match spine_data_valid"):
+        slice_budgets.check_patterns(groups, {"spine_data[0]", "spine_data_valid"})
