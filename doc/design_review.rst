@@ -90,7 +90,8 @@ are named by their ``+test=`` argument.
      - serious
      - The 3% is split 0.5% slice and 2.5% top; the top's M8 and M9 are
        planned for about 3 W/mm2.
-     - signoff ir at both levels (not run yet)
+     - signoff ir at both levels: slice 0.35%, top 1.54% with 2 um M8 and
+       M9 straps (run D, ``runs/2026-12-23-top-run-d.rst``)
    * - R10
      - End records for every packet take about 0.7 of the event bandwidth at
        64-byte packets.

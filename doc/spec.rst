@@ -609,7 +609,10 @@ IR drop. The 3% limit is shared as 0.5% inside the slice and 2.5% in the top
 grid, because the drops add. The macros alone are 8 mW for each 256 x 128 and
 5 mW for each 256 x 64 macro, 69 mW a slice at ENGINES = 4, about 2.4 W/mm2
 over the slice. The top's M8 and M9 pitch and its bump sources are planned for
-about 3 W/mm2 over the slice rows.
+about 3 W/mm2 over the slice rows. Both layers carry power alone, so their
+straps are 2 um wide, the widest that the rules allow, with the 1 um spacing
+of wide metal. M9 straps repeat every 21.6 um, half the bump pitch, and M8
+straps every 10.8 um.
 
 Bumps. Each rail's bumps sit on a square grid at a 43.2 um pitch, two M9 strap
 pitches. The VSS grid is offset from the VDD grid by half a pitch in both

@@ -779,3 +779,102 @@ placed standard-cell area (design area), macros excluded.
      - 0
      -
      - Top: route repair at a port, threshold swaps after routing, full sign-off
+   * - 2026-12-23
+     - rex_slice
+     - f0063c4 (layout of 7f0df95)
+     - threshold swaps after routing, signoff run --record (SIGNOFF OPEN: slack, clocks, electrical)
+     - -34.7
+     - -681
+     - -6.0
+     - 
+     - 0
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - f0063c4 (run D)
+     - placement
+     - -105.6
+     - -6,317
+     - not judged
+     - no route
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - f0063c4 (run D)
+     - clock tree
+     - -232.4
+     - -54,309
+     - -32.3
+     - no route
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - f0063c4 (run D)
+     - global route
+     - -188.5
+     - -11,423
+     - -16.1
+     - 0
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - f0063c4 (run D)
+     - detailed route (0 after pass 23), threshold swaps, flow SDC
+     - -263.7
+     - -11,018
+     - -10.1
+     - 
+     - 0
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - f0063c4 (run D)
+     - signoff run --only slack,clocks,electrical,power,ir (FAIL: slack; ir passes at 1.54%)
+     - -263.7
+     - -11,770
+     - -57.9 (shift SS)
+     - 
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - ffc44e0 (run E)
+     - placement
+     - -105.6
+     - -6,317
+     - not judged
+     - no route
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - ffc44e0 (run E)
+     - clock tree
+     - -232.4
+     - -54,341
+     - -32.5
+     - no route
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - ffc44e0 (run E)
+     - global route
+     - -180.9
+     - -25,345
+     - -16.1
+     - 0
+     - 
+     - 
+     - Slice threshold swaps, top run D and the first wire-length limit

@@ -16,12 +16,18 @@ in its commit. One change has been made since: the ingress input register's
 lookup select and first flag are reset (4032ecf), as the four-state reset
 check failed on the final netlist.
 
-The slice, at 56% utilization, routes clean, and its sign-off on the frozen
-RTL (SIGNOFF OPEN, 24 checks passed) leaves slack, clock slew and electrical
-slew open, each in `signoff/pending`. The top routes clean after a route
-repair stage that moved one port clear of a supply via stack, and threshold
-swaps after routing took its setup from -63.9 to -4.1 ps at sign-off. Its full
-sign-off run (C, files of 3e373a7) is summarized below.
+The slice, at 56% utilization, routes clean, and with threshold swaps after
+routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
+-34.7 ps of setup; slack, clock slew and electrical slew stay open, each in
+`signoff/pending`. The top's best layout is run C (files of 3e373a7), whose
+full sign-off is summarized below: setup -4.1 ps, routing and drc clean, IR
+over by 0.01%. Run D rebuilt the top on the new slice views with fixes for
+the slew at the slices' pins, the shift mode's reset bound, scan hold and
+the power grid. It met the IR limit (1.54%), the reset bound and port skew
+at TT and FF, and lost 264 ps of setup on eight long wires of the event bus;
+the flow now limits wire length, and run E, which carries that limit, is
+judged at global route (`runs/2026-12-23-top-run-d.rst`). The flow on main
+builds run E's layout, which is not yet routed or signed off.
 Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## RTL freeze
@@ -50,14 +56,14 @@ whose files made it.
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps | slice global route, df1e989 files |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`) |
-| slice sign-off timing | setup and hold met in both modes | setup -60.6 ps at SS, 86 endpoints, TNS -2,171 ps; hold -6.0 ps at SS, one endpoint, in both modes; the route as routed | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, layout of 7f0df95 (run of 2026-12-23) |
+| slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, this README's commit (`runs/2026-12-23-top-run-d.rst`) |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
 | top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures) |
-| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf) |
-| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps | top routes, `runs/2026-12-23-top-route-repair.rst` |
+| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`) |
+| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst` |
 | top sign-off timing | setup and hold met in both modes | setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`) | `signoff run` C, 3e373a7 |
-| flat timing | compared with each level's sign-off | func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's | `scripts/flat_timing.tcl` on run C and the slice's run of 2026-12-23 (`runs/2026-12-23-top-route-repair.rst`) |
+| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), and on run D with the slice of this commit (`runs/2026-12-23-top-run-d.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
@@ -67,7 +73,7 @@ whose files made it.
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 10.1% after global route; top 8.9% of its final netlist's cells (3,584 of 40,492) after the threshold swaps | slice global route of df1e989, top final netlist of 3e373a7 |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of run C (3e373a7) and the routed slice (7f0df95) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%, fed at every bump over the die | slice run of 2026-12-23; top `signoff run --only power,ir` on the layout of run C, 3e373a7 |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top run C VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%; run D, with 2 um M8 and M9 straps and M8 at twice the density, VDD 1.54% (10.8 mV), VSS 1.21%, fed at every bump over the die | slice run of this commit; top `signoff run --only power,ir` on run C (3e373a7), and `--only slack,clocks,electrical,power,ir` on run D (`runs/2026-12-23-top-run-d.rst`) |
 | scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,072, 4,071 and 128 flops in the top's own) | `scripts/scan_shift.py` on the same final netlists |
 | scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,533 to 3,534 flops) | `scripts/scan_shift.py` on the clean slice of 7f0df95 |
 | control outputs after reset | none unknown | 7 of 7 known, 64 of 64 cycles pass (failed on the frozen RTL before 4032ecf) | `scripts/reset_xcheck.py` on the same final netlists |
@@ -75,8 +81,8 @@ whose files made it.
 ## Slice sign-off
 
 `signoff run signoff/rex_slice.toml --record` on the frozen RTL and the clean
-route (layout of 7f0df95, route as routed) ended in SIGNOFF OPEN, with 24
-checks passed and nothing failed outright. Every open item stands in
+route of 7f0df95, with threshold swaps after routing (this commit), ended in
+SIGNOFF OPEN, with 24 checks passed and nothing failed outright. Every open item stands in
 `signoff/pending` with its figure.
 
 | check | result |
@@ -85,13 +91,12 @@ checks passed and nothing failed outright. Every open item stands in
 | ir | VDD 0.35% (2.45 mV), VSS 0.22%, with ideal supplies on the 144 M6 pins of each rail; 109.5 mW, of which 97.5 mW in the macros |
 | drc | 0 violations on 89 of 441 windows; 68,517 markers in the 13 rules that stock blocks break too, not judged |
 | lvs | metal and vias traced to the cells' pins (ASAP7 has no LVS deck) |
-| slack | open: setup -60.6 ps at SS (86 endpoints, 2.17 ns in all, engine 2's `t2_byte_q` into `hot_q`); hold -6.0 ps at SS, -1.8 ps at FF, -0.1 ps at TT, one scan link in the configuration bitmap, in both modes |
-| clocks | open: clock slew 84.8 ps at TT on 59 pins of the literal lookup's group registers (at most 60); port skew passes (43.8 ps) |
+| slack | open: setup -34.7 ps at SS (43 endpoints, 0.68 ns in all, engine 2's `t2_byte_q` into `hot_q`); hold -6.0 ps at SS, -1.8 ps at FF, -0.1 ps at TT, one scan link in the configuration bitmap, in both modes |
+| clocks | open: clock slew 84.8 ps at TT on 59 pins of the literal lookup's group registers (at most 60); port skew passes (43.8 ps at SS) |
 | electrical | open: slew over 0.32 ns at 73 pins at SS, up to 0.376 ns at scan inputs of the class map |
 
-Threshold swaps after routing took a copy of this route to -34.7 ps; they
-are not adopted yet, because new slice views rebuild the whole top
-(`runs/2026-12-23-top-route-repair.rst`).
+Before the threshold swaps the same route read -60.6 ps (86 endpoints) at
+sign-off (`runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`).
 
 ## Top sign-off
 
@@ -121,39 +126,45 @@ Liberty-only one and is not used.
 | electrical | open: 60 pins over 0.32 ns at SS, up to 0.53 ns (collector entries' D from the station) |
 | levels | open: no run of the slice that says PASS has judged its GDS (the slice's run, in progress when C started, says OPEN) |
 
+Run **D** (`runs/2026-12-23-top-run-d.rst`, picture `runs/images/chemung_rex_run_d.png`)
+rebuilt the top from the floorplan on the slice with threshold swaps. It was
+judged with `--only slack,clocks,electrical,power,ir` into a folder of its
+own; drc, lvs, routing and the function checks were not run on it.
+
+| check | D |
+|---|---|
+| slack | fail: setup -263.7 ps func at SS (125 endpoints, the event bus's long wires), -101.4 ps at TT; shift setup passes; hold -7.5 SS, -10.6 FF func, -57.9 SS, -18.3 TT, -10.6 FF shift |
+| clocks | open: port skew 47.2 ps at SS (TT and FF pass); clock slew 79.2 ps at 8 pins (TT) |
+| electrical | open: 177 pins over 0.32 ns at SS, up to 1.78 ns on the event bus's long wires |
+| power | pass: 893.6 mW |
+| ir | pass: VDD 1.54% (10.8 mV), VSS 1.21% |
+
 ## Open items
 
-- Flat timing (run C with the slice of 7f0df95) reads setup -194.3 ps in
-  func at SS, 134 ps worse than either level: the station's `east_data`
-  registers into `in_data_q` of slices 3 and 7. The slice's port budgets generated from flat
-  timing (`runs/2026-12-22-top-signoff.rst`) ask up to 642 ps outside the
-  slice on `spine_data` and 799 ps on `credit_row`, which no slice can meet;
-  the top's side comes down first, and the slice keeps the estimated 400 ps
-  budgets.
-- Top port paths. `m_evt_ready` into `m_evt_data` misses setup at SS by
-  4.1 ps and hold at FF by 49.9 ps on the same registers. The budgets count
-  from a reference register at the mean, the flow's report gives no
-  reconvergence credit between that register's clock path and the capture
-  register's, so the 5% derates apply to the whole tree of about 1.08 ns, and
-  the port registers, padded to the mean at SS alone, come 54 to 65 ps off
-  the mean at TT and FF (the port skew rows). The fix is in the tree stage:
-  pads that hold the port registers at the mean at every corner, and a
-  shorter tree to the port registers.
-- Shift mode at the top: `rst_n`, bypassed to every register in test mode,
-  misses its bound of one clk period by 160 ps, and `scan_in[34]` misses hold
-  at its first flop by 89 ps. Threshold swaps do not reach either, and no
-  cells are added after routing.
-- Top IR drop: VDD 2.51% at slice 0 against 2.5%, VSS 1.99%. The drop under a
-  slice follows the distance from its centre to the nearest bump row, so the
-  rails trade places as the bump grid shifts (VDD 2.35% and VSS 2.76% with
-  the earlier margin). More metal in the grid's M8 and M9 straps over the slices
-  is the next step.
+- Run E, the flow on main, keeps every top wire under 200 um. At global
+  route (ffc44e0) it has no overflow, setup -180.9 ps (`m_evt_ready` into
+  `m_evt_data` through a hold cell, as in run D) and TNS -25,345 ps against
+  run D's -11,423, whose cause has not been read. It has not been routed or
+  signed off (`runs/2026-12-23-top-run-d.rst`).
+- Flat timing into the slices: -154.1 ps on run D (-194.3 on run C), the
+  station's `east_data` into `in_data_q` of slices 3 and 7. The slew limit
+  took the wire and the slice's input hold cell from 598.6 to 360.8 ps; the
+  rest is the east slices' registers clocked about 150 ps before the
+  station after routing, while the tree stage balanced them on placement
+  estimates of the trunk.
+- Slice port budgets from flat timing are generated (`make flat-timing`
+  writes the budget SDC and the same figures as sign-off limits) and not
+  adopted: run D's ask 686 ps outside the slice on `spine_data` and up to
+  713 ps after the credit outputs, which carry the top's faults above. The
+  slice keeps the estimated 400 ps budgets.
+- Top port paths and scan: `m_evt_ready` into `m_evt_data` misses hold at FF
+  by 10.6 ps on run D (49.9 on C), and the first scan links from `scan_in`
+  miss hold by up to 57.9 ps in shift (88.8 on C). No cells are added after
+  routing.
 - Top scan chains: the reorder by clock leaf leaves the chains on clk at
   16,250 and 17,965 um (11,657 and 12,450 um as stitched).
-- Slice timing: setup -60.6 ps and one hold miss of 6.0 ps on the route as
-  routed. Threshold swaps after routing reach -34.7 ps on a copy and wait for
-  a top rebuild, since new slice views invalidate every stage of the top.
-  Repairs that add cells need a detailed route of the changed nets alone,
+- Slice timing: setup -34.7 ps after threshold swaps and one hold miss of
+  6.0 ps. Repairs that add cells need a detailed route of the changed nets alone,
   which worked at the top (the route repair stage) and failed on the slice
   after the resizer (`runs/2026-12-22-clean-route.rst`).
 - The floorplan still places `s_axis_tdata[167]` on a track that meets a VSS
@@ -199,7 +210,7 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 |---|---|
 | `make ci` | the test command: model tests, the GDS writer test, `signoff run --only lock,design,bench,mutants,coverage` at both levels, the slice flow through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make rex_slice-place` | the slice through placement with timing repair |
-| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); per level, `LEVEL_ROUTE_END_ITER=N` stops the router after pass N of its schedule, `LEVEL_ROUTE_MINUTES` stops it between passes once that time is spent, `LEVEL_ROUTE_SKIP` leaves passes of the schedule out, `LEVEL_ROUTE_ROUNDS` continues a route in rounds from its saved wires, `LEVEL_ROUTE_REPAIR=1` routes again the nets that the last round left in violation (moving a port among them clear of the supply vias at the edge), `LEVEL_ECO_REPAIR=0` keeps the post-route stage to extraction and reports, and `LEVEL_ECO_VT=1` adds threshold swaps made by the database (the Makefile's defaults are the settings of the recorded runs) |
+| `make rex_slice-final` | the slice through clock tree (`-cts`), global route (`-grt`), detailed route (`-route`), fill (`-fill`), post-route repair (`-eco`) and hand-off (database, DEF, netlist, SPEF, GDS); per level, `LEVEL_ROUTE_END_ITER=N` stops the router after pass N of its schedule, `LEVEL_ROUTE_MINUTES` stops it between passes once that time is spent, `LEVEL_ROUTE_SKIP` leaves passes of the schedule out, `LEVEL_ROUTE_ROUNDS` continues a route in rounds from its saved wires (a clean route is kept as it is), `LEVEL_ROUTE_REPAIR=1` routes again the nets that the last round left in violation (moving a port among them clear of the supply vias at the edge), `LEVEL_ECO_REPAIR=0` keeps the post-route stage to extraction and reports, and `LEVEL_ECO_VT=1` adds threshold swaps made by the database (the Makefile's defaults are the settings of the recorded runs) |
 | `make rex_slice-views` | the finished slice's abstract and its timing views, one corner a session (`rex_slice-views-4_cts`: the same from the slice's tree stage) |
 | `make chemung_rex-views` | the finished top's abstract and its timing views, one corner a session |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` (doc/integration.rst) |
@@ -209,6 +220,6 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `make reset-xcheck` | four-state reset of the finished top with its slices, no control output unknown |
 | `make latency` | ingress and event latency of every slice in simulation of the final netlists |
 | `make bus-report` | stations, repeaters and routed layers of every spine bus, for the bus plan |
-| `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off |
+| `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off, and the slice's port budgets from the same reading (a budget SDC and the same figures as sign-off limits, in `build/flow/flat_timing/`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level and every project check (hours, outside CI) |
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
