@@ -106,13 +106,20 @@ The clock trees are built from the registers outward. In the slice, the SRAM
 clock pins are taken off the clock net while the tree is built and then joined
 to the tree net with a load nearest them, with delay buffers up to the
 registers' mean arrival, so the tables are clocked with the logic that feeds
-them. At the top, the tree builder clocks the top's own registers with the
-slices' pins detached. A trunk then runs from the ``clk`` pin along the west
-edge to the spine and east along it, with a repeater every 100 um and one tap
-buffer for each column, which drives the clock pins of that column's north and
-south slices. Long clock wires are buffered before the taps are measured, and
-early taps get delay buffers up to the latest one; the trunk, the taps and
-their delay chains are then kept from any later repair. The slice's
+them. At the top, two trees run along the spine from the ``clk`` pin. Each is
+a feed to the middle of its span and then a binary tree that halves the span
+at each level, with a repeater every 100 um or less, so every tap is reached
+through the same repeaters and the same length of wire. The first has one tap
+buffer for each column, which drives the clock pins of that column's north
+and south slices. The second has a tap for each of eight equal bands of the
+top's own clock sinks, and the tree builder clocks the top's registers below
+those taps with the slices' pins detached. A single trunk from the west end,
+as we first built it, was mostly wire at its far end, while the delay buffers
+that held back its near end are cells, and the two ends swapped by about
+70 ps between the slow and the fast corner. Long clock wires are buffered
+before the taps are measured, and early taps get delay buffers up to the
+latest one; the trees, the taps and their delay chains are then kept from any
+later repair. The slice's
 registers lie its own mean insertion delay behind its ``clk`` pin (the figure
 comes with its timing views), and the top's tree is delayed at its root by
 what it takes to meet them, so the slice's registers and the top's are clocked
@@ -121,9 +128,8 @@ together and the port budgets hold on both sides. ``axil_clk`` is balanced to
 Registers on port paths must lie within 5% of
 the period (44 ps) of their clock's mean arrival. At the top, every register
 that a data port reaches, or that reaches one, and whose clock comes more than
-50 ps before the mean gets delay buffers at its clock pin up to the mean; the
-flow does not yet move registers that come late, nor those between 44 and
-50 ps early.
+30 ps before the mean gets delay buffers at its clock pin up to the mean. The
+flow does not move registers that come late.
 
 Hold is repaired with the platform's delay cells (``HB1xp67`` to
 ``HB4xp67``) freed for that repair alone. In the slice, the clock tree stage's

@@ -878,3 +878,80 @@ placed standard-cell area (design area), macros excluded.
      - 
      - 
      - Slice threshold swaps, top run D and the first wire-length limit
+   * - 2026-12-23
+     - chemung_rex
+     - ffc44e0 (run E)
+     - detailed route (0 after pass 23, 8 threads), threshold swaps, flow SDC
+     - -134.4
+     - -7,380
+     - -7.3
+     - 
+     - 0
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run G (spine trees)
+     - clock tree
+     - -201.2
+     - -56,482
+     - -36.6
+     - no route
+     - 
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run H (this record's commit)
+     - clock tree
+     - -183.1
+     - -44,257
+     - -29.5
+     - no route
+     - 
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run H (this record's commit)
+     - global route
+     - -168.1
+     - -13,004
+     - -3.7
+     - 0
+     - 
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run H (this record's commit)
+     - detailed route (0 after pass 21, 8 threads), threshold swaps, flow SDC
+     - -128.2
+     - -7,503
+     - -7.7
+     - 
+     - 0
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run H (this record's commit)
+     - signoff run --only slack,clocks,electrical,power,ir (FAIL: two empty pending rows; slack and electrical open)
+     - -130.4
+     - -7,781
+     - -49.8 (shift SS)
+     - 
+     - 
+     - 
+     - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - chemung_rex
+     - run H2 (run H, hold repair on router parasitics)
+     - global route
+     - -158.4
+     - -11,332
+     - -10.2
+     - 0
+     - 
+     - 
+     - Top clock trees along the spine (runs E to H)

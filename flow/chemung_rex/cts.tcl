@@ -9,12 +9,13 @@ open_stage 3_place.odb {slow fast}
 set_dont_use $dont_use
 
 # CLOCK TREE
-# A designed trunk runs along the spine from the clk pin. Each slice column
-# gets a tap for the clock pins of its north and south slice, and the top's
-# own clock sinks are cut into bands along the spine, each with a tap and a
-# tree of its own. The tree builder then builds only the band trees, the
-# gated trees below them and the axil_clk tree. Clock wires are estimated on
-# M5, where the trunk runs.
+# A feed runs from the clk pin to the middle of the spine, and two binary
+# trees run from there along the spine down to their taps. One has a tap for each
+# slice column, which drives the clock pins of its north and south slice.
+# The top's own clock sinks are cut into bands along the spine, each with a
+# tap on the other tree and a tree of its own below it. The tree builder then
+# builds only the band trees, the gated trees below them and the axil_clk
+# tree. Clock wires are estimated on M5, where the trees run.
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 set block [ord::get_db_block]
@@ -22,43 +23,60 @@ set units [$block getDbUnitsPerMicron]
 set port_net [$block findNet clk]
 set detached [detach_macro_clocks $macro_clock_pin]
 
+# Each band spans an equal share of the sinks' extent and has its tap at the
+# band's centre
+set band_sinks {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend band_sinks $iterm
+  }
+}
+set sink_xs [lmap iterm $band_sinks {expr {[lindex [iterm_centre $iterm] 0] / double($units)}}]
+set sinks_west [tcl::mathfunc::min {*}$sink_xs]
+set band_pitch [expr {([tcl::mathfunc::max {*}$sink_xs] - $sinks_west) / $band_count}]
+set bands {}
+foreach iterm $band_sinks x $sink_xs {
+  dict lappend bands [expr {min($band_count - 1, int(($x - $sinks_west) / $band_pitch))}] $iterm
+}
+set band_groups {}
+dict for {band sinks} $bands {
+  lappend band_groups [list band_$band [expr {round(($sinks_west + ($band + 0.5) * $band_pitch) * $units)}] $sinks]
+}
+
 set columns {}
 foreach entry $detached {
   set iterm [lindex $entry 0]
-  dict lappend columns [expr {int([lindex [iterm_centre $iterm] 0] / ($units * $band_width))}] $iterm
+  dict lappend columns [expr {round([lindex [iterm_centre $iterm] 0] / double($units))}] $iterm
 }
 set slice_pins [lmap entry $detached {lindex $entry 0}]
 set spine_y [expr {[tcl::mathop::+ {*}[lmap iterm $slice_pins {lindex [iterm_centre $iterm] 1}]] / [llength $slice_pins]}]
 set groups {}
-dict for {column pins} $columns {
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $pins {lindex [iterm_centre $iterm] 0}]] / [llength $pins]}]
-  lappend groups [list column_$column $x $pins]
+set column 0
+foreach x [lsort -integer [dict keys $columns]] {
+  lappend groups [list column_$column [expr {$x * $units}] [dict get $columns $x]]
+  incr column
 }
+set column_xs [lsort -integer [dict keys $columns]]
+set column_pitch [expr {double([lindex $column_xs end] - [lindex $column_xs 0]) / ([llength $column_xs] - 1)}]
 
-set bands {}
-set band_sinks {}
-foreach iterm [$port_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    dict lappend bands [expr {int([lindex [iterm_centre $iterm] 0] / ($units * $band_width))}] $iterm
-    lappend band_sinks $iterm
-  }
-}
-set band_groups {}
-dict for {band sinks} $bands {
-  set x [expr {[tcl::mathop::+ {*}[lmap iterm $sinks {lindex [iterm_centre $iterm] 0}]] / [llength $sinks]}]
-  lappend band_groups [list band_$band $x $sinks]
-}
-set taps [build_trunk $groups $port_net $spine_y $trunk_repeater $tap_buffer $trunk_spacing]
+# Both trees hang on one feed from the clk pin to the middle of the spine, so
+# OCV leaves out its delay on every path between a slice and the top
+lassign [iterm_centre [lindex [$port_net getBTerms] 0]] port_x port_y
+set centre_x [expr {round(($sinks_west + $band_count * $band_pitch / 2) * $units)}]
+set centre_net [clock_run $port_net $port_x $port_y $centre_x $spine_y $trunk_repeater $trunk_repeater \
+  $trunk_spacing trunk_root]
+set taps [build_spine_tree $groups $centre_net $spine_y [lindex $column_xs 0] $column_pitch \
+  [llength $column_xs] $trunk_repeater $tap_buffer $trunk_spacing trunk]
 
 # The bands need about 500 ps more than the slice pins to meet the slices'
 # registers. Padded at each band tap, that delay is not common to two bands,
 # and OCV on it cost 85 ps on paths from one band to the next. The bands
-# therefore have a trunk of their own, whose root buffer at the clk pin takes
-# the delay that they share.
-lassign [iterm_centre [lindex [$port_net getBTerms] 0]] port_x port_y
-set band_root [insert_clock_chain $port_net $trunk_repeater 1 clkbuf_trunk_bands_root $port_x $port_y $band_sinks]
+# therefore have a tree of their own, whose root buffer at the feed's end
+# takes the delay that they share.
+set band_root [insert_clock_chain $centre_net $trunk_repeater 1 clkbuf_trunk_bands_root $centre_x $spine_y $band_sinks]
 set band_root_pin [[lindex [$block findInst clkbuf_trunk_bands_root_0] 0] findITerm A]
-dict for {tap loads} [build_trunk $band_groups $band_root $spine_y $trunk_repeater $tap_buffer $trunk_spacing trunk_bands] {
+dict for {tap loads} [build_spine_tree $band_groups $band_root $spine_y [expr {$sinks_west + $band_pitch / 2}] \
+    $band_pitch $band_count $trunk_repeater $tap_buffer $trunk_spacing trunk_bands] {
   dict set taps $tap $loads
 }
 
@@ -87,15 +105,26 @@ repair_clock_nets
 # input to its registers (the latest slice pin plus that latency, or the mean
 # of its band), and every tap is delayed at its input until the offsets meet
 # at the latest of them.
+#
+# A band with port registers is measured at them. The ingress registers sit
+# below a clock gate, whose tree the tree builder balances only against the
+# gate's clock pin, and in run G they came up to 46 ps after the mean of all
+# registers, over the port skew limit of 44 ps.
 set handle [open [file join $slice_views rex_slice_slow.latency]]
 set slice_latency [string trim [read $handle]]
 close $handle
+set port_pins {}
+foreach iterm [port_register_pins $port_register_ports] {
+  dict set port_pins $iterm 1
+}
 estimate_parasitics -placement
 set reach {}
 dict for {tap loads} $taps {
   set input [pin_arrival [$tap findITerm A]]
   if {[string match *band* [$tap getName]]} {
-    set registers [mean_arrival [clock_sinks [[$tap findITerm Y] getNet]]]
+    set sinks [clock_sinks [[$tap findITerm Y] getNet]]
+    set at_ports [lmap iterm $sinks {expr {[dict exists $port_pins $iterm] ? $iterm : [continue]}}]
+    set registers [mean_arrival [expr {[llength $at_ports] ? $at_ports : $sinks}]]
   } else {
     set registers [expr {[latest_arrival $loads] + $slice_latency}]
   }

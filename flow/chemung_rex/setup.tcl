@@ -78,10 +78,11 @@ set clock_buffers {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set macro_clock_pin clk
 set trunk_repeater BUFx12f_ASAP7_75t_L
 set tap_buffer BUFx8_ASAP7_75t_L
-# repeater spacing on the clock trunk, and the width of a band of the top's
-# own clock sinks, each with its own tap and tree (um)
+# repeater spacing on the clock trees along the spine (um), and the number of
+# bands of the top's own clock sinks, each with its own tap and tree (a power
+# of two)
 set trunk_spacing 100
-set band_width 110
+set band_count 8
 set delay_buffer BUFx4f_ASAP7_75t_L
 # data ports whose registers are clocked near the mean arrival, and how early
 # a register may be before it gets delay buffers (ps)

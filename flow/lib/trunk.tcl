@@ -34,12 +34,44 @@ proc insert_clock_chain {net buffer count prefix x y {loads {}}} {
   return $driven
 }
 
-# Spine trunk. Each group {name x loads} gets a tap buffer on the spine at x,
-# which drives its loads. The trunk leaves the clock port, runs along the west
-# edge to the spine and then east along it to each tap in turn, with a
-# repeater every spacing um. A net without a port starts at its driver.
-# Returns a dict from tap buffer to its loads.
-proc build_trunk {groups root_net spine_y repeater tap spacing {prefix trunk}} {
+# A run of repeaters from x0 y0 to x1 y1, first up or down to y1 and then
+# across, one every spacing um or less. The last cell, of master last, sits
+# at x1 y1. Returns that cell's output net.
+proc clock_run {net x0 y0 x1 y1 repeater last spacing prefix} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {abs($x1 - $x0) + $rise}]
+  set steps [expr {max(1, int(ceil($length / double($units) / $spacing)))}]
+  for {set step 1} {$step <= $steps} {incr step} {
+    set distance [expr {double($step) / $steps * $length}]
+    if {$distance <= $rise} {
+      set x $x0
+      set y [expr {$y0 + ($y1 > $y0 ? $distance : -$distance)}]
+    } else {
+      set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($distance - $rise)}]
+      set y $y1
+    }
+    set master [expr {$step == $steps ? $last : $repeater}]
+    set inst [place_clock_cell clkbuf_${prefix}_$step $master $x $y]
+    set next [clock_net clknet_${prefix}_$step]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    set net $next
+  }
+  return $net
+}
+
+# Spine tree. The groups {name x loads} sit on a grid along the spine, count
+# a power of two, from first_x at pitch um. A feed runs from the root to the
+# grid's centre, and from there the tree halves the span at each level down
+# to one leaf per grid point, where a tap buffer drives the group's loads.
+# Every tap is reached through the same run of repeaters and wire, so the
+# taps stay together at every corner. The trunk along the spine did not: its
+# far end is mostly wire, and the delay buffers that held its near end back
+# are cells, so the two ends of the block swapped by 70 ps between the slow
+# and the fast corner (runs/2026-12-23-top-clock-corners.rst). Branches
+# without a group are left out. Returns a dict from tap buffer to its loads.
+proc build_spine_tree {groups root_net spine_y first_x pitch leaves repeater tap spacing prefix} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   if {[llength [$root_net getBTerms]]} {
@@ -47,46 +79,62 @@ proc build_trunk {groups root_net spine_y repeater tap spacing {prefix trunk}} {
   } else {
     lassign [[[$root_net getFirstOutput] getInst] getLocation] from_x from_y
   }
-  set trunk $root_net
-  set taps {}
-  set repeaters 0
-  foreach group [lsort -real -index 1 $groups] {
-    lassign $group name to_x loads
-    set to_y $spine_y
-    set rise [expr {abs($to_y - $from_y)}]
-    set length [expr {(abs($to_x - $from_x) + $rise) / double($units)}]
-    set steps [expr {int(ceil($length / $spacing))}]
-    for {set step 1} {$step < $steps} {incr step} {
-      set distance [expr {double($step) / $steps * $length * $units}]
-      if {$distance <= $rise} {
-        set x $from_x
-        set y [expr {$from_y + ($to_y > $from_y ? $distance : -$distance)}]
-      } else {
-        set x [expr {$from_x + ($to_x > $from_x ? 1 : -1) * ($distance - $rise)}]
-        set y $to_y
-      }
-      set inst [place_clock_cell clkbuf_${prefix}_$repeaters $repeater $x $y]
-      set next [clock_net clknet_${prefix}_$repeaters]
-      [$inst findITerm A] connect $trunk
-      [$inst findITerm Y] connect $next
-      set trunk $next
-      incr repeaters
+  set by_leaf {}
+  foreach group $groups {
+    set leaf [expr {round(([lindex $group 1] / double($units) - $first_x) / $pitch)}]
+    if {$leaf < 0 || $leaf >= $leaves || abs([lindex $group 1] / double($units) - $first_x - $leaf * $pitch) > 1.0} {
+      error "clock group [lindex $group 0] at [expr {[lindex $group 1] / double($units)}] um is off the grid of $prefix"
     }
-    set inst [place_clock_cell clkbuf_tap_$name $tap $to_x $to_y]
-    set branch [clock_net clknet_tap_$name]
-    [$inst findITerm A] connect $trunk
-    [$inst findITerm Y] connect $branch
-    foreach iterm $loads {
-      if {[$iterm getNet] ne "NULL"} {
-        $iterm disconnect
-      }
-      $iterm connect $branch
-    }
-    dict set taps $inst $loads
-    set from_x $to_x
-    set from_y $to_y
+    dict lappend by_leaf $leaf $group
   }
-  puts "Clock trunk $prefix: [dict size $taps] taps, $repeaters repeaters"
+
+  set centre [expr {round(($first_x + ($leaves - 1) * $pitch / 2.0) * $units)}]
+  set nodes [list [list 0 $leaves [clock_run $root_net $from_x $from_y $centre $spine_y $repeater $repeater $spacing ${prefix}_feed] $centre]]
+  set level 0
+  set taps {}
+  while {[llength $nodes]} {
+    incr level
+    set next_nodes {}
+    foreach node $nodes {
+      lassign $node first count net x
+      set half [expr {$count / 2}]
+      foreach {child_first side} [list $first -1 [expr {$first + $half}] 1] {
+        set used 0
+        for {set leaf $child_first} {$leaf < $child_first + $half} {incr leaf} {
+          if {[dict exists $by_leaf $leaf]} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          continue
+        }
+        set child_x [expr {$x + $side * round($half * $pitch / 2.0 * $units)}]
+        set name ${prefix}_[expr {$side < 0 ? "w" : "e"}]${level}_$child_first
+        if {$half > 1} {
+          lappend next_nodes [list $child_first $half \
+            [clock_run $net $x $spine_y $child_x $spine_y $repeater $repeater $spacing $name] $child_x]
+          continue
+        }
+        set branch [clock_run $net $x $spine_y $child_x $spine_y $repeater $repeater $spacing $name]
+        foreach group [dict get $by_leaf $child_first] {
+          lassign $group group_name group_x loads
+          set inst [place_clock_cell clkbuf_tap_$group_name $tap $child_x $spine_y]
+          set tap_net [clock_net clknet_tap_$group_name]
+          [$inst findITerm A] connect $branch
+          [$inst findITerm Y] connect $tap_net
+          foreach iterm $loads {
+            if {[$iterm getNet] ne "NULL"} {
+              $iterm disconnect
+            }
+            $iterm connect $tap_net
+          }
+          dict set taps $inst $loads
+        }
+      }
+    }
+    set nodes $next_nodes
+  }
+  puts "Clock tree $prefix: [dict size $taps] taps on $leaves leaves, $level levels, pitch [format %.1f $pitch] um"
   return $taps
 }
 
@@ -175,15 +223,9 @@ proc pad_clock {iterms measure target buffer step prefix} {
   return $count
 }
 
-# Port registers. The tree builder balances gated against free branches only
-# coarsely, so a free register at a port can sit well before the registers'
-# mean arrival, from which the port budgets count. Every register that an
-# input port reaches, or that reaches an output port, and whose clock comes
-# more than threshold ps before the mean of clock, gets delay buffers ahead
-# of its clock pin, one chain for each clock net, up to that mean. All chains
-# grow together, by half of what each one still misses, with one parasitic
-# estimate a round. Returns the number of buffers.
-proc pad_port_registers {clock ports threshold buffer} {
+# Clock pins of the registers that one of the ports reaches, or that reach
+# one, with ports given as bus names
+proc port_register_pins {ports} {
   set inputs {}
   foreach port [all_inputs] {
     if {[regsub {\[\d+\]$} [get_name $port] {}] in $ports} {
@@ -209,20 +251,35 @@ proc pad_port_registers {clock ports threshold buffer} {
       lappend cells [sta::sta_to_db_inst $cell]
     }
   }
-  set block [ord::get_db_block]
-  puts "port registers: [llength $inputs] inputs, [llength $outputs] outputs, [llength [lsort -unique $cells]] cells"
-  estimate_parasitics -placement
-  set mean [register_mean_arrival $clock]
-  set early [dict create]
-  set registers 0
+  set pins {}
   foreach inst [lsort -unique $cells] {
     if {$inst eq "NULL" || $inst eq "" || [[$inst getMaster] isBlock]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || $clock_pin eq ""} {
-      continue
+    if {$clock_pin ne "NULL" && $clock_pin ne ""} {
+      lappend pins $clock_pin
     }
+  }
+  puts "port registers: [llength $inputs] inputs, [llength $outputs] outputs, [llength $pins] registers"
+  return $pins
+}
+
+# Port registers. The tree builder balances gated against free branches only
+# coarsely, so a free register at a port can sit well before the registers'
+# mean arrival, from which the port budgets count. Every register that an
+# input port reaches, or that reaches an output port, and whose clock comes
+# more than threshold ps before the mean of clock, gets delay buffers ahead
+# of its clock pin, one chain for each clock net, up to that mean. All chains
+# grow together, by half of what each one still misses, with one parasitic
+# estimate a round. Returns the number of buffers.
+proc pad_port_registers {clock ports threshold buffer} {
+  set pins [port_register_pins $ports]
+  estimate_parasitics -placement
+  set mean [register_mean_arrival $clock]
+  set early [dict create]
+  set registers 0
+  foreach clock_pin $pins {
     incr registers
     if {[pin_arrival $clock_pin] < $mean - $threshold} {
       dict lappend early [[$clock_pin getNet] getName] $clock_pin

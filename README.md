@@ -19,15 +19,18 @@ check failed on the final netlist.
 The slice, at 56% utilization, routes clean, and with threshold swaps after
 routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
 -34.7 ps of setup; slack, clock slew and electrical slew stay open, each in
-`signoff/pending`. The top's best layout is run C (files of 3e373a7), whose
-full sign-off is summarized below: setup -4.1 ps, routing and drc clean, IR
-over by 0.01%. Run D rebuilt the top on the new slice views with fixes for
-the slew at the slices' pins, the shift mode's reset bound, scan hold and
-the power grid. It met the IR limit (1.54%), the reset bound and port skew
-at TT and FF, and lost 264 ps of setup on eight long wires of the event bus;
-the flow now limits wire length, and run E, which carries that limit, is
-judged at global route (`runs/2026-12-23-top-run-d.rst`). The flow on main
-builds run E's layout, which is not yet routed or signed off.
+`signoff/pending`. The top's last full sign-off is run C (files of 3e373a7):
+setup -4.1 ps, routing and drc clean, IR over by 0.01%. Run D rebuilt the top
+on the new slice views with fixes for slew, the shift mode's reset bound,
+scan hold and the power grid, and lost 264 ps of setup on long wires, which
+the flow now limits. Run H, the flow on main, replaces the clock trunk with
+two balanced trees along the spine, because the trunk's two ends swapped by
+about 70 ps between the slow and the fast corner
+(`runs/2026-12-23-top-clock-corners.rst`). Judged with `--only
+slack,clocks,electrical,power,ir`, it passes port skew at every corner,
+func setup at TT, IR (1.54%) and power, and misses setup at SS by 130.4 ps,
+all on `m_evt_ready`, where hold cells meet the OCV of the whole insertion
+delay. Drc, lvs and the function checks were not run on run H.
 Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## RTL freeze
@@ -60,9 +63,9 @@ whose files made it.
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
 | top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures) |
-| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`) |
-| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst` |
-| top sign-off timing | setup and hold met in both modes | setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`) | `signoff run` C, 3e373a7 |
+| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, this commit (`runs/2026-12-23-top-clock-corners.rst`) |
+| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst` |
+| top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, this commit |
 | flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), and on run D with the slice of this commit (`runs/2026-12-23-top-run-d.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
@@ -73,7 +76,7 @@ whose files made it.
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 10.1% after global route; top 8.9% of its final netlist's cells (3,584 of 40,492) after the threshold swaps | slice global route of df1e989, top final netlist of 3e373a7 |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of run C (3e373a7) and the routed slice (7f0df95) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top run C VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%; run D, with 2 um M8 and M9 straps and M8 at twice the density, VDD 1.54% (10.8 mV), VSS 1.21%, fed at every bump over the die | slice run of this commit; top `signoff run --only power,ir` on run C (3e373a7), and `--only slack,clocks,electrical,power,ir` on run D (`runs/2026-12-23-top-run-d.rst`) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top run C VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%; run D, with 2 um M8 and M9 straps and M8 at twice the density, VDD 1.54% (10.8 mV), VSS 1.21%, fed at every bump over the die | slice run of this commit; top `signoff run --only power,ir` on run C (3e373a7), and `--only slack,clocks,electrical,power,ir` on run D (`runs/2026-12-23-top-run-d.rst`); run H the same as D (1.54%, 1.21%) |
 | scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,072, 4,071 and 128 flops in the top's own) | `scripts/scan_shift.py` on the same final netlists |
 | scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,533 to 3,534 flops) | `scripts/scan_shift.py` on the clean slice of 7f0df95 |
 | control outputs after reset | none unknown | 7 of 7 known, 64 of 64 cycles pass (failed on the frozen RTL before 4032ecf) | `scripts/reset_xcheck.py` on the same final netlists |
@@ -139,28 +142,43 @@ own; drc, lvs, routing and the function checks were not run on it.
 | power | pass: 893.6 mW |
 | ir | pass: VDD 1.54% (10.8 mV), VSS 1.21% |
 
+Run **H** (`runs/2026-12-23-top-clock-corners.rst`, picture
+`runs/images/chemung_rex_run_h.png`) is the flow on main: two balanced clock
+trees along the spine in place of the trunk, and every wire under 200 um. It
+was judged the same way as D, and drc, lvs, routing and the function checks
+were not run on it. The command's FAIL came from two pending rows with
+nothing left under them (func setup at TT and port skew), since removed.
+
+| check | H |
+|---|---|
+| slack | open: setup -130.4 ps func at SS (160 endpoints, all `m_evt_ready` into `m_evt_data`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`) |
+| clocks | open: clock slew 71.9 ps at 8 pins (TT); port skew passes at every corner |
+| electrical | open: 105 pins over 0.32 ns at SS, up to 0.82 ns |
+| power | pass: 893.6 mW |
+| ir | pass: VDD 1.54% (10.8 mV), VSS 1.21% |
+
 ## Open items
 
-- Run E, the flow on main, keeps every top wire under 200 um. At global
-  route (ffc44e0) it has no overflow, setup -180.9 ps (`m_evt_ready` into
-  `m_evt_data` through a hold cell, as in run D) and TNS -25,345 ps against
-  run D's -11,423, whose cause has not been read. It has not been routed or
-  signed off (`runs/2026-12-23-top-run-d.rst`).
-- Flat timing into the slices: -154.1 ps on run D (-194.3 on run C), the
-  station's `east_data` into `in_data_q` of slices 3 and 7. The slew limit
-  took the wire and the slice's input hold cell from 598.6 to 360.8 ps; the
-  rest is the east slices' registers clocked about 150 ps before the
-  station after routing, while the tree stage balanced them on placement
-  estimates of the trunk.
+- Top setup at SS: -130.4 ps on run H, all `m_evt_ready` into `m_evt_data`.
+  The input delay counts from a reference register, so OCV takes about
+  110 ps of the 1.1 ns insertion delay with no reconvergence credit, and
+  hold repair at global route adds about 270 ps of hold cells on the same
+  net for the fast corner. A register at the port for the output register's
+  enable, or hold delay placed once at the port, would remove it
+  (`runs/2026-12-23-top-clock-corners.rst`).
+- Flat timing into the slices: -154.1 ps on run D, with the east slices'
+  registers clocked about 150 ps before the station. Run H's trees put the
+  slices' registers within 7 to 28 ps of the top's mean at both corners on
+  the tree stage's estimate; flat timing of run H is in the run record where
+  it was made.
 - Slice port budgets from flat timing are generated (`make flat-timing`
   writes the budget SDC and the same figures as sign-off limits) and not
   adopted: run D's ask 686 ps outside the slice on `spine_data` and up to
   713 ps after the credit outputs, which carry the top's faults above. The
   slice keeps the estimated 400 ps budgets.
-- Top port paths and scan: `m_evt_ready` into `m_evt_data` misses hold at FF
-  by 10.6 ps on run D (49.9 on C), and the first scan links from `scan_in`
-  miss hold by up to 57.9 ps in shift (88.8 on C). No cells are added after
-  routing.
+- Top hold: on run H the ingress data inputs miss hold at FF by up to
+  10.3 ps (48 endpoints), and the first scan links from `scan_in[32]` by up
+  to 49.8 ps in shift (57.9 on D). No cells are added after routing.
 - Top scan chains: the reorder by clock leaf leaves the chains on clk at
   16,250 and 17,965 um (11,657 and 12,450 um as stitched).
 - Slice timing: setup -34.7 ps after threshold swaps and one hold miss of
