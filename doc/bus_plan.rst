@@ -67,7 +67,7 @@ wires for each slice.
 
 The slice's clock, its ``slice_id`` ties and its test ports (``scan_in``,
 ``scan_out``, ``scan_en``, ``test_mode``) are not spine buses. The clock comes
-from the trunk described in the specification, and the test ports are timed in
+from the column tree described in the specification, and the test ports are timed in
 shift mode only.
 
 Edges
@@ -180,7 +180,7 @@ The gaps between columns give the wire count at each point of the spine.
      - 528
 
 The gap between columns 2 and 3 is the busiest point. The scan chains of
-column 3, ``scan_en``, ``test_mode`` and the clock trunk add about 20 wires
+column 3, ``scan_en``, ``test_mode`` and the two clock trees add about 20 wires
 there, which gives about 1,010.
 
 The horizontal layers M4 (48 nm pitch) and M6 (64 nm pitch) carry the spine.
