@@ -228,6 +228,53 @@ Shift hold at the scan input ``scan_in[32]`` improved at SS (-49.8 against
 -57.9 ps) and got worse at TT and FF (-37.1 and -31.6 against -18.3 and
 -10.6 ps). Its paths were not read in this run.
 
+Flat timing of run H
+--------------------
+
+``scripts/flat_timing.py --top build/signoff/chemung_rex_H --slice
+build/signoff/rex_slice --jobs 2``, with the slice's run of the previous
+record:
+
+.. code-block:: text
+
+   mode   corner check       flat       top     slice  flat - worse level
+   func   SS     setup     -129.0    -130.4     -34.7                 1.4
+   func   SS     hold       -16.6      -1.9      -6.0               -10.6
+   func   FF     setup      107.7     119.0     191.6               -11.3
+   func   FF     hold        -5.3     -10.3      -1.8                 5.0
+   shift  SS     setup       55.5      55.5    9076.4                 0.0
+   shift  SS     hold       -16.6     -49.8      -6.0                33.2
+   shift  FF     setup      328.4     328.4    9302.7                 0.0
+   shift  FF     hold        -5.3     -31.6      -1.8                26.3
+
+The worst path into a slice is -68.1 ps (the station's ``east_data[11]`` into
+``u_slice7/u_ingress.in_data_q[11]``), against -154.1 ps on run D and
+-194.3 ps on run C. The slice's two input hold cells take 356.6 ps of it.
+The slices' registers now lie at 1,061 to 1,097 ps at SS (slices 3 and 7
+latest) and 666 to 692 ps at FF. The worst flat hold at SS (-16.6 ps) ends at
+the station's event register ``evt_data_out[90]``.
+
+Budgets from run H
+~~~~~~~~~~~~~~~~~~
+
+The budgets generated from this reading (``--budgets``, ``--limits``) ask
+701 ps outside the slice on ``spine_data``, 663 ps on ``cfg_addr`` and 719 ps
+after the credit outputs, close to run D's figures, so the top's spine needs
+them with balanced clocks and short wires too. They were put in place of
+the estimated budgets for one check, ``signoff run signoff/rex_slice.toml
+--only slack,clocks`` on the slice's current layout, which was stopped
+after its slack group and then taken back:
+
+- The scan ports got their shift-mode figures in both modes (``scan_in``
+  5,121 ps), so func setup failed by 4.57 ns on every scan link. This is a
+  fault of ``scripts/slice_budgets.py``, which takes the worst figure over
+  modes whose periods differ.
+- ``evt_data`` failed output hold by up to 101 ps (60 of 64 ports), against
+  a budget of -155 ps: the slice was built to the estimate of 0 ps.
+
+The slice keeps the estimated budgets until the generator keeps the modes
+apart and the slice is built to the new ones.
+
 What was not run
 ----------------
 

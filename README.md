@@ -66,7 +66,7 @@ whose files made it.
 | top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, this commit (`runs/2026-12-23-top-clock-corners.rst`) |
 | top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst` |
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, this commit |
-| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), and on run D with the slice of this commit (`runs/2026-12-23-top-run-d.rst`) |
+| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9. Run H: func SS setup -129.0 ps (the top's own `m_evt_ready`), into the slices -68.1 ps; func SS hold -16.6, FF -5.3; shift SS hold -16.6 against the top's -49.8 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), on run D (`runs/2026-12-23-top-run-d.rst`) and on run H (`runs/2026-12-23-top-clock-corners.rst`), both with the slice of f0063c4 |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
@@ -166,16 +166,17 @@ nothing left under them (func setup at TT and port skew), since removed.
   net for the fast corner. A register at the port for the output register's
   enable, or hold delay placed once at the port, would remove it
   (`runs/2026-12-23-top-clock-corners.rst`).
-- Flat timing into the slices: -154.1 ps on run D, with the east slices'
-  registers clocked about 150 ps before the station. Run H's trees put the
-  slices' registers within 7 to 28 ps of the top's mean at both corners on
-  the tree stage's estimate; flat timing of run H is in the run record where
-  it was made.
+- Flat timing into the slices: -68.1 ps on run H (-154.1 on D), the
+  station's `east_data` into `in_data_q` of slices 3 and 7, where the
+  slice's two input hold cells take 356.6 ps.
 - Slice port budgets from flat timing are generated (`make flat-timing`
   writes the budget SDC and the same figures as sign-off limits) and not
-  adopted: run D's ask 686 ps outside the slice on `spine_data` and up to
-  713 ps after the credit outputs, which carry the top's faults above. The
-  slice keeps the estimated 400 ps budgets.
+  adopted. Run H's ask 701 ps outside the slice on `spine_data` and 719 ps
+  after the credit outputs. Put in for one slack check on the current
+  slice, they gave the scan ports their shift-mode figures in func mode
+  (setup -4.57 ns on every scan link, a fault of `scripts/slice_budgets.py`)
+  and `evt_data` failed output hold by up to 101 ps. The slice keeps the
+  estimated 400 ps budgets.
 - Top hold: on run H the ingress data inputs miss hold at FF by up to
   10.3 ps (48 endpoints), and the first scan links from `scan_in[32]` by up
   to 49.8 ps in shift (57.9 on D). No cells are added after routing.
