@@ -337,7 +337,7 @@ FLAT_JOBS ?= 2
 .PHONY: flat-timing
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --top build/signoff/chemung_rex --slice build/signoff/rex_slice \
-	  --out $(BUILD)/flat_timing --budgets $(BUILD)/flat_timing/rex_slice_budgets.sdc \
+	  --out $(BUILD)/flat_timing --budgets '$(BUILD)/flat_timing/rex_slice_budgets_{mode}.sdc' \
 	  --limits $(BUILD)/flat_timing/rex_slice.budgets.toml --jobs $(FLAT_JOBS)
 
 # SIGN-OFF

@@ -66,7 +66,7 @@ def main():
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--flow-home", default="/opt/orfs/flow")
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--budgets", type=Path, help="slice budget SDC to write from the same reads")
+    parser.add_argument("--budgets", type=Path, help="slice budget SDCs to write from the same reads, one a mode: a path with {mode} in it")
     parser.add_argument("--limits", type=Path, help="sign-off limits of the same budgets to write (TOML)")
     parser.add_argument("--jobs", type=int, default=1, help="mode and corner runs side by side (about 9 GB each)")
     args = parser.parse_args()

@@ -239,6 +239,6 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `make reset-xcheck` | four-state reset of the finished top with its slices, no control output unknown |
 | `make latency` | ingress and event latency of every slice in simulation of the final netlists |
 | `make bus-report` | stations, repeaters and routed layers of every spine bus, for the bus plan |
-| `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off, and the slice's port budgets from the same reading (a budget SDC and the same figures as sign-off limits, in `build/flow/flat_timing/`) |
+| `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off, and the slice's port budgets from the same reading (a budget SDC for each mode, from that mode's runs alone, and the same figures as sign-off limits, in `build/flow/flat_timing/`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level and every project check (hours, outside CI) |
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
