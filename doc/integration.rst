@@ -75,9 +75,13 @@ Port timing
 
 The budgets are the external delays that the block's SDC assumes, counted from
 the mean clock arrival at the block's registers. Every minimum is 0. The SDC
-finds that mean with ``at_mean_arrival`` of the sign-off command's own SDC
-procedures, so a chip-level tool without them must read the mean from the
-block's timing view or its clock report instead.
+finds that mean with the sign-off command's own SDC procedures: input delays
+count from the mean as a number (``mean_clock_arrival``) in a session with one
+corner, such as sign-off and the block's timing views, and from the register
+nearest the mean (``at_mean_arrival``) in the flow's sessions with two;
+output delays always count from that register. A chip-level tool without
+these procedures must read the mean from the block's timing view or its clock
+report instead.
 
 .. list-table::
    :header-rows: 1
