@@ -307,10 +307,13 @@ setup required time at the slice's driver, and the mean early arrival less
 the latest hold required time, both carried back from the loads in the top
 with the top's clock uncertainty taken out, as the slice's SDC applies its
 own. ``scripts/slice_budgets.py`` (or ``flat_timing.py --budgets FILE``)
-takes the worst over the slices, modes and corners for each bus, adds a
-margin of 10 ps and writes the budget SDC and a report naming the worst
-slice; bits without a timed path keep the estimate and are listed with their
+takes the worst over the slices and corners of each mode for each bus, adds
+a margin of 10 ps and writes one budget SDC a mode (``--budgets`` names a
+path with ``{mode}``) and a report naming the worst slice; bits without a timed path keep the estimate and are listed with their
 reason. ``tests/test_slice_budgets.py`` runs it on two copies of a small slice
 under a small top with hand-assigned delays (``tests/cases/budgets``) and
 compares every budget with figures worked out by hand; it failed when the
 mean was taken over all registers of the design instead of each slice's.
+Its case routes one input 10 ps longer in shift, and ``test_modes_kept_apart``
+failed on the generator that took the worst over both modes (its one SDC
+gave func the shift figure, ``-max 138`` against 128).

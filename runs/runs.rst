@@ -955,3 +955,124 @@ placed standard-cell area (design area), macros excluded.
      - 
      - 
      - Top clock trees along the spine (runs E to H)
+   * - 2026-12-23
+     - rex_slice
+     - 54ec562 (rebuild)
+     - clock tree (8 threads)
+     - +5.1
+     - 0
+     - +10.8
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - rex_slice
+     - 54ec562 (rebuild)
+     - global route (8 threads)
+     - -1.6
+     - -1.6
+     - +2.0
+     - 0
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - rex_slice
+     - 54ec562 (rebuild)
+     - detailed route (0 after pass 8, 12 threads), threshold swaps, flow SDC
+     - -34.7
+     - -681
+     - -6.0
+     - 
+     - 0
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - rex_slice
+     - 54ec562 (rebuild)
+     - signoff run --only slack,clocks,electrical (OPEN: the same three pending rows and figures)
+     - -34.7
+     - -681
+     - -6.0
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - chemung_rex
+     - 54ec562 (run I, slice tree-stage views to fill)
+     - placement (4 threads)
+     - -119.0
+     - -504
+     - not judged
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - chemung_rex
+     - 54ec562 (run I)
+     - clock tree (4 threads)
+     - -306.9
+     - -24,776
+     - -29.1
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-23
+     - chemung_rex
+     - 54ec562 (run I)
+     - global route (4 threads)
+     - -174.6
+     - -14,120
+     - -14.7
+     - 0
+     - 
+     - 351,830
+     - Rebuild on a new machine (run I)
+   * - 2026-12-24
+     - chemung_rex
+     - 54ec562 (run I)
+     - detailed route (0 after pass 23, 14 threads), threshold swaps, flow SDC
+     - -138.7
+     - -7,191
+     - -13.4
+     - 
+     - 0
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-24
+     - chemung_rex
+     - 54ec562 (run I)
+     - signoff run --only slack,clocks,electrical, input budgets from a reference register (FAIL: the clock slew pending row has nothing under it; slack and electrical open)
+     - -150.3
+     - -8,961
+     - -59.1 (shift SS)
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-24
+     - chemung_rex
+     - run I, SDC of this record's commit
+     - signoff run --only slack,sdc, input budgets from the mean arrival (OPEN: slack; sdc passes)
+     - -80.5
+     - -3,121
+     - -13.4
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)
+   * - 2026-12-24
+     - chemung_rex
+     - 54ec562 (run I, slice of this rebuild)
+     - flat timing (scripts/flat_timing.py, reference-register SDC); into the slices -93.9 ps; budgets one set a mode, not adopted
+     - -124.8
+     - -31,177
+     - -25.9
+     - 
+     - 
+     - 
+     - Rebuild on a new machine (run I)

@@ -23,14 +23,21 @@ routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
 setup -4.1 ps, routing and drc clean, IR over by 0.01%. Run D rebuilt the top
 on the new slice views with fixes for slew, the shift mode's reset bound,
 scan hold and the power grid, and lost 264 ps of setup on long wires, which
-the flow now limits. Run H, the flow on main, replaces the clock trunk with
+the flow now limits. Run H replaced the clock trunk with
 two balanced trees along the spine, because the trunk's two ends swapped by
 about 70 ps between the slow and the fast corner
-(`runs/2026-12-23-top-clock-corners.rst`). Judged with `--only
-slack,clocks,electrical,power,ir`, it passes port skew at every corner,
-func setup at TT, IR (1.54%) and power, and misses setup at SS by 130.4 ps,
-all on `m_evt_ready`, where hold cells meet the OCV of the whole insertion
-delay. Drc, lvs and the function checks were not run on run H.
+(`runs/2026-12-23-top-clock-corners.rst`). Run I is the same flow rebuilt
+from the committed files on a new build machine
+(`runs/2026-12-23-rebuild-run-i.rst`): the slice repeated its earlier figures
+exactly, and the top took the slice's tree-stage views up to fill. The top's
+SDCs now count input budgets from the registers' mean clock arrival as a
+number wherever one corner is loaded (sign-off, views), since OpenSTA gives
+an input delay with a reference register no reconvergence credit. Judged so
+with `--only slack,sdc`, run I misses setup at SS by 80.5 ps, all on
+`m_evt_ready` through hold cells that the flow, which still counts from the
+reference register, sized for the fast corner, and hold by 13.4 ps from
+slice 1 into the station; every port input meets hold. Drc, lvs, power, IR
+and the function checks were not run on run I.
 Figures and the runs that made them are below and in `runs/runs.rst`.
 
 ## RTL freeze
@@ -59,14 +66,14 @@ whose files made it.
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps | slice global route, df1e989 files |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`) |
-| slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, this README's commit (`runs/2026-12-23-top-run-d.rst`) |
+| slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`) | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`) |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
-| top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures) |
-| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, this commit (`runs/2026-12-23-top-clock-corners.rst`) |
-| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst` |
-| top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, this commit |
-| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9. Run H: func SS setup -129.0 ps (the top's own `m_evt_ready`), into the slices -68.1 ps; func SS hold -16.6, FF -5.3; shift SS hold -16.6 against the top's -49.8 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), on run D (`runs/2026-12-23-top-run-d.rst`) and on run H (`runs/2026-12-23-top-clock-corners.rst`), both with the slice of f0063c4 |
+| top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps. Run I: setup -306.9 ps (scan links with the scan enable free; `m_evt_ready` -133.2 ps), hold -29.1 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures); run I, 54ec562 |
+| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps. Run I: 0 overflow; setup -174.6 ps (TNS -14,120 ps, `m_evt_ready`), hold -14.7 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, b3af8b9 (`runs/2026-12-23-top-clock-corners.rst`); run I, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`) |
+| top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps. Run I: 0 after pass 23 (3,707 s at 14 threads); setup -138.7 ps (TNS -7,191 ps), hold -13.4 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst`, `runs/2026-12-23-rebuild-run-i.rst` |
+| top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
+| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9. Run H: func SS setup -129.0 ps (the top's own `m_evt_ready`), into the slices -68.1 ps; func SS hold -16.6, FF -5.3; shift SS hold -16.6 against the top's -49.8. Run I (reference-register SDC): func SS setup -124.8 ps (`m_evt_ready`) against the top's -150.3, into the slices -93.9 ps; func SS hold -25.9 (slice 1 into the station), FF -10.2; shift SS hold -25.9 against the top's -59.1 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), on run D (`runs/2026-12-23-top-run-d.rst`) and on run H (`runs/2026-12-23-top-clock-corners.rst`), both with the slice of f0063c4; on run I with the slice of this rebuild (`runs/2026-12-23-rebuild-run-i.rst`) |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
 | slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
@@ -76,7 +83,7 @@ whose files made it.
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
 | SLVT share | 32% at most | slice 10.1% after global route; top 8.9% of its final netlist's cells (3,584 of 40,492) after the threshold swaps | slice global route of df1e989, top final netlist of 3e373a7 |
 | ingress and event latency | 6 edges at most | ingress 3 (columns 0, 1) and 4 (columns 2, 3), event 3 and 2, every slice (8 of 8 pass) | `scripts/latency.py` on the final netlists of run C (3e373a7) and the routed slice (7f0df95) |
-| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top run C VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%; run D, with 2 um M8 and M9 straps and M8 at twice the density, VDD 1.54% (10.8 mV), VSS 1.21%, fed at every bump over the die | slice run of this commit; top `signoff run --only power,ir` on run C (3e373a7), and `--only slack,clocks,electrical,power,ir` on run D (`runs/2026-12-23-top-run-d.rst`); run H the same as D (1.54%, 1.21%) |
+| static IR drop | 0.5% slice, 2.5% top | slice 0.35% (VDD) with ideal supplies at its M6 pins; top run C VDD **2.51%** (17.6 mV) at slice 0, VSS 1.99%; run D, with 2 um M8 and M9 straps and M8 at twice the density, VDD 1.54% (10.8 mV), VSS 1.21%, fed at every bump over the die | slice run of f0063c4; top `signoff run --only power,ir` on run C (3e373a7), and `--only slack,clocks,electrical,power,ir` on run D (`runs/2026-12-23-top-run-d.rst`); run H the same as D (1.54%, 1.21%) |
 | scan shift, every chain | no broken chain | 35 of 35 (32 through the slices, 4,072, 4,071 and 128 flops in the top's own) | `scripts/scan_shift.py` on the same final netlists |
 | scan shift, slice final netlist | no broken chain | 4 of 4 chains (3,533 to 3,534 flops) | `scripts/scan_shift.py` on the clean slice of 7f0df95 |
 | control outputs after reset | none unknown | 7 of 7 known, 64 of 64 cycles pass (failed on the frozen RTL before 4032ecf) | `scripts/reset_xcheck.py` on the same final netlists |
@@ -84,7 +91,7 @@ whose files made it.
 ## Slice sign-off
 
 `signoff run signoff/rex_slice.toml --record` on the frozen RTL and the clean
-route of 7f0df95, with threshold swaps after routing (this commit), ended in
+route of 7f0df95, with threshold swaps after routing (files of f0063c4), ended in
 SIGNOFF OPEN, with 24 checks passed and nothing failed outright. Every open item stands in
 `signoff/pending` with its figure.
 
@@ -157,29 +164,50 @@ nothing left under them (func setup at TT and port skew), since removed.
 | power | pass: 893.6 mW |
 | ir | pass: VDD 1.54% (10.8 mV), VSS 1.21% |
 
+Run **I** (`runs/2026-12-23-rebuild-run-i.rst`, picture
+`runs/images/chemung_rex_run_i.png`) is the flow of 54ec562 rebuilt on a new
+build machine, the top placed, given its tree and routed on the slice's
+tree-stage views. It was judged with `--only slack,clocks,electrical`, and
+with `--only slack,sdc` once more from this commit's SDCs, which count input
+budgets from the registers' mean clock arrival as a number in sign-off.
+Drc, lvs, routing, power, IR and the function checks were not run on it.
+
+| check | I, reference register (54ec562) | I, mean arrival (this commit's SDC) |
+|---|---|---|
+| slack | setup -150.3 ps func at SS (238 endpoints, 8.96 ns in all, `m_evt_ready`); hold -13.4 SS, -1.4 TT, -7.3 FF func, -59.1 SS, -45.4 TT, -35.6 FF shift (`scan_in[32]`) | setup -80.5 ps func at SS (71 endpoints, 3.12 ns in all, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (`u_slice1` into the station), FF passes |
+| sdc | not run | pass (23 of 23) |
+| clocks | clock slew and port skew pass at every corner; the check failed only on the pending row for clock slew, since removed | not run |
+| electrical | open: 93 pins over 0.32 ns at SS, up to 0.80 ns (collector entries from slice 6) | not run |
+
 ## Open items
 
-- Top setup at SS: -130.4 ps on run H, all `m_evt_ready` into `m_evt_data`.
-  The input delay counts from a reference register, so OCV takes about
-  110 ps of the 1.1 ns insertion delay with no reconvergence credit, and
-  hold repair at global route adds about 270 ps of hold cells on the same
-  net for the fast corner. A register at the port for the output register's
-  enable, or hold delay placed once at the port, would remove it
-  (`runs/2026-12-23-top-clock-corners.rst`).
-- Flat timing into the slices: -68.1 ps on run H (-154.1 on D), the
-  station's `east_data` into `in_data_q` of slices 3 and 7, where the
-  slice's two input hold cells take 356.6 ps.
-- Slice port budgets from flat timing are generated (`make flat-timing`
-  writes the budget SDC and the same figures as sign-off limits) and not
-  adopted. Run H's ask 701 ps outside the slice on `spine_data` and 719 ps
-  after the credit outputs. Put in for one slack check on the current
-  slice, they gave the scan ports their shift-mode figures in func mode
-  (setup -4.57 ns on every scan link, a fault of `scripts/slice_budgets.py`)
-  and `evt_data` failed output hold by up to 101 ps. The slice keeps the
-  estimated 400 ps budgets.
-- Top hold: on run H the ingress data inputs miss hold at FF by up to
-  10.3 ps (48 endpoints), and the first scan links from `scan_in[32]` by up
-  to 49.8 ps in shift (57.9 on D). No cells are added after routing.
+- Top setup at SS: -80.5 ps on run I, all `m_evt_ready` into `m_evt_data`,
+  through 206 ps of hold cells. Sign-off counts input budgets from the mean
+  arrival, but the flow's multi-corner sessions still count them from a
+  reference register, which OpenSTA gives no reconvergence credit, so hold
+  repair at global route sizes the port's hold cells about 33 ps (FF) too
+  large. Counting each side of an input budget from the corner that binds it
+  in the flow is the next step (`runs/2026-12-23-rebuild-run-i.rst`).
+- The slice's own inputs carry the same loss: its budget SDC, and the ones
+  that `scripts/slice_budgets.py` writes, count from a reference register.
+- Flat timing into the slices: -93.9 ps on run I (-68.1 on run H), the
+  station's `east_data` into `in_data_q` of slices 3 and 7, where on run H
+  the slice's two input hold cells took 356.6 ps; run I's slices are clocked
+  about 11 ps early against the top, as its tree took the slice's tree-stage
+  latency.
+- Slice port budgets from flat timing are generated and not adopted. The
+  generator now writes one SDC a mode from that mode's runs alone (it had
+  given the scan ports their shift figures in func mode, setup -4.57 ns on
+  every scan link when run H's budgets were tried). Run I's func budgets ask
+  685 ps outside the slice on `spine_data` (slices 3 and 7) and -23 ps as
+  its least (slice 0): by an estimate from the derates, one slice design
+  held to both would have at most about 115 ps at SS for its input path and
+  need about 60 ps at FF, a window about closed. The top has to narrow the
+  spread between the near and the far slices before budgets are adopted;
+  the slice keeps the estimated 400 ps budgets.
+- Top hold: -13.4 ps at SS from `u_slice1`'s `evt_data` into the station on
+  run I, whose tree took the slice's tree-stage latency (11 ps over the
+  finished slice's). No cells are added after routing.
 - Top scan chains: the reorder by clock leaf leaves the chains on clk at
   16,250 and 17,965 um (11,657 and 12,450 um as stitched).
 - Slice timing: setup -34.7 ps after threshold swaps and one hold miss of
