@@ -38,6 +38,19 @@ module reporter #(
   logic [15:0][13:0]    held_start;
   logic [15:0][13:0]    held_end;
 
+  // QUEUED MATCHES
+  // Older matches of a slot wait in a shared pool, one linked list a slot,
+  // while the slot's latest match stays held for the last flag.
+  localparam int POOL = 32;
+  localparam int PW   = $clog2(POOL);
+
+  logic [POOL-1:0]          pool_valid_q;
+  logic [POOL-1:0][PW-1:0]  pool_next_q;
+  logic [POOL-1:0][35:0]    pool_match;
+  logic [15:0]              list_valid_q;
+  logic [15:0][PW-1:0]      list_first_q;
+  logic [15:0][PW-1:0]      list_last_q;
+
   // EVENT FIFO
   logic [3:0][63:0]     fifo;
   logic [1:0]           fifo_wr_q;
@@ -58,7 +71,7 @@ module reporter #(
 
   assign head_slot = head_ptr[3:0];
   assign head_open = (head_ptr != alloc_ptr);
-  assign complete  = head_open && !settle_q && fifo_space &&
+  assign complete  = head_open && !settle_q && fifo_space && !list_valid_q[head_slot] &&
                      !pf_head_busy && !sched_head_busy && !eng_head_busy_q;
 
   always_ff @(posedge clk) begin
@@ -73,43 +86,135 @@ module reporter #(
   end
 
   // RESULT SELECTION
-  // A result is taken when its slot holds nothing, or when it is for the
-  // head slot and the held match can be sent. The lowest such engine wins.
+  // A result is taken when its slot holds nothing, when it is for the head
+  // slot with nothing queued and the held match can be sent, or when the
+  // held match can move to the pool. Head results win, then the lowest
+  // engine, so that an entry that the head's list frees goes to the head.
+  logic               pool_free;
+  logic [PW-1:0]      free_entry;
+  logic               head_queued;
+  logic               direct;
   logic [ENGINES-1:0] for_head;
   logic [ENGINES-1:0] slot_held;
   logic [ENGINES-1:0] can_take;
+  logic [ENGINES-1:0] head_take;
   logic               take;
   logic [EW-1:0]      pick;
   logic [3:0]         take_slot;
+  logic               take_held;
   logic               take_sends;
+  logic               take_queues;
+
+  always_comb begin
+    pool_free  = (pool_valid_q != '1);
+    free_entry = '0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (!pool_valid_q[i]) free_entry = PW'(i);
+    end
+  end
+
+  assign head_queued = list_valid_q[head_slot];
+  assign direct      = head_open && fifo_space && !head_queued;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       for_head[e]  = (res_slot[e] == head_slot);
       slot_held[e] = held_valid_q[res_slot[e]];
       can_take[e]  = res_valid[e] && !(complete && for_head[e]) &&
-                     (!slot_held[e] || (for_head[e] && head_open && fifo_space));
+                     (!slot_held[e] || (for_head[e] && direct) || pool_free);
     end
-    res_ack = can_take & ~(can_take - ENGINES'(1));
+    head_take = can_take & for_head;
+    if (head_take != '0) res_ack = head_take & ~(head_take - ENGINES'(1));
+    else                 res_ack = can_take & ~(can_take - ENGINES'(1));
     take    = (can_take != '0);
     pick    = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (res_ack[e]) pick = pick | EW'(e);
     end
-    take_slot  = res_slot[pick];
-    take_sends = |(res_ack & slot_held);
+    take_slot   = res_slot[pick];
+    take_held   = |(res_ack & slot_held);
+    take_sends  = take_held && (take_slot == head_slot) && direct;
+    take_queues = take_held && !take_sends;
+  end
+
+  // POOL LISTS
+  // The head's list drains into the event FIFO one match a cycle. A held
+  // match that moves to the pool goes to the end of its slot's list.
+  logic        drain;
+  logic [PW-1:0] drain_entry;
+  logic          drain_ends;
+  logic [PW-1:0] queue_last;
+
+  assign drain       = head_open && head_queued && fifo_space;
+  assign drain_entry = list_first_q[head_slot];
+  assign drain_ends  = (drain_entry == list_last_q[head_slot]);
+  assign queue_last  = list_last_q[take_slot];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_valid_q <= '0;
+      list_valid_q <= '0;
+    end else begin
+      if (drain) begin
+        pool_valid_q[drain_entry] <= 1'b0;
+        if (drain_ends) list_valid_q[head_slot] <= 1'b0;
+      end
+      if (take_queues) begin
+        pool_valid_q[free_entry] <= 1'b1;
+        list_valid_q[take_slot]  <= 1'b1;
+      end
+    end
+  end
+
+  // An append to the head's list in the cycle that drains its last entry
+  // starts the list again from the new entry.
+  always_ff @(posedge clk) begin
+    if (drain && !drain_ends) list_first_q[head_slot] <= pool_next_q[drain_entry];
+    if (take_queues) begin
+      list_last_q[take_slot] <= free_entry;
+      if (!list_valid_q[take_slot] || (drain && drain_ends && (take_slot == head_slot)))
+        list_first_q[take_slot] <= free_entry;
+      else
+        pool_next_q[queue_last] <= free_entry;
+    end
+  end
+
+  for (genvar i = 0; i < POOL; i++) begin : g_pool
+    logic        pool_clk;
+    logic [35:0] match_q;
+
+    rex_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (take_queues && (free_entry == PW'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (pool_clk)
+    );
+
+    always_ff @(posedge pool_clk) begin
+      match_q <= {held_rule[take_slot], held_start[take_slot], held_end[take_slot]};
+    end
+
+    assign pool_match[i] = match_q;
   end
 
   // EVENT BUILD
-  // Only the head slot ever sends, either on completion or when a second
-  // match for it arrives, so the event is built from the head slot alone.
+  // Only the head slot ever sends: its queued matches in order, then on
+  // completion or when a further match arrives, its held match. The event
+  // is built from the head slot alone.
   logic        push;
   logic [63:0] push_data;
+  logic [7:0]  drain_rule;
+  logic [13:0] drain_start;
+  logic [13:0] drain_end;
 
-  assign push = complete || take_sends;
+  assign push = complete || take_sends || drain;
+  assign {drain_rule, drain_start, drain_end} = pool_match[drain_entry];
 
   always_comb begin
-    if (held_valid_q[head_slot]) begin
+    if (drain) begin
+      push_data = {slot_seq[head_slot], 1'b0, 1'b1, slice_id, drain_rule,
+                   2'b00, drain_start, 2'b00, drain_end, 3'b000};
+    end else if (held_valid_q[head_slot]) begin
       push_data = {slot_seq[head_slot], complete, 1'b1, slice_id, held_rule[head_slot],
                    2'b00, held_start[head_slot], 2'b00, held_end[head_slot], 3'b000};
     end else begin

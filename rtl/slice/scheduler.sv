@@ -199,7 +199,10 @@ module scheduler #(
     if (out_valid_q && (job_low_row == retire_q)) job_block = 1'b1;
   end
 
-  assign retire = (live_q != 9'd0) && !job_block && !pf_block;
+  // A row retires at most every other cycle. Each retired row comes back
+  // as a beat, and a beat every cycle would hold all four banks and starve
+  // the prefilter's fetch, so the cycle between two writes is left to it.
+  assign retire = (live_q != 9'd0) && !job_block && !pf_block && !credit_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
