@@ -25,7 +25,11 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - 64 to 1,518-byte packets over all slices, rule literals placed so that
        jobs cover under half the payload, ``tvalid`` high throughout; prints
        ``FIGURE payload_bytes_per_cycle`` over the packets from 20% to 80% of
-       the list
+       the first phase. A second phase of 600 packets, from the marker, puts
+       the fragments of 16 rules that each confirm exactly 40 bytes 80 to 120
+       bytes apart, so every job matches and jobs cover about 40% of the
+       payload; prints ``FIGURE match_bytes_per_cycle`` once 180 packets have
+       refilled every window, and fails below 44.5
      - throughput, R10
    * - ``reset_clk``
      - the first reset in test mode, where the AXI4-Lite side must be ready
@@ -61,8 +65,13 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - R6
    * - ``repeat``
      - a long payload of one byte whose fragment passes the filter and misses
-       the literal table; fails below 6 bytes a cycle for that slice
-     - R11
+       the literal table; fails below 6 bytes a cycle for that slice. A second
+       phase of 32 random 1,500-byte packets, from the marker, all on the same
+       slice, whose beats the top sends at the first row credit; prints
+       ``FIGURE scan_bytes_per_cycle`` once 12 packets have refilled the
+       window, and fails below 7.75 (8 bytes a cycle less the spread of the
+       measurement)
+     - R11, throughput
    * - ``shared``
      - two rules on one fragment, the five words that need more than one class
        map, a rule in every word of every filter bitmap
@@ -294,8 +303,12 @@ reads each slice's extracted parasitics by ``-path``, at the slow and fast
 corners in both modes, and sets the worst slacks beside each level's own
 sign-off figures. It stops on a missing file, a slice count other than 8 or
 an unread figure. Pointed at an empty slice folder it stopped with
-``missing .../layout/final.v`` and exit 1. Its results on the final databases
-are in the run records of 2026-12-22 and 2026-12-23.
+``missing .../layout/final.v`` and exit 1. After writing its table and any
+budgets, it exits 1 if the flat setup or hold slack is negative in any mode
+and corner it times, with a line naming each such check.
+``tests/test_flat_timing.py`` expects that failure on run I's flat reports and
+a pass once every slack in them is made non-negative. Its results on the final
+databases are in the run records of 2026-12-22 and 2026-12-23.
 
 The slice's port budgets come from the same reads (``scripts/flat_read.tcl``):
 ``scripts/slice_budgets.tcl`` measures every port bit of every slice against

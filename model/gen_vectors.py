@@ -189,8 +189,16 @@ class Builder:
 
 
 # RUNS
+MATCH_FRAGMENTS = [b"Q00Z", b"Q01Z", b"Q02Z", b"Q03Z", b"Q04Z", b"Q05Z", b"Q06Z", b"Q07Z",
+                   b"Q08Z", b"Q09Z", b"Q28Z", b"Q29Z", b"Q48Z", b"Q49Z", b"Q68Z", b"Q69Z"]
+MATCH_SPAN = 40                         # bytes that each rule of match.rules confirms
+MATCH_PACKETS = 600
+SCAN_PACKETS = 32
+SCAN_LENGTH = 1500
+
+
 def build_workload():
-    builder = Builder("workload", ["main"])
+    builder = Builder("workload", ["main", "match"])
     stream = builder.stream
     for _ in range(320):
         band = stream.below(100)
@@ -218,6 +226,18 @@ def build_workload():
                 placed.append((tag, b"DATA"))
                 placed.append((stream.between(tag + 100, length - 1), b"}"))
         builder.add(length, placed=placed, scattered=pieces)
+
+    # Second phase: every job matches. A fragment of match.rules ends 40 to
+    # 80 bytes into each packet and then every 80 to 120 bytes, so jobs
+    # cover about 40% of the payload, and a long packet has a dozen matches.
+    for index in range(MATCH_PACKETS):
+        length = stream.between(64, 1518)
+        placed = []
+        end = stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
+        while end <= length:
+            placed.append((end - 4, stream.choice(MATCH_FRAGMENTS)))
+            end += stream.between(80, 120)
+        builder.add(length, placed=placed, flags=FLAG_MARKER if index == 0 else 0)
     return builder.run
 
 
@@ -398,6 +418,11 @@ def build_repeat():
         builder.add(4096, slice_number, placed=[(0, b"A" * 4096)])
     builder.add(4096, slice_number, placed=[(0, b"A" * 4064), (4070, b"GET /end HTTP/1.1")])
     builder.random_traffic(3, 200, 800, percent=100)
+
+    # Second phase: random payload, all on the same slice, whose beats the
+    # top sends as soon as the slice returns row credits
+    for index in range(SCAN_PACKETS):
+        builder.add(SCAN_LENGTH, slice_number, flags=FLAG_MARKER if index == 0 else 0)
     return builder.run
 
 
@@ -734,6 +759,22 @@ def check_outcome(outcome):
                 raise AssertionError(f"workload jobs cover half of slice {slice_number}")
         if any(packet.idle for packet in run.packets):
             raise AssertionError("workload has idle cycles")
+        second = run.marker()
+        if second is None:
+            raise AssertionError("workload: no marker at the second phase")
+        program = outcome.programs[0]
+        indices = [literal_key(int.from_bytes(fragment, "big"))[0] for fragment in MATCH_FRAGMENTS]
+        if len(set(indices)) != len(MATCH_FRAGMENTS):
+            raise AssertionError("match fragments share a literal index")
+        covered = 0
+        length = 0
+        for packet, result in zip(run.packets[second:], results[second:]):
+            if any(not job.matched or job.work != MATCH_SPAN for job in result.jobs):
+                raise AssertionError("workload second phase has a job that is not a 40-byte match")
+            covered += sum(job.work for job in result.jobs)
+            length += packet.length
+        if not 0.35 < covered / length < 0.5:
+            raise AssertionError(f"workload second phase jobs cover {covered / length:.3f} of the payload")
     if run.name == "hold":
         second = run.marker()
         if second is None:
@@ -760,6 +801,11 @@ def check_outcome(outcome):
             raise AssertionError("repeated fragment must pass the filter and miss the table")
         if outcome.programs[0].literal[literal_key(fragment)[0]] is not None:
             raise AssertionError("repeated fragment's literal index is not empty")
+        second = run.marker()
+        if second is None or len(run.packets) - second != SCAN_PACKETS:
+            raise AssertionError("repeat: the second phase does not start at the marker")
+        if any(result.slice != 0 or result.jobs for result in results[second:]):
+            raise AssertionError("repeat second phase leaves slice 0 or has a job")
     if run.name == "burst":
         longest = max(job.work for result in results for job in result.jobs)
         if longest != 8128:

@@ -16,6 +16,10 @@ module chemung_rex_tb;
   localparam int  BACKUP_CYCLES   = 64;
   localparam int  TEST_MODE_HOLD  = 48;   // clk cycles after the first read, beyond the stretch
   localparam real REPEAT_MIN_RATE = 6.0;
+  localparam real SCAN_MIN_RATE   = 7.75;   // 8 bytes a cycle, less the measurement's own spread
+  localparam real FULL_RATE       = 44.5;
+  localparam int  SCAN_SETTLE     = 12;     // packets that refill the window before the scan measurement
+  localparam int  MATCH_SETTLE    = 180;    // packets that refill every window before the match measurement
 
   // PORTS
   logic         clk = 1'b0;
@@ -1206,7 +1210,8 @@ module chemung_rex_tb;
     return real'(bytes) / real'(accept_cycle[last] - accept_cycle[first]);
   endfunction
 
-  // The repeat slice is the one that receives the most payload bytes.
+  // The repeat slice is the one that receives the most payload bytes ahead
+  // of the marker.
   function automatic real repeat_rate();
     longint bytes  [8];
     longint first  [8];
@@ -1217,7 +1222,7 @@ module chemung_rex_tb;
       first[s] = -1;
       last[s]  = 0;
     end
-    for (int p = 0; p < packet_count; p++) begin
+    for (int p = 0; p < marker_index; p++) begin
       slice = int'(packet_slice[p]);
       bytes[slice] += packet_length(p);
       if (first[slice] < 0)
@@ -1253,8 +1258,12 @@ module chemung_rex_tb;
     check_registers();
 
     if (test_name == "workload") begin
-      rate = window_rate(packet_count * 20 / 100, packet_count * 80 / 100);
+      rate = window_rate(marker_index * 20 / 100, marker_index * 80 / 100);
       $display("FIGURE payload_bytes_per_cycle %0.2f", rate);
+      rate = window_rate(marker_index + MATCH_SETTLE, packet_count - MATCH_SETTLE / 8);
+      $display("FIGURE match_bytes_per_cycle %0.2f", rate);
+      if (rate < FULL_RATE)
+        fail($sformatf("match_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
     end else if (test_name == "hold") begin
       rate = window_rate(marker_index * 20 / 100, marker_index * 80 / 100);
       $display("FIGURE hold_bytes_per_cycle %0.2f", rate);
@@ -1265,6 +1274,10 @@ module chemung_rex_tb;
       $display("FIGURE repeat_bytes_per_cycle %0.2f", rate);
       if (rate < REPEAT_MIN_RATE)
         fail($sformatf("repeat_bytes_per_cycle %0.2f is below %0.1f", rate, REPEAT_MIN_RATE));
+      rate = window_rate(marker_index + SCAN_SETTLE, packet_count - 1);
+      $display("FIGURE scan_bytes_per_cycle %0.2f", rate);
+      if (rate < SCAN_MIN_RATE)
+        fail($sformatf("scan_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
     end
 
     $display("FIGURE cycles %0d", cycle - reset_end_cycle);

@@ -12,7 +12,7 @@ from model.tables import Tables
 CASES = gen_vectors.CASES
 RUNS = list(gen_vectors.BUILDERS)
 RESTARTING = {"reset_clk", "reset_pulse"}
-MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold"}
+MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat"}
 
 
 @pytest.fixture(scope="module")
@@ -103,8 +103,10 @@ def test_wrong_event_fails_the_comparison():
 
 # RUN CONTENTS
 def test_workload_shape(outcomes):
-    packets = outcomes["workload"].run.packets
-    assert 250 <= len(packets) <= 400
+    run = outcomes["workload"].run
+    packets = run.packets
+    assert run.marker() == 320
+    assert len(packets) - run.marker() == gen_vectors.MATCH_PACKETS
     assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
     assert {packet.tuser & 7 for packet in packets} == set(range(8))
     work, payload_bytes = gen_vectors.work_summary(outcomes["workload"])
