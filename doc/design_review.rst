@@ -37,13 +37,14 @@ are named by their ``+test=`` argument.
        unscanned packet. A job spans at most 8,128 bytes.
      - ``burst``, model comparison
    * - R3
-     - A one-cycle ``rst_n`` pulse restarts the top while far slices enter
-       reset later through the spine pipeline. Their last credits and events
-       arrive after the top restarts.
+     - An ``rst_n`` pulse of the shortest allowed length (four ``clk`` edges)
+       restarts the top while far slices enter reset later through the spine
+       pipeline. Their last credits and events arrive after the top restarts.
      - serious
      - The top stretches its ``clk`` reset to 32 cycles, beyond the 3-stage
        slice reset pipeline plus the credit and event return paths.
-     - ``reset_pulse``
+     - ``reset_pulse``, which drives a one-cycle pulse, shorter than the
+       allowed minimum
    * - R4
      - ``rst_n`` falls mid-cycle and reaches D pins and the AXI4-Lite side
        untimed; ``m_evt_valid`` can go metastable and a beat handshaken at that

@@ -116,9 +116,12 @@ Resets
 
 ``rst_n`` and ``axil_rst_n`` are asynchronous, active low, and each passes a
 three-stage synchronizer on its own clock. A reset pin needs no timing with
-respect to either clock. The path from the pin to its synchronizer is bounded
-at one ``clk`` period. No port accepts a transfer while the logic behind it is
-in reset, and doc/interface.rst gives the behaviour of each reset alone.
+respect to either clock. Each reset pin must stay low across at least four
+rising edges of its own clock (``clk`` for ``rst_n``, ``axil_clk`` for
+``axil_rst_n``). The path from the pin to its synchronizer is bounded at one
+``clk`` period. No port accepts a transfer while the logic behind it is in
+reset, and the specification (Clocks, resets and modes) gives the behaviour of
+each reset alone.
 
 Test
 ----

@@ -178,7 +178,8 @@ All slice ports sit on the spine edge, on M5.
    * - ``rst_n``
      - in
      - 1
-     - synchronous reset, active low, registered in the top
+     - synchronous reset, active low, registered in the top. Beats are
+       captured from the second edge at which ``rst_n`` is high.
    * - ``slice_id``
      - in
      - 3
@@ -253,8 +254,8 @@ Registers
 
 Byte addresses on ``s_axil``. Every register is 32 bits wide and every access
 is a whole word: a write with ``wstrb`` other than 4'b1111 completes with SLVERR
-and changes nothing. Addresses that are not listed complete with SLVERR, reads
-returning 0.
+and changes nothing. Addresses that are not listed, or not a multiple of 4,
+complete with SLVERR, reads returning 0.
 
 .. list-table::
    :header-rows: 1
@@ -268,17 +269,19 @@ returning 0.
      - CONTROL
      - RW
      - 0
-     - bit 0 RUN: 1 deals packets, 0 stops ingress at the next packet boundary
+     - bit 0 RUN: 1 deals packets, 0 stops ingress at the next packet boundary; other bits read 0 and ignore writes
    * - 0x0004
      - STATUS
      - RO
-     - 0
-     - bit 0 DRAINED (table writes are accepted), bit 1 STOPPED (RUN = 0 and ingress between packets)
+     - live
+     - bit 0 DRAINED (table writes are accepted), bit 1 STOPPED (RUN = 0, the last beat accepted ended its packet, and ingress holds no beat); other bits read 0.
+       The first OKAY read after a reset of the ``clk`` domain returns STOPPED = 1 unless RUN has been set since,
+       and DRAINED reads 1 once the drain condition has held for 16 cycles.
    * - 0x0008
      - PACKETS
      - RO
      - 0
-     - packets accepted, wrapping
+     - packets dealt to a slice (counted as the first beat leaves ingress), wrapping
    * - 0x000C
      - EVENTS
      - RO
@@ -293,7 +296,7 @@ returning 0.
      - KEEP_ERRORS
      - RO
      - 0
-     - beats whose ``tkeep`` is not a run of ones from bit 0, wrapping
+     - beats whose ``tkeep`` is not a run of ones from bit 0, counted as the beat leaves ingress, wrapping
    * - 0x0100 to 0x011C
      - SLICE_TABLE0 to 7
      - RW

@@ -156,8 +156,9 @@ In the ``clk`` domain, stage 3 starts a reset stretch of 32 cycles, held in a
 register, so the logic enters reset one edge after stage 3. The top's ingress,
 collector and register storage stay in reset for the whole stretch, and the
 port registers are cleared while stage 2 or stage 3 is asserted or the stretch
-runs. A one-cycle pulse on the pin therefore leaves no edge between stage 2
-and the stretch at which a port could complete a transfer.
+runs. The shortest pulse allowed on the pin (four ``clk`` edges) therefore
+leaves no edge between stage 2 and the stretch at which a port could complete a
+transfer.
 The slices get the stretched reset through a registered pipeline of three
 stages, the last of them inside each slice, so they enter reset at most three
 edges after the top and leave it three edges after the top's logic. The stretch (32) exceeds the slice reset pipeline
@@ -177,8 +178,8 @@ in reset.
      - ``s_axis_tready`` and ``m_evt_valid`` low. Packets and events in
        flight are dropped. The sequence number restarts at 0. The first beat
        accepted afterwards starts a packet, because AXI4-Stream resets both
-       ends of a stream together. Tables, class maps and the filter keep their
-       contents. CONTROL.RUN returns to 0.
+       ends of a stream together. Tables, class maps, the filter and the
+       longest reverse span keep their contents. CONTROL.RUN returns to 0.
      - every access completes with SLVERR (reads return 0)
    * - ``axil_clk``
      - goes on unchanged
@@ -380,8 +381,12 @@ byte (4 bits). Byte ``o`` of a packet whose first row is ``r`` lies at position
 then the prefilter, then the engines in round-robin order. A read returns one
 16-byte word.
 
-Rows retire in order at up to one row a cycle, and each retired row returns a
-row credit. The retire point is the lowest of:
+Rows retire in order at up to one row every other cycle, and each retired row
+returns a row credit. A row write takes all four banks for its cycle, so
+refilled rows arriving every cycle would leave the prefilter no fetch. With
+retirement paced, a slice that waits for row credits receives its beats no
+closer than every other cycle, and the prefilter fetches between them. The
+retire point is the lowest of:
 
 * the window start of every queued or running job;
 * the position of every flagged offset not yet resolved by the literal table,
@@ -485,7 +490,7 @@ A job runs two phases over its packet's bytes:
    ``anchor + 1``, ``anchor + 2``, and so on, waiting for bytes that have not
    arrived. Accept gives the match end at the byte just taken. Dead, the
    packet's last byte or ``anchor + forward span`` taken without accept ends
-   the job with no match.
+   the job with no match. With no byte to take, the job ends with no match.
 
 So each hit gives at most one match: the start nearest the anchor and the end
 nearest the anchor. A rule is the pattern ``P F S``, where ``F`` is its 4-byte
@@ -507,16 +512,22 @@ Reporter and events
 
 A slot is complete when its packet is closed, the prefilter has scanned it to
 its end, every hit has become a job and every job has returned its result. The
-oldest open slot is the head. The reporter keeps one held match for each slot:
+oldest open slot is the head. The reporter keeps one held match for each slot
+(its latest) and a pool of 32 queued matches shared by all slots, kept as one
+list a slot in arrival order:
 
 * a match for a slot with no held match is held, and the engine is free at once;
-* a match for the head slot with a held match sends the held one with
-  ``last`` = 0 and holds the new one;
-* a match for any other slot with a held match stays in its engine, which takes
-  no new job, until that slot becomes the head;
-* when the head completes, the reporter sends the held match with ``last`` = 1,
-  or a no-match record if nothing was held, frees the slot (a packet credit)
-  and moves to the next slot.
+* a match for the head slot with a held match and nothing queued sends the held
+  one with ``last`` = 0 and holds the new one;
+* any other match for a slot with a held match moves the held one to the end
+  of that slot's list and holds the new one, while the pool has room;
+* with the pool full, such a match stays in its engine, which takes no new job,
+  until the pool has room or the slot becomes the head; results for the head
+  are taken first;
+* the head's queued matches are sent in order, one a cycle, with ``last`` = 0;
+* when the head completes with nothing queued, the reporter sends the held
+  match with ``last`` = 1, or a no-match record if nothing was held, frees the
+  slot (a packet credit) and moves to the next slot.
 
 Events leave the slice only with an event credit, in packet order, through a
 FIFO of 4 events into the event output register. A held match is sent with
@@ -553,10 +564,12 @@ slice_config
 
 The configuration bus carries 32-bit writes with a 13-bit word address. The
 slice stages them into rows and writes a row into its SRAM on the write to the
-row's last word. A transition row goes into all ENGINES tables at once. Tables
-are written only while the block is drained, so a table write never meets a
-read. The class maps, the filter bitmaps and the longest reverse span are
-flops, and none of the tables is reset.
+row's last word. The staged words are shared by every row of a table, so a
+row's words are written together, its last word last. A transition row goes
+into all ENGINES tables at once. Tables are written only while the block is
+drained, so a table write never meets a read. The class maps, the filter
+bitmaps and the longest reverse span are flops, and none of the tables is
+reset.
 
 .. list-table:: Configuration address map (word addresses)
    :header-rows: 1
@@ -581,9 +594,8 @@ Throughput
 
 Each slice scans 8 bytes a cycle, so eight slices scan 64, against 44.5 for
 400 Gb/s at 1.125 GHz. Four engines confirm 4 bytes a cycle, so full rate holds
-while jobs cover half the payload or less. Engines never wait for packet order
-unless a younger packet has two matches, because the reporter holds one match
-for each slot. A payload that is one repeated fragment costs one literal read a
+while jobs cover half the payload or less. Engines wait for packet order only
+while the reporter's pool of 32 queued matches is full. A payload that is one repeated fragment costs one literal read a
 cycle group; if that fragment is a rule's literal, every offset is a job, jobs
 cover the whole payload and the rate falls to the engines' rate.
 
