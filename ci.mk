@@ -23,7 +23,7 @@ ci-gds:
 	$(PYTHON) -m pytest -q tests/test_gds.py
 
 ci-budgets:
-	$(PYTHON) -m pytest -q tests/test_slice_budgets.py
+	$(PYTHON) -m pytest -q tests/test_flat_timing.py tests/test_slice_budgets.py
 
 ci-function:
 	signoff run signoff/rex_slice.toml --only lock,design,bench,mutants,coverage --out $(CI)/rex_slice -j $(SIGNOFF_JOBS)

@@ -2,7 +2,8 @@
 
 Runs scripts/flat_timing.tcl for every mode and corner, on the sign-off output
 folders of chemung_rex and rex_slice, and writes a table of worst setup and
-hold slack, flat and per level, with the difference.
+hold slack, flat and per level, with the difference. It exits 1 when any flat
+setup or hold slack is negative.
 """
 
 import argparse
@@ -39,6 +40,10 @@ def run_corner(args, mode, corner, out):
         )
     if result.returncode != 0 or not report.exists():
         sys.exit(f"sta failed for {mode} {corner}, see {log}")
+    return read_report(report)
+
+
+def read_report(report):
     figures = {}
     for line in report.read_text().splitlines()[1:5]:
         match = re.fullmatch(r"(\w+) (-?[\d.]+)", line.strip())
@@ -48,6 +53,21 @@ def run_corner(args, mode, corner, out):
     if set(figures) != set(KEYS):
         sys.exit(f"{report}: missing figures")
     return figures
+
+
+def decide(flat):
+    """Print a line per negative flat slack and return the exit code."""
+    code = 0
+    for mode in MODES:
+        for corner in CORNERS:
+            for check in ("setup", "hold"):
+                slack = flat[mode, corner][f"{check}_wns"]
+                if slack < 0:
+                    print(f"FLAT TIMING FAIL {mode} {corner} {check} {slack:.1f} ps")
+                    code = 1
+    if code == 0:
+        print("FLAT TIMING PASS")
+    return code
 
 
 def level_figure(folder, name):
@@ -99,6 +119,7 @@ def main():
     table = "\n".join(lines)
     (args.out / "flat_timing.txt").write_text(table + "\n")
     print(table)
+    sys.exit(decide(dict(zip(runs, results))))
 
 
 if __name__ == "__main__":
