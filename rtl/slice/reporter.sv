@@ -85,13 +85,39 @@ module reporter #(
     end
   end
 
+  // FREE ENTRY
+  // The next free entry is chosen a cycle ahead from the registered pool,
+  // leaving out the one offered in this cycle, so the entry that a result
+  // takes never waits on the result selection.
+  logic               free_valid_q;
+  logic [PW-1:0]      free_entry_q;
+  logic [POOL-1:0]    free_mask;
+  logic [PW-1:0]      free_next;
+
+  always_comb begin
+    free_mask = ~pool_valid_q;
+    if (free_valid_q) free_mask[free_entry_q] = 1'b0;
+    free_next = '0;
+    for (int i = POOL - 1; i >= 0; i--) begin
+      if (free_mask[i]) free_next = PW'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_valid_q <= 1'b1;
+      free_entry_q <= '0;
+    end else begin
+      free_valid_q <= (free_mask != '0);
+      free_entry_q <= free_next;
+    end
+  end
+
   // RESULT SELECTION
   // A result is taken when its slot holds nothing, when it is for the head
   // slot with nothing queued and the held match can be sent, or when the
   // held match can move to the pool. Head results win, then the lowest
   // engine, so that an entry that the head's list frees goes to the head.
-  logic               pool_free;
-  logic [PW-1:0]      free_entry;
   logic               head_queued;
   logic               direct;
   logic [ENGINES-1:0] for_head;
@@ -105,14 +131,6 @@ module reporter #(
   logic               take_sends;
   logic               take_queues;
 
-  always_comb begin
-    pool_free  = (pool_valid_q != '1);
-    free_entry = '0;
-    for (int i = POOL - 1; i >= 0; i--) begin
-      if (!pool_valid_q[i]) free_entry = PW'(i);
-    end
-  end
-
   assign head_queued = list_valid_q[head_slot];
   assign direct      = head_open && fifo_space && !head_queued;
 
@@ -121,7 +139,7 @@ module reporter #(
       for_head[e]  = (res_slot[e] == head_slot);
       slot_held[e] = held_valid_q[res_slot[e]];
       can_take[e]  = res_valid[e] && !(complete && for_head[e]) &&
-                     (!slot_held[e] || (for_head[e] && direct) || pool_free);
+                     (!slot_held[e] || (for_head[e] && direct) || free_valid_q);
     end
     head_take = can_take & for_head;
     if (head_take != '0) res_ack = head_take & ~(head_take - ENGINES'(1));
@@ -133,9 +151,24 @@ module reporter #(
     end
     take_slot   = res_slot[pick];
     take_held   = |(res_ack & slot_held);
-    take_sends  = take_held && (take_slot == head_slot) && direct;
+    take_sends  = |(res_ack & slot_held & for_head) && direct;
     take_queues = take_held && !take_sends;
   end
+
+  // Each engine's slot looks up its held match and list end beside the
+  // selection, which then picks one of them
+  logic [ENGINES-1:0][35:0]   engine_held;
+  logic [ENGINES-1:0][PW-1:0] engine_last;
+  logic [35:0]                move_match;
+
+  always_comb begin
+    for (int e = 0; e < ENGINES; e++) begin
+      engine_held[e] = {held_rule[res_slot[e]], held_start[res_slot[e]], held_end[res_slot[e]]};
+      engine_last[e] = list_last_q[res_slot[e]];
+    end
+  end
+
+  assign move_match = engine_held[pick];
 
   // POOL LISTS
   // The head's list drains into the event FIFO one match a cycle. A held
@@ -148,7 +181,7 @@ module reporter #(
   assign drain       = head_open && head_queued && fifo_space;
   assign drain_entry = list_first_q[head_slot];
   assign drain_ends  = (drain_entry == list_last_q[head_slot]);
-  assign queue_last  = list_last_q[take_slot];
+  assign queue_last  = engine_last[pick];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,7 +193,7 @@ module reporter #(
         if (drain_ends) list_valid_q[head_slot] <= 1'b0;
       end
       if (take_queues) begin
-        pool_valid_q[free_entry] <= 1'b1;
+        pool_valid_q[free_entry_q] <= 1'b1;
         list_valid_q[take_slot]  <= 1'b1;
       end
     end
@@ -171,27 +204,30 @@ module reporter #(
   always_ff @(posedge clk) begin
     if (drain && !drain_ends) list_first_q[head_slot] <= pool_next_q[drain_entry];
     if (take_queues) begin
-      list_last_q[take_slot] <= free_entry;
+      list_last_q[take_slot] <= free_entry_q;
       if (!list_valid_q[take_slot] || (drain && drain_ends && (take_slot == head_slot)))
-        list_first_q[take_slot] <= free_entry;
+        list_first_q[take_slot] <= free_entry_q;
       else
-        pool_next_q[queue_last] <= free_entry;
+        pool_next_q[queue_last] <= free_entry_q;
     end
   end
 
+  // The offered entry is written on every take. An entry that the take does
+  // not claim stays free, so its contents do not matter. With no entry
+  // offered, the pointer may name a queued match, so nothing is written.
   for (genvar i = 0; i < POOL; i++) begin : g_pool
     logic        pool_clk;
     logic [35:0] match_q;
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take_queues && (free_entry == PW'(i))),
+      .enable    (take && free_valid_q && (free_entry_q == PW'(i))),
       .scan_en   (scan_en),
       .gated_clk (pool_clk)
     );
 
     always_ff @(posedge pool_clk) begin
-      match_q <= {held_rule[take_slot], held_start[take_slot], held_end[take_slot]};
+      match_q <= move_match;
     end
 
     assign pool_match[i] = match_q;
