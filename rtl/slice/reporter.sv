@@ -155,20 +155,7 @@ module reporter #(
     take_queues = take_held && !take_sends;
   end
 
-  // Each engine's slot looks up its held match and list end beside the
-  // selection, which then picks one of them
-  logic [ENGINES-1:0][35:0]   engine_held;
-  logic [ENGINES-1:0][PW-1:0] engine_last;
-  logic [35:0]                move_match;
 
-  always_comb begin
-    for (int e = 0; e < ENGINES; e++) begin
-      engine_held[e] = {held_rule[res_slot[e]], held_start[res_slot[e]], held_end[res_slot[e]]};
-      engine_last[e] = list_last_q[res_slot[e]];
-    end
-  end
-
-  assign move_match = engine_held[pick];
 
   // POOL LISTS
   // The head's list drains into the event FIFO one match a cycle. A held
@@ -181,7 +168,7 @@ module reporter #(
   assign drain       = head_open && head_queued && fifo_space;
   assign drain_entry = list_first_q[head_slot];
   assign drain_ends  = (drain_entry == list_last_q[head_slot]);
-  assign queue_last  = engine_last[pick];
+  assign queue_last  = list_last_q[take_slot];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -227,7 +214,7 @@ module reporter #(
     );
 
     always_ff @(posedge pool_clk) begin
-      match_q <= move_match;
+      match_q <= {held_rule[take_slot], held_start[take_slot], held_end[take_slot]};
     end
 
     assign pool_match[i] = match_q;
