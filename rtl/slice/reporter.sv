@@ -90,6 +90,7 @@ module reporter #(
   // leaving out the one offered in this cycle, so the entry that a result
   // takes never waits on the result selection.
   logic               free_valid_q;
+  logic               free_two_q;
   logic [PW-1:0]      free_entry_q;
   logic [POOL-1:0]    free_mask;
   logic [PW-1:0]      free_next;
@@ -106,56 +107,44 @@ module reporter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_valid_q <= 1'b1;
+      free_two_q   <= 1'b1;
       free_entry_q <= '0;
     end else begin
       free_valid_q <= (free_mask != '0);
+      free_two_q   <= ((free_mask & (free_mask - POOL'(1))) != '0);
       free_entry_q <= free_next;
     end
   end
 
   // RESULT SELECTION
-  // A result is taken when its slot holds nothing, when it is for the head
-  // slot with nothing queued and the held match can be sent, or when the
-  // held match can move to the pool. Head results win, then the lowest
-  // engine, so that an entry that the head's list frees goes to the head.
-  logic               head_queued;
-  logic               direct;
+  // A result is taken when its slot holds nothing, or when the held match
+  // can move to the end of the slot's list. Other slots move theirs only
+  // while two entries are free, so the last entry is kept for the head,
+  // whose list drains whatever the engines hold. The lowest engine wins.
   logic [ENGINES-1:0] for_head;
   logic [ENGINES-1:0] slot_held;
   logic [ENGINES-1:0] can_take;
-  logic [ENGINES-1:0] head_take;
   logic               take;
   logic [EW-1:0]      pick;
   logic [3:0]         take_slot;
-  logic               take_held;
-  logic               take_sends;
   logic               take_queues;
-
-  assign head_queued = list_valid_q[head_slot];
-  assign direct      = head_open && fifo_space && !head_queued;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
       for_head[e]  = (res_slot[e] == head_slot);
       slot_held[e] = held_valid_q[res_slot[e]];
       can_take[e]  = res_valid[e] && !(complete && for_head[e]) &&
-                     (!slot_held[e] || (for_head[e] && direct) || free_valid_q);
+                     (!slot_held[e] || (for_head[e] ? free_valid_q : free_two_q));
     end
-    head_take = can_take & for_head;
-    if (head_take != '0) res_ack = head_take & ~(head_take - ENGINES'(1));
-    else                 res_ack = can_take & ~(can_take - ENGINES'(1));
+    res_ack = can_take & ~(can_take - ENGINES'(1));
     take    = (can_take != '0);
     pick    = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (res_ack[e]) pick = pick | EW'(e);
     end
     take_slot   = res_slot[pick];
-    take_held   = |(res_ack & slot_held);
-    take_sends  = |(res_ack & slot_held & for_head) && direct;
-    take_queues = take_held && !take_sends;
+    take_queues = |(res_ack & slot_held);
   end
-
-
 
   // POOL LISTS
   // The head's list drains into the event FIFO one match a cycle. A held
@@ -165,7 +154,7 @@ module reporter #(
   logic          drain_ends;
   logic [PW-1:0] queue_last;
 
-  assign drain       = head_open && head_queued && fifo_space;
+  assign drain       = head_open && list_valid_q[head_slot] && fifo_space;
   assign drain_entry = list_first_q[head_slot];
   assign drain_ends  = (drain_entry == list_last_q[head_slot]);
   assign queue_last  = list_last_q[take_slot];
@@ -222,15 +211,15 @@ module reporter #(
 
   // EVENT BUILD
   // Only the head slot ever sends: its queued matches in order, then on
-  // completion or when a further match arrives, its held match. The event
-  // is built from the head slot alone.
+  // completion its held match. The event is built from registers of the
+  // head slot alone.
   logic        push;
   logic [63:0] push_data;
   logic [7:0]  drain_rule;
   logic [13:0] drain_start;
   logic [13:0] drain_end;
 
-  assign push = complete || take_sends || drain;
+  assign push = complete || drain;
   assign {drain_rule, drain_start, drain_end} = pool_match[drain_entry];
 
   always_comb begin
