@@ -517,13 +517,10 @@ oldest open slot is the head. The reporter keeps one held match for each slot
 list a slot in arrival order:
 
 * a match for a slot with no held match is held, and the engine is free at once;
-* a match for the head slot with a held match and nothing queued sends the held
-  one with ``last`` = 0 and holds the new one;
-* any other match for a slot with a held match moves the held one to the end
-  of that slot's list and holds the new one, while the pool has room;
-* with the pool full, such a match stays in its engine, which takes no new job,
-  until the pool has room or the slot becomes the head; results for the head
-  are taken first;
+* a match for a slot with a held match moves the held one to the end of that
+  slot's list and holds the new one; the head needs one free entry, any other
+  slot two, so the last entry is kept for the head;
+* without that room the match stays in its engine, which takes no new job;
 * the head's queued matches are sent in order, one a cycle, with ``last`` = 0;
 * when the head completes with nothing queued, the reporter sends the held
   match with ``last`` = 1, or a no-match record if nothing was held, frees the

@@ -1076,3 +1076,47 @@ placed standard-cell area (design area), macros excluded.
      - 
      - 
      - Rebuild on a new machine (run I)
+   * - 2026-12-24
+     - rex_slice
+     - a0bd824
+     - clock tree, repair stopped after 70 minutes; before repair -246.4 ps, 2,965 endpoints below 0 (pool clock gates)
+     - -246.4
+     - -185,299
+     - not judged
+     - no route
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-24
+     - rex_slice
+     - c468336
+     - clock tree up to repair, copy of the stage (78,015 cells without buffers, over the limit)
+     - -307.9
+     - -369,624
+     - not judged
+     - no route
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-24
+     - rex_slice
+     - 8c61c23 (run J)
+     - placement, outline 215.136 x 207.360 um
+     - +0.71
+     - 0
+     - not judged
+     - no route
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-24
+     - rex_slice
+     - 8c61c23 (run J)
+     - clock tree up to repair, copy of the stage; worst the engines' line clock gates
+     - -256.9
+     - -113,014
+     - not judged
+     - no route
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)

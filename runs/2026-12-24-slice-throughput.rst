@@ -1,0 +1,196 @@
+Slice throughput: paced retirement and a match pool (run J)
+===========================================================
+
+Two throughput figures of the specification (Prefilter, Throughput) were
+missed in RTL simulation of 10de348, and the bench had no run that showed
+either. Both causes are in the slice, so the slice was changed after freeze
+(a0bd824, then c468336, 2f3ad20 and 8c61c23 for timing and size) and laid
+out again from synthesis. Neither level has a routed layout of the changed
+RTL yet, and the top was not laid out again.
+
+Scan rate of one slice
+----------------------
+
+A row write takes all four window banks for its cycle, and the prefilter's
+word queue (four entries, 16 bytes each) rides out about eight cycles
+without a fetch. A packet's rows are held until its scan ends, so they retire
+together, one a cycle, and with a full window the top refills them with a beat
+every cycle. For each row of such a refill the prefilter lost its fetch and a
+cycle: 8 / (1 + 8/64) = 7.1 bytes a cycle.
+
+Rows now retire at most every other cycle (``credit_row`` registered last
+cycle blocks the next retirement). A slice that waits for row credits then
+gets its beats no closer than every other cycle, and the prefilter fetches in
+the cycle between. A burst from credits that the top has saved up can still
+come every cycle, at most the 256 rows of a window.
+
+Full rate with matching jobs
+----------------------------
+
+The reporter held one match a slot and took a younger packet's second match
+only once that packet was the head, so the engine kept the result and took
+no new job. With several matches a packet the engines sat on results. Older
+matches of a slot now wait in a pool of 32 entries shared by every slot, one
+linked list a slot in arrival order; the slot's latest match stays held, so
+the last flag is set as before. The head's list drains one match a cycle
+into the event FIFO, and the head completes only with its list empty.
+Other slots use the pool only while two entries are free, so the last entry
+is kept for the head and its list always drains. Engines wait only without
+that room.
+
+With 16 entries the long runs below gave 45.3 to 47.8 bytes a cycle, so 32
+were taken.
+
+Bench runs
+----------
+
+The bench already has its twelve runs, so each test is a second phase of an
+existing run, from a marker packet:
+
+- ``repeat``: 32 random 1,500-byte packets on slice 0, beats sent at the
+  first row credit, ``FIGURE scan_bytes_per_cycle`` once 12 packets have
+  refilled the window, failing below 7.75;
+- ``workload``: 600 packets of 64 to 1,518 random bytes on random flows,
+  with the fragments of 16 rules (``tests/cases/rules/match.rules``, each
+  confirming exactly 40 bytes) ending 40 to 80 bytes in and then every 80 to
+  120 bytes, so every job matches and jobs cover 39.7% of the payload;
+  ``FIGURE match_bytes_per_cycle`` once 180 packets have refilled every
+  window, failing below 44.5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 10de348
+     - a0bd824
+     - c468336
+   * - ``scan_bytes_per_cycle`` (at least 7.75)
+     - 7.18, fails
+     - 7.98
+     - 7.98
+   * - ``match_bytes_per_cycle`` (at least 44.5)
+     - 32.15, fails
+     - 46.89
+     - 46.84
+   * - ``payload_bytes_per_cycle`` (workload, first phase)
+     - 44.84
+     - 46.90
+     - 46.90
+   * - ``repeat_bytes_per_cycle`` (first phase)
+     - 6.67
+     - 7.40
+     - 7.40
+
+A shorter second phase of 200 packets gave 37.94 on a0bd824 and failed:
+with every window able to hold 16 KB, a phase shorter than the block's
+buffering measures how the windows fill and not the rate, hence 600 packets
+and the 180 that are skipped. The figure still depends on the packet
+sequence. The same generator with other seeds, run outside the bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packets in the second phase
+     - 10de348
+     - a0bd824 (16 entries)
+     - a0bd824 (32 entries)
+     - c468336
+   * - 1,500, four seeds, 20% to 80% of the phase
+     - 31.0 to 35.1
+     - 45.3 to 47.8
+     - 48.5 to 50.0
+     -
+   * - 1,500, the same four seeds, the bench's window
+     -
+     -
+     -
+     - 48.98 to 49.66
+   * - 600, three seeds, the bench's window
+     -
+     -
+     - 44.42, 46.13, 44.90
+     -
+
+One of the 600-packet seeds is below 44.5 on a0bd824; over 1,500 packets
+every seed passes with 4 bytes a cycle to spare. The first phase of the
+workload, which gives the goal figure, spreads from 41.5 to 53.5 over six
+other seeds on the same RTL, so full rate with random flow hashes rests on
+the sequence of flows as much as on the slice. This was not looked into
+further.
+
+The slice-level and top-level function checks of CI (``signoff run --only
+lock,design,bench,mutants,coverage``) pass on c468336; the runs take 45 to
+50 s together against the 40 s that the command advises.
+
+Timing of the pool
+------------------
+
+The first clock tree of a0bd824 did not finish its setup repair in 70
+minutes and was stopped, and two later versions were judged the same way:
+a copy of the tree stage up to its repair (placement, tree, scan reorder,
+constraints), with the violating endpoints counted. Slack is at SS with
+propagated clocks and placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells without buffers and ties
+     - WNS before repair
+     - TNS
+     - endpoints below 0
+     - worst
+   * - a0bd824
+     - 74,670
+     - -246.4 ps
+     - -185.3 ns
+     - 2,965
+     - pool clock gate enables, from ``pool_valid_q`` through the free search
+       and the grant
+   * - c468336
+     - 78,015 (over 78,000)
+     - -307.9 ps
+     - -369.6 ns
+     - 3,344
+     - event FIFO clock gate enables, from an engine's ``slot_q`` through the
+       head-first grant and the direct send
+   * - 8c61c23
+     - 75,506
+     - -256.9 ps
+     - -113.0 ns
+     - 2,857
+     - engines' line clock gates, as before the change; the reporter's worst
+       is -87.6 ps (``pool_next_q``), the pool data -42.9 ps
+
+c468336 chose the free entry a cycle ahead into a register and looked up
+each engine's held match beside the grant; the lookups took the slice over
+its cell limit and 2f3ad20 took them out again. 8c61c23 sends every held
+match through the pool, so the event FIFO is written from registers alone,
+and grants the lowest engine again, with the last pool entry kept for the
+head. A first version of c468336 opened the offered entry's clock gate with
+no entry offered, when the pointer can name a queued match; ``workload``
+and ``order`` then failed with events that were not expected.
+
+Run J, the slice of 8c61c23
+---------------------------
+
+Synthesis: 82,657 cells, 75,506 without buffers and ties (at most 78,000),
+15,662 flops. The outline at 56% grew from 207.792 x 207.360 um to
+215.136 x 207.360 um (the floorplan's own estimate of utilization, 54.0%). Placement took 760 s at 8 threads.
+
+Placement read setup +0.71 ps, TNS 0, with 28.7% LVT, 66.3% RVT and 4.9%
+SLVT cells. Its tree stage was still in setup repair when this record was
+written, and the session's stop ended it; the copy of the stage up to its
+repair is the third row of the table above. The repair of c468336 and
+8c61c23 was not seen to finish, so whether the tree stage converges in its
+usual 12 minutes on the new RTL is open.
+
+Not done
+--------
+
+- No routed layout of the changed RTL, at either level; sign-off, flat
+  timing, latency, scan shift and the reset X check were not run on it.
+  The routed databases and figures of run I (slice RTL of 10de348) are the
+  last complete ones.
+- The top's floorplan takes its width from the slice's abstract, so the
+  wider slice widens the top; that was not laid out.

@@ -12,9 +12,17 @@ leave in packet order on a 64-bit valid/ready stream.
 The design is **not signed off**. RTL freeze is declared at b7313e0: the
 RTL under `rtl/` is frozen as it stands in that commit, and from there on an
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit. One change has been made since: the ingress input register's
-lookup select and first flag are reset (4032ecf), as the four-state reset
-check failed on the final netlist.
+in its commit. Two changes have been made since: the ingress input
+register's lookup select and first flag are reset (4032ecf), as the
+four-state reset check failed on the final netlist, and the slice paces its
+row retirement and queues matches in a shared pool (a0bd824 to 8c61c23),
+as the bench's scan-rate and matching full-rate tests failed.
+
+**The layout does not match the RTL on main.** Every layout figure below is
+from the slice RTL of 10de348 (runs C to I). The slice of 8c61c23 has been
+synthesized and placed (run J, `runs/2026-12-24-slice-throughput.rst`); it
+has no routed layout, and the top was not laid out on it. Sign-off of both
+levels is to be run again on the new layout.
 
 The slice, at 56% utilization, routes clean, and with threshold swaps after
 routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
@@ -49,6 +57,8 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | top die | 960.768 x 476.280 um |
 | after freeze | an RTL change names its report, review item or failing test in its commit |
 | changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
+| | the slice retires rows at most every other cycle, and its reporter queues older matches of a slot in a pool of 32 entries; reason: the bench's `scan_bytes_per_cycle` (7.18) and `match_bytes_per_cycle` (32.15) failed (a0bd824, with timing and size fixes in c468336, 2f3ad20 and 8c61c23; runs/2026-12-24-slice-throughput.rst) |
+| slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J, placed, not routed) |
 
 ## Targets and results
 
@@ -57,10 +67,12 @@ whose files made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 44.84 | bench `workload`, b7313e0 |
+| sustained throughput | at least 44.5 bytes a cycle | 46.90 (44.84 on 10de348) | bench `workload`, first phase, 8c61c23 |
+| full rate with every job matching, jobs over 39.7% of the payload | at least 44.5 bytes a cycle | 46.27 (32.15 on 10de348, which fails); other seeds over 1,500 packets 48.77 to 49.58, one 600-packet seed of a0bd824 below at 44.42 | bench `workload`, second phase, 8c61c23 |
+| scan rate of one slice, beats at the first row credit | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, second phase, 8c61c23 |
 | order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, b7313e0 |
-| bench runs | 12 runs pass | 12 pass at both levels | `signoff run --only bench`, 4032ecf (top), e432b80 (slice) |
-| coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, 4032ecf (top), e432b80 (slice) |
+| bench runs | 12 runs pass | 12 pass at both levels; the runs take 45 to 50 s together, over the 40 s that the command advises | `signoff run --only bench`, c468336 (both levels) and 8c61c23 (own Verilator build of the same bench) |
+| coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
@@ -73,9 +85,9 @@ whose files made it.
 | top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps. Run I: 0 overflow; setup -174.6 ps (TNS -14,120 ps, `m_evt_ready`), hold -14.7 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, b3af8b9 (`runs/2026-12-23-top-clock-corners.rst`); run I, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`) |
 | top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps. Run I: 0 after pass 23 (3,707 s at 14 threads); setup -138.7 ps (TNS -7,191 ps), hold -13.4 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst`, `runs/2026-12-23-rebuild-run-i.rst` |
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
-| flat timing | compared with each level's sign-off | run C: func SS setup -194.3 ps flat against -4.1 (top) and -60.6 (slice), hold -18.0 against -6.0; func FF hold -30.6 against -49.9; shift equal to the top's. Run D: -263.7 ps, the top's own event bus; into the slices -154.1 ps (from -194.3); func SS hold -14.0, FF -6.6; shift SS hold -14.0 against the top's -57.9. Run H: func SS setup -129.0 ps (the top's own `m_evt_ready`), into the slices -68.1 ps; func SS hold -16.6, FF -5.3; shift SS hold -16.6 against the top's -49.8. Run I (reference-register SDC): func SS setup -124.8 ps (`m_evt_ready`) against the top's -150.3, into the slices -93.9 ps; func SS hold -25.9 (slice 1 into the station), FF -10.2; shift SS hold -25.9 against the top's -59.1 | `scripts/flat_timing.py` on run C with the slice of 7f0df95 (`runs/2026-12-23-top-route-repair.rst`), on run D (`runs/2026-12-23-top-run-d.rst`) and on run H (`runs/2026-12-23-top-clock-corners.rst`), both with the slice of f0063c4; on run I with the slice of this rebuild (`runs/2026-12-23-rebuild-run-i.rst`) |
+| flat timing | closed across both levels: setup and hold met in every mode and corner, the top timed with the slice netlists and their parasitics | open (`flat_timing` in `signoff/pending`). Run I: func SS setup -124.8 ps (the top's own `m_evt_ready`), into the slices -93.9 ps (`east_data` into slices 3 and 7); func SS hold -25.9 ps (slice 1 into the station), FF -10.2; shift SS hold -25.9, FF -18.0. The script exits 1 on any negative figure | `scripts/flat_timing.py` on run I with the slice of its rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); earlier runs C, D and H in their records |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
-| slice cells | 52,000 planned, 78,000 at most without buffers | 77,531 (70,973 without buffers and ties) | slice synthesis, 5bf62a3 |
+| slice cells | 52,000 planned, 78,000 at most without buffers | 82,657 (75,506 without buffers and ties) | slice synthesis, 8c61c23 (run J) |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
 | block cells | about 224,000 | about 646,700 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
@@ -181,6 +193,18 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
+- No routed layout of the slice RTL on main (8c61c23), and no top on it:
+  run J reached the slice's placement (+0.71 ps) in this session. Sign-off
+  at both levels, flat timing, latency, scan shift and the reset X check are
+  to be run on the new layout; every layout figure in this file is of the
+  slice RTL of 10de348.
+- Full rate with random flow hashes depends on the sequence of flows: the
+  first phase of `workload` gives 41.5 to 53.5 bytes a cycle over six other
+  seeds, and one 600-packet seed of the matching phase gave 44.42 on
+  a0bd824 (runs/2026-12-24-slice-throughput.rst).
+- The bench's runs take 45 to 50 s together, over the 40 s that the sign-off
+  command advises for gate-level simulation and mutants.
+
 - Top setup at SS: -80.5 ps on run I, all `m_evt_ready` into `m_evt_data`,
   through 206 ps of hold cells. Sign-off counts input budgets from the mean
   arrival, but the flow's multi-corner sessions still count them from a
@@ -237,7 +261,7 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `slice/` the slice, `top/` the top |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, rule compiler and vector generator |
-| `tests/` | GDS writer test; `cases/` holds the rule sets, the vectors of the twelve bench runs, the GDS writer's LEF and KLayout technology, and the bad input for the threshold-swap stage's wire check |
+| `tests/` | GDS writer test, slice budget and flat timing tests; `cases/` holds the rule sets, the vectors of the twelve bench runs, the GDS writer's LEF and KLayout technology, and the bad input for the threshold-swap stage's wire check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow, one folder for each level, `lib/` for shared procedures |
 | `scripts/` | project checks that the sign-off command does not make |
