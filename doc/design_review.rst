@@ -24,8 +24,10 @@ are named by their ``+test=`` argument.
      - serious
      - The reporter sends in packet arrival order. Jobs dispatch in packet
        order, so an older packet's jobs are always dispatched first. Each slot
-       holds one match, so most engines are free at once.
-     - ``order``, ``hold``
+       holds its latest match and queues older ones in a shared pool of 32,
+       whose last entry is kept for the head, so the head's matches always
+       drain and engines wait only on a full pool.
+     - ``order``, ``hold``, ``workload`` second phase
    * - R2
      - A burst fills the window, the prefilter reaches row 10, rows 0 to 9
        retire and are overwritten, then a flag at row 9 resolves to a rule whose
