@@ -179,11 +179,24 @@ Synthesis: 82,657 cells, 75,506 without buffers and ties (at most 78,000),
 215.136 x 207.360 um (the floorplan's own estimate of utilization, 54.0%). Placement took 760 s at 8 threads.
 
 Placement read setup +0.71 ps, TNS 0, with 28.7% LVT, 66.3% RVT and 4.9%
-SLVT cells. Its tree stage was still in setup repair when this record was
-written, and the session's stop ended it; the copy of the stage up to its
-repair is the third row of the table above. The repair of c468336 and
-8c61c23 was not seen to finish, so whether the tree stage converges in its
-usual 12 minutes on the new RTL is open.
+SLVT cells. The tree stage took 3,207 s at 8 threads (715 s on run I's
+slice), nearly all of it in setup repair, and ended at:
+
+.. code-block:: text
+
+   worst slack max -75.20
+   worst slack min 12.96
+   tns max -6594.11
+   Startpoint: slice_id[1] (input port clocked by clk)
+   Endpoint: u_ingress.g_lane[7].u_data_gate.u_icg
+   Startpoint: g_engine[1].u_engine.pos_q[7]$_DFFE_PP_
+   Endpoint: g_engine[1].u_engine.u_line_gate.u_icg     -42.6
+
+Run I's slice read +5.1 ps and +10.8 ps there. The two worst paths end at
+clock gates that the change does not touch (the spine capture's lane gates,
+from the slice's own estimated port budget, and an engine's line gate); the
+reporter is no longer among the worst. Global route was started and ended
+by the session's stop.
 
 Not done
 --------

@@ -1120,3 +1120,14 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-24
+     - rex_slice
+     - 8c61c23 (run J)
+     - clock tree (3,207 s at 8 threads), after repair; slice_id into a spine lane clock gate
+     - -75.2
+     - -6,594
+     - +13.0
+     - no route
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)

@@ -20,7 +20,8 @@ as the bench's scan-rate and matching full-rate tests failed.
 
 **The layout does not match the RTL on main.** Every layout figure below is
 from the slice RTL of 10de348 (runs C to I). The slice of 8c61c23 has been
-synthesized and placed (run J, `runs/2026-12-24-slice-throughput.rst`); it
+synthesized, placed and given its clock tree (run J,
+`runs/2026-12-24-slice-throughput.rst`, setup -75.2 ps after the tree); it
 has no routed layout, and the top was not laid out on it. Sign-off of both
 levels is to be run again on the new layout.
 
@@ -58,7 +59,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | after freeze | an RTL change names its report, review item or failing test in its commit |
 | changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
 | | the slice retires rows at most every other cycle, and its reporter queues older matches of a slot in a pool of 32 entries; reason: the bench's `scan_bytes_per_cycle` (7.18) and `match_bytes_per_cycle` (32.15) failed (a0bd824, with timing and size fixes in c468336, 2f3ad20 and 8c61c23; runs/2026-12-24-slice-throughput.rst) |
-| slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J, placed, not routed) |
+| slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J, through the clock tree, not routed) |
 
 ## Targets and results
 
@@ -194,7 +195,9 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 ## Open items
 
 - No routed layout of the slice RTL on main (8c61c23), and no top on it:
-  run J reached the slice's placement (+0.71 ps) in this session. Sign-off
+  run J reached the slice's clock tree in this session (placement +0.71 ps;
+  after the tree setup -75.2 ps, TNS -6.6 ns, hold +13.0 ps, against +5.1
+  and +10.8 ps on run I's slice, the worst at the spine lane clock gates). Sign-off
   at both levels, flat timing, latency, scan shift and the reset X check are
   to be run on the new layout; every layout figure in this file is of the
   slice RTL of 10de348.
