@@ -59,8 +59,15 @@ proc grt_repair_hold {} {
 # M4 to M6 carried 27 to 32% of their capacity. More of each M2 and M3 gcell
 # is held back, so that global route moves wires up to M4 to M6
 # (runs/2026-12-21-slice-signoff.rst).
+#
+# M4 to M6 keep 0.1. With 0.2 the slice of the wider outline (215.136 um)
+# ended its 50 congestion passes with 27 overflows in six gcells at the lower
+# left corner of window bank 1, where the low read-data bits of all four
+# banks meet the bank's first pins, while M4 to M6 carried 33 to 39% over
+# the slice; with 0.1 the first pass had none, at 29 to 33%
+# (runs/2026-12-24-slice-throughput.rst, run K).
 proc grt_layer_adjustments {} {
   set_global_routing_layer_adjustment M2 0.55
   set_global_routing_layer_adjustment M3 0.45
-  set_global_routing_layer_adjustment M4-M6 0.2
+  set_global_routing_layer_adjustment M4-M6 0.1
 }
