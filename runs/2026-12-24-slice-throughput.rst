@@ -198,6 +198,70 @@ from the slice's own estimated port budget, and an engine's line gate); the
 reporter is no longer among the worst. Global route was started and ended
 by the session's stop.
 
+Run K, the slice of 8c61c23 routed
+----------------------------------
+
+Run K continues from run J's tree-stage database (files of cf6489c; synthesis,
+floorplan, placement and the tree are run J's, since their inputs did not
+change).
+
+Global route with the M4 to M6 adjustment of 0.2 ended its 50 congestion
+passes with 27 overflows (M5 15, M4 4, M2 3, M6 3, M3 2) in six gcells at the
+lower left corner of window bank 1 (x 68.97 to 70.11 um, y 12.54 to
+14.25 um), on the low read-data bits of all four banks, while M4 to M6
+carried 33 to 39%. No cell stands within the macro halo there. Two copies of
+the stage were then run side by side at 4 threads, one with M4 to M6 at 0.1
+and one with 0.05 on M4 to M6 and 0.4 on M3; both routed with no overflow
+in their first pass, and the first, the smaller change, was kept
+(cf6489c) and copied into the build as the stage's result:
+
+.. code-block:: text
+
+   M4 32.24%, M5 32.91%, M6 27.54%, total 37.60%, overflow 0
+   worst slack max -49.46      (evt_credit into u_reporter.credits_q[3])
+   worst slack min 1.92
+   tns max -774.19
+   cells: L 29.2%, R 64.2%, SL 6.5%
+
+Detailed route (12 threads, passes 1 and 2 left out, 150-minute budget):
+
+.. code-block:: text
+
+   route: pass 0, 52828 violations, 3540 s
+   route: pass 3, 14059 violations, 5706 s
+   route: stopped before pass 4, at 154 of 150 minutes
+   route: 14059 violations at the end
+
+The router peaked at 40.1 GB. Run I's slice took 1,311 s and 2,297 s for the
+same two passes (43,450 and 10,503 violations) and was clean after pass 8.
+The violations left are spread over the whole slice (no 20 um square holds
+more than 663), by layer M2 4,058, M3 2,264, M4 2,844, M5 2,334, M6 820 and
+1,708 on vias; by type 4,658 end-of-line keep-outs, 3,272 shorts, 3,141
+metal spacing, 1,574 cut spacing. That M4 and M5 now hold about a third of
+them, and that the two passes took 2.7 and 2.5 times as long as on run I, points at
+the lower M4 to M6 adjustment, which lets global route fill those layers
+closer to their capacity. It has not been checked by a route with the old
+adjustment.
+
+Fill, extraction, threshold swaps and the final stage followed on that
+route, shorts included, so these figures are not of a clean layout:
+
+.. code-block:: text
+
+   after routing: setup -39.1 ps, TNS -4368.4 ps, hold -3.5 ps
+   after swaps:   setup -32.7 ps, TNS -795.7 ps, hold 0.3 ps
+   final stage:   setup -32.71 ps (slice_id[1] into the lane 7 data gate
+                  of the spine capture), TNS -795.72 ps, hold -3.38 ps
+                  (ingress data into window bank 3)
+   cells: L 26.5%, R 67.5%, SL 6.0% (fill included)
+   view latency: slow 415.5 ps, typical 314.0 ps, fast 257.2 ps
+                 (tree-stage views 426.6, 322.1, 263.1 ps)
+
+The worst setup paths end at the spine capture's lane clock gates from
+``slice_id``, whose input budget is the slice's estimate for every port
+(400 ps); in the top ``slice_id`` is tied to a constant at each instance.
+The layout is in ``runs/images/rex_slice_run_k.png``.
+
 Not done
 --------
 

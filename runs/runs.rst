@@ -1131,3 +1131,36 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-24
+     - rex_slice
+     - 8c61c23, run J's tree (run K)
+     - global route, M4 to M6 adjustment 0.2: 50 congestion passes, overflow at window bank 1's lower left corner; stage stopped
+     -
+     -
+     -
+     - 27
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-25
+     - rex_slice
+     - cf6489c (run K)
+     - global route, M4 to M6 adjustment 0.1 (4 threads), after setup and hold repair
+     - -49.5
+     - -774
+     - +1.9
+     - 0
+     -
+     - 26,236
+     - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-25
+     - rex_slice
+     - cf6489c (run K)
+     - detailed route (12 threads, passes 1 and 2 left out), stopped at the 150-minute budget after pass 3; fill, extraction, threshold swaps and final stage on those wires
+     - -32.7
+     - -796
+     - -3.4
+     - 0
+     - 14,059
+     - 26,236
+     - Slice throughput: paced retirement and a match pool (run J)

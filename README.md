@@ -19,11 +19,15 @@ row retirement and queues matches in a shared pool (a0bd824 to 8c61c23),
 as the bench's scan-rate and matching full-rate tests failed.
 
 **The layout does not match the RTL on main.** Every layout figure below is
-from the slice RTL of 10de348 (runs C to I). The slice of 8c61c23 has been
-synthesized, placed and given its clock tree (run J,
-`runs/2026-12-24-slice-throughput.rst`, setup -75.2 ps after the tree); it
-has no routed layout, and the top was not laid out on it. Sign-off of both
-levels is to be run again on the new layout.
+from the slice RTL of 10de348 (runs C to I), unless it names run J or K. The
+slice of 8c61c23 has been synthesized, placed and given its clock tree
+(run J), and globally and detailedly routed (run K,
+`runs/2026-12-24-slice-throughput.rst`, picture
+`runs/images/rex_slice_run_k.png`): its detailed route stopped at its
+150-minute budget with **14,059 violations** after the router's pass 3, so it
+is not a clean layout; its flow timing on those wires after threshold swaps
+is setup -32.7 ps, hold -3.4 ps. The top was not laid out on it, and sign-off
+of both levels is to be run again on the new layout.
 
 The slice, at 56% utilization, routes clean, and with threshold swaps after
 routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
@@ -59,7 +63,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | after freeze | an RTL change names its report, review item or failing test in its commit |
 | changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
 | | the slice retires rows at most every other cycle, and its reporter queues older matches of a slot in a pool of 32 entries; reason: the bench's `scan_bytes_per_cycle` (7.18) and `match_bytes_per_cycle` (32.15) failed (a0bd824, with timing and size fixes in c468336, 2f3ad20 and 8c61c23; runs/2026-12-24-slice-throughput.rst) |
-| slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J, through the clock tree, not routed) |
+| slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed in run K with 14,059 violations left) |
 
 ## Targets and results
 
@@ -76,9 +80,9 @@ whose files made it.
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
-| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps | slice clock tree, df1e989 files |
-| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps | slice global route, df1e989 files |
-| slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`) |
+| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps | slice clock tree, df1e989 files; run J, 8c61c23 |
+| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps | slice global route, df1e989 files; run K, cf6489c |
+| slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): **14,059 after pass 3**, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`) | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`) |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
@@ -194,13 +198,19 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
-- No routed layout of the slice RTL on main (8c61c23), and no top on it:
-  run J reached the slice's clock tree in this session (placement +0.71 ps;
-  after the tree setup -75.2 ps, TNS -6.6 ns, hold +13.0 ps, against +5.1
-  and +10.8 ps on run I's slice, the worst at the spine lane clock gates). Sign-off
-  at both levels, flat timing, latency, scan shift and the reset X check are
-  to be run on the new layout; every layout figure in this file is of the
-  slice RTL of 10de348.
+- No clean routed layout of the slice RTL on main (8c61c23), and no top on
+  it. Run K's detailed route stopped with 14,059 violations after pass 3
+  (spread over the slice, a third of them on M4 and M5), its passes 2.5 to
+  2.7 times as slow as run I's; the lower M4 to M6 global-route adjustment
+  that cleared the overflow at window bank 1 is the likely cause, not yet
+  checked by a route with the old one. The route can be continued from its
+  wires with `rex_slice_ROUTE_ROUNDS`. Sign-off at both levels, flat timing,
+  latency, scan shift and the reset X check are to be run on a clean layout;
+  every other layout figure in this file is of the slice RTL of 10de348.
+- The slice's worst setup after the tree and after routing (run K, -32.7 ps)
+  is `slice_id` into the spine capture's lane clock gates, under the slice's
+  estimated 400 ps input budget; in the top `slice_id` is tied to a constant
+  at each instance.
 - Full rate with random flow hashes depends on the sequence of flows: the
   first phase of `workload` gives 41.5 to 53.5 bytes a cycle over six other
   seeds, and one 600-packet seed of the matching phase gave 44.42 on
