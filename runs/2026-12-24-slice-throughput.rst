@@ -262,6 +262,25 @@ The worst setup paths end at the spine capture's lane clock gates from
 (400 ps); in the top ``slice_id`` is tied to a constant at each instance.
 The layout is in ``runs/images/rex_slice_run_k.png``.
 
+``signoff run signoff/rex_slice.toml --only slack,clocks,electrical --out
+build/signoff/rex_slice_k`` on it (SIGNOFF PARTIAL, 1,851 s, the clock
+check's slowest part), run beside the top's detailed route:
+
+.. code-block:: text
+
+   OPEN  slack        33 of 36 items passed
+         setup/func/SS: -0.028048 ns, slice_id[1] to
+         u_ingress.g_lane[7].u_data_gate.u_icg/ENA; 148 of 32789 endpoints
+         miss, by 0.7795 ns in all
+         hold/func/FF, hold/shift/FF: -0.000622 ns, spine_data[456] to
+         u_ingress.in_data_q[456]
+   OPEN  clocks       8 of 10 items passed
+         slew/*/TT: 76.733 ps (at most 60), 74 of 15662 pins over;
+         port skew 34.6 ps at SS (at most 44.4)
+   OPEN  electrical   7 of 13 items passed
+         slew/*/SS: 92 pins over, worst 0.4007 ns (at most 0.32)
+
+
 Not done
 --------
 

@@ -1164,3 +1164,14 @@ placed standard-cell area (design area), macros excluded.
      - 14,059
      - 26,236
      - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-25
+     - rex_slice
+     - cf6489c (run K)
+     - signoff run --only slack,clocks,electrical on the route with 14,059 violations (PARTIAL: slack, clocks, electrical open)
+     - -28.0
+     - -780
+     - -0.6 (FF)
+     -
+     - 14,059
+     -
+     - Slice throughput: paced retirement and a match pool (run J)

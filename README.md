@@ -25,8 +25,9 @@ slice of 8c61c23 has been synthesized, placed and given its clock tree
 `runs/2026-12-24-slice-throughput.rst`, picture
 `runs/images/rex_slice_run_k.png`): its detailed route stopped at its
 150-minute budget with **14,059 violations** after the router's pass 3, so it
-is not a clean layout; its flow timing on those wires after threshold swaps
-is setup -32.7 ps, hold -3.4 ps. The top was not laid out on it, and sign-off
+is not a clean layout; on those wires, after threshold swaps, sign-off's
+slack check reads setup -28.0 ps and hold -0.6 ps (`--only
+slack,clocks,electrical`). The top was not laid out on it, and sign-off
 of both levels is to be run again on the new layout.
 
 The slice, at 56% utilization, routes clean, and with threshold swaps after
@@ -83,7 +84,7 @@ whose files made it.
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps | slice clock tree, df1e989 files; run J, 8c61c23 |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps | slice global route, df1e989 files; run K, cf6489c |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): **14,059 after pass 3**, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`) |
-| slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`) | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`) |
+| slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`). Run K (8c61c23, route with 14,059 violations): setup -28.0 ps at SS, 148 endpoints (`slice_id` into a spine lane clock gate); hold -0.6 ps at FF | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, `--only slack,clocks,electrical`, cf6489c |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
 | top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps. Run I: setup -306.9 ps (scan links with the scan enable free; `m_evt_ready` -133.2 ps), hold -29.1 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures); run I, 54ec562 |
@@ -124,6 +125,17 @@ SIGNOFF OPEN, with 24 checks passed and nothing failed outright. Every open item
 
 Before the threshold swaps the same route read -60.6 ps (86 endpoints) at
 sign-off (`runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`).
+
+Run K, the slice of 8c61c23 on a route that stopped with 14,059 violations,
+was judged with `signoff run signoff/rex_slice.toml --only
+slack,clocks,electrical --out build/signoff/rex_slice_k` (SIGNOFF PARTIAL;
+the other checks were not run on it):
+
+| check | run K (cf6489c) |
+|---|---|
+| slack | open: setup -28.0 ps func at SS (148 endpoints, 0.78 ns in all, `slice_id[1]` into the spine capture's lane 7 clock gate); hold -0.6 ps at FF in both modes (`spine_data[456]` into `in_data_q[456]`), SS and TT pass |
+| clocks | open: clock slew 76.7 ps at 74 pins of the literal lookup's group registers (TT, at most 60); port skew passes |
+| electrical | open: 92 pins over 0.32 ns at SS (47 TT, 48 FF), up to 0.40 ns |
 
 ## Top sign-off
 
