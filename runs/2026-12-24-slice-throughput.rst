@@ -237,11 +237,13 @@ same two passes (43,450 and 10,503 violations) and was clean after pass 8.
 The violations left are spread over the whole slice (no 20 um square holds
 more than 663), by layer M2 4,058, M3 2,264, M4 2,844, M5 2,334, M6 820 and
 1,708 on vias; by type 4,658 end-of-line keep-outs, 3,272 shorts, 3,141
-metal spacing, 1,574 cut spacing. That M4 and M5 now hold about a third of
-them, and that the two passes took 2.7 and 2.5 times as long as on run I, points at
-the lower M4 to M6 adjustment, which lets global route fill those layers
-closer to their capacity. It has not been checked by a route with the old
-adjustment.
+metal spacing, 1,574 cut spacing. The two passes took 2.7 and 2.5 times as long as on run
+I. Two causes are open and neither was checked: the lower M4 to M6
+adjustment, which lets global route fill those layers closer to their
+capacity (M4 and M5 hold about a third of the violations), or a slower
+machine, since the top's route started after it with unchanged settings
+took 1,783 s for its pass 0 (16,987 violations), against 751 s and 1,206 s
+in earlier records.
 
 Fill, extraction, threshold swaps and the final stage followed on that
 route, shorts included, so these figures are not of a clean layout:
@@ -281,12 +283,18 @@ check's slowest part), run beside the top's detailed route:
          slew/*/SS: 92 pins over, worst 0.4007 ns (at most 0.32)
 
 
+The top was placed, given its tree and globally routed on the new slice's
+tree-stage views (place 1,496 s, tree 2,721 s, global route 1,225 s, at 4
+threads): no overflow, setup -170.4 ps (``m_evt_ready`` into ``m_evt_data``,
+as on run I), TNS -6.57 ns, hold -19.9 ps. Its detailed route (12 threads)
+was in its second pass when the session stopped, and no top figure of it
+is in the README.
+
 Not done
 --------
 
-- No routed layout of the changed RTL, at either level; sign-off, flat
-  timing, latency, scan shift and the reset X check were not run on it.
-  The routed databases and figures of run I (slice RTL of 10de348) are the
-  last complete ones.
-- The top's floorplan takes its width from the slice's abstract, so the
-  wider slice widens the top; that was not laid out.
+- No clean routed layout of the changed RTL, at either level; full
+  sign-off, flat timing, latency, scan shift and the reset X check were not
+  run on it. The routed databases and figures of run I (slice RTL of
+  10de348) are the last complete ones.
+- The top on the wider slice reached global route only.

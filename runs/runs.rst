@@ -1175,3 +1175,14 @@ placed standard-cell area (design area), macros excluded.
      - 14,059
      -
      - Slice throughput: paced retirement and a match pool (run J)
+   * - 2026-12-25
+     - chemung_rex
+     - cf6489c (run K), slice tree-stage views of run J
+     - global route (4 threads), after repair
+     - -170.4
+     - -6,565
+     - -19.9
+     - 0
+     -
+     -
+     - Slice throughput: paced retirement and a match pool (run J)

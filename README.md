@@ -27,8 +27,9 @@ slice of 8c61c23 has been synthesized, placed and given its clock tree
 150-minute budget with **14,059 violations** after the router's pass 3, so it
 is not a clean layout; on those wires, after threshold swaps, sign-off's
 slack check reads setup -28.0 ps and hold -0.6 ps (`--only
-slack,clocks,electrical`). The top was not laid out on it, and sign-off
-of both levels is to be run again on the new layout.
+slack,clocks,electrical`). The top on it reached global route (no overflow,
+setup -170.4 ps on `m_evt_ready` as on run I, hold -19.9 ps), and sign-off
+of both levels is to be run again on a clean layout.
 
 The slice, at 56% utilization, routes clean, and with threshold swaps after
 routing its sign-off on the frozen RTL (SIGNOFF OPEN, 24 checks passed) is at
@@ -213,9 +214,10 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 - No clean routed layout of the slice RTL on main (8c61c23), and no top on
   it. Run K's detailed route stopped with 14,059 violations after pass 3
   (spread over the slice, a third of them on M4 and M5), its passes 2.5 to
-  2.7 times as slow as run I's; the lower M4 to M6 global-route adjustment
-  that cleared the overflow at window bank 1 is the likely cause, not yet
-  checked by a route with the old one. The route can be continued from its
+  2.7 times as slow as run I's. Neither possible cause was checked: the
+  lower M4 to M6 global-route adjustment that cleared the overflow at window
+  bank 1, or a slower machine (the top's route pass 0 after it, with
+  unchanged settings, took 1,783 s against 751 s and 1,206 s before). The route can be continued from its
   wires with `rex_slice_ROUTE_ROUNDS`. Sign-off at both levels, flat timing,
   latency, scan shift and the reset X check are to be run on a clean layout;
   every other layout figure in this file is of the slice RTL of 10de348.
