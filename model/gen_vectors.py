@@ -195,6 +195,9 @@ MATCH_SPAN = 40                         # bytes that each rule of match.rules co
 MATCH_PACKETS = 600
 SCAN_PACKETS = 32
 SCAN_LENGTH = 1500
+BURST_PACKETS = 160
+BURST_LENGTH = 512                      # eight beats, so 16 slots hold only 128 rows
+HALF_PACKETS = 2000
 
 
 def build_workload():
@@ -423,6 +426,35 @@ def build_repeat():
     # top sends as soon as the slice returns row credits
     for index in range(SCAN_PACKETS):
         builder.add(SCAN_LENGTH, slice_number, flags=FLAG_MARKER if index == 0 else 0)
+    return builder.run
+
+
+def build_scan_burst():
+    builder = Builder("scan_burst", ["main"])
+    slice_number = 0
+    for _ in range(BURST_PACKETS):
+        builder.add(BURST_LENGTH, slice_number)
+
+    # Second phase, once the block has drained: one packet that fills the
+    # whole window, its 256 beats on consecutive cycles
+    builder.add(LONGEST_PACKET, slice_number, flags=FLAG_MARKER)
+    return builder.run
+
+
+def build_match_half():
+    # A fragment of match.rules ends 40 to 80 bytes into each packet and then
+    # every 70 to 90 bytes, so every job matches and jobs cover just under
+    # half the payload.
+    builder = Builder("match_half", ["match"])
+    stream = builder.stream
+    for _ in range(HALF_PACKETS):
+        length = stream.between(64, 1518)
+        placed = []
+        end = stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
+        while end <= length:
+            placed.append((end - 4, stream.choice(MATCH_FRAGMENTS)))
+            end += stream.between(70, 90)
+        builder.add(length, placed=placed)
     return builder.run
 
 
@@ -669,6 +701,8 @@ BUILDERS = {
     "shared": build_shared,
     "backpressure": build_backpressure,
     "hold": build_hold,
+    "scan_burst": build_scan_burst,
+    "match_half": build_match_half,
 }
 
 
@@ -745,6 +779,25 @@ def check_sweeps(outcome, inverse, maps):
         raise AssertionError(f"{outcome.run.name}: too few sweep matches in some slice")
 
 
+def check_matches(outcome, first, low, high):
+    """Every fragment from packet first on gives one 40-byte match, and jobs cover low to high of the payload."""
+    run = outcome.run
+    indices = [literal_key(int.from_bytes(fragment, "big"))[0] for fragment in MATCH_FRAGMENTS]
+    if len(set(indices)) != len(MATCH_FRAGMENTS):
+        raise AssertionError("match fragments share a literal index")
+    covered = 0
+    length = 0
+    for index in range(first, len(run.packets)):
+        packet = run.packets[index]
+        jobs = outcome.results[index].jobs
+        if len(jobs) != len(packet.inserts) or any(not job.matched or job.work != MATCH_SPAN for job in jobs):
+            raise AssertionError(f"{run.name} packet {index} has a job that is not a 40-byte match")
+        covered += sum(job.work for job in jobs)
+        length += packet.length
+    if not low < covered / length < high:
+        raise AssertionError(f"{run.name} jobs cover {covered / length:.3f} of the payload")
+
+
 def check_outcome(outcome):
     run = outcome.run
     results = outcome.results
@@ -762,19 +815,7 @@ def check_outcome(outcome):
         second = run.marker()
         if second is None:
             raise AssertionError("workload: no marker at the second phase")
-        program = outcome.programs[0]
-        indices = [literal_key(int.from_bytes(fragment, "big"))[0] for fragment in MATCH_FRAGMENTS]
-        if len(set(indices)) != len(MATCH_FRAGMENTS):
-            raise AssertionError("match fragments share a literal index")
-        covered = 0
-        length = 0
-        for packet, result in zip(run.packets[second:], results[second:]):
-            if any(not job.matched or job.work != MATCH_SPAN for job in result.jobs):
-                raise AssertionError("workload second phase has a job that is not a 40-byte match")
-            covered += sum(job.work for job in result.jobs)
-            length += packet.length
-        if not 0.35 < covered / length < 0.5:
-            raise AssertionError(f"workload second phase jobs cover {covered / length:.3f} of the payload")
+        check_matches(outcome, second, 0.35, 0.5)
     if run.name == "hold":
         second = run.marker()
         if second is None:
@@ -806,6 +847,22 @@ def check_outcome(outcome):
             raise AssertionError("repeat: the second phase does not start at the marker")
         if any(result.slice != 0 or result.jobs for result in results[second:]):
             raise AssertionError("repeat second phase leaves slice 0 or has a job")
+    if run.name == "scan_burst":
+        second = run.marker()
+        if second != len(run.packets) - 1 or run.packets[second].length != LONGEST_PACKET:
+            raise AssertionError("scan_burst: the marker is not on a last packet that fills the window")
+        if any(packet.length != BURST_LENGTH for packet in run.packets[:second]):
+            raise AssertionError(f"scan_burst first phase has a packet of other than {BURST_LENGTH} bytes")
+        if any(packet.idle for packet in run.packets):
+            raise AssertionError("scan_burst has idle cycles")
+        if any(result.slice != 0 or result.jobs for result in results):
+            raise AssertionError("scan_burst leaves slice 0 or has a job")
+    if run.name == "match_half":
+        if run.marker() is not None or any(packet.idle for packet in run.packets):
+            raise AssertionError("match_half has a marker or idle cycles")
+        if {result.slice for result in results} != set(range(SLICES)):
+            raise AssertionError("match_half leaves a slice without packets")
+        check_matches(outcome, 0, 0.45, 0.5)
     if run.name == "burst":
         longest = max(job.work for result in results for job in result.jobs)
         if longest != 8128:

@@ -12,7 +12,7 @@ from model.tables import Tables
 CASES = gen_vectors.CASES
 RUNS = list(gen_vectors.BUILDERS)
 RESTARTING = {"reset_clk", "reset_pulse"}
-MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat"}
+MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat", "scan_burst"}
 
 
 @pytest.fixture(scope="module")
@@ -253,4 +253,55 @@ def test_self_check_catches_a_heavy_workload():
     for packet in run.packets:
         packet.inserts = [(0, b"POST /form HTTP/1.1\r\n")]
     with pytest.raises(AssertionError, match="cover half"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_scan_burst_shape(outcomes):
+    outcome = outcomes["scan_burst"]
+    packets = outcome.run.packets
+    second = outcome.run.marker()
+    assert second == gen_vectors.BURST_PACKETS == len(packets) - 1
+    assert all(packet.length == gen_vectors.BURST_LENGTH for packet in packets[:second])
+    assert packets[second].length == LONGEST_PACKET and packets[second].beats() == gen_vectors.WINDOW_ROWS
+    assert all(packet.idle == 0 and not packet.inserts for packet in packets)
+    assert all(result.slice == 0 and not result.jobs for result in outcome.results)
+    # sixteen slots of the first phase hold half the window at most
+    assert 16 * packets[0].beats() <= gen_vectors.WINDOW_ROWS // 2
+
+
+def test_match_half_shape(outcomes):
+    outcome = outcomes["match_half"]
+    packets = outcome.run.packets
+    assert len(packets) == gen_vectors.HALF_PACKETS and outcome.run.marker() is None
+    assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
+    assert {packet.tuser & 7 for packet in packets} == set(range(8))
+    for packet in packets:
+        ends = [offset + len(value) for offset, value in packet.inserts]
+        assert all(value in gen_vectors.MATCH_FRAGMENTS for _, value in packet.inserts)
+        assert not ends or 40 <= ends[0] <= 80
+        assert all(70 <= later - earlier <= 90 for earlier, later in zip(ends, ends[1:]))
+    work, payload_bytes = gen_vectors.work_summary(outcome)
+    assert 0.45 < sum(work) / sum(payload_bytes) < 0.5
+
+
+def test_self_check_catches_a_job_in_scan_burst():
+    run = gen_vectors.BUILDERS["scan_burst"]()
+    run.packets[40].inserts = [(100, b"exec ls;")]
+    with pytest.raises(AssertionError, match="has a job"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_short_match():
+    run = gen_vectors.BUILDERS["match_half"]()
+    packet = next(packet for packet in run.packets if packet.inserts)
+    packet.inserts[0] = (10, packet.inserts[0][1])
+    with pytest.raises(AssertionError, match="not a 40-byte match"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_sparse_matches():
+    run = gen_vectors.BUILDERS["match_half"]()
+    for packet in run.packets:
+        packet.inserts = packet.inserts[::2]
+    with pytest.raises(AssertionError, match="cover"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
