@@ -20,6 +20,8 @@ module chemung_rex_tb;
   localparam real FULL_RATE       = 44.5;
   localparam int  SCAN_SETTLE     = 12;     // packets that refill the window before the scan measurement
   localparam int  MATCH_SETTLE    = 180;    // packets that refill every window before the match measurement
+  localparam int  BURST_SETTLE    = 32;     // packets that refill the 16 slots twice before the burst measurement
+  localparam int  PIPELINE_EDGES  = 7;      // slice pipeline from the first beat to an event
 
   // PORTS
   logic         clk = 1'b0;
@@ -394,6 +396,7 @@ module chemung_rex_tb;
   int         packets_started;
   bit         run_allowed;
   longint     accept_cycle [PACKET_LIMIT];
+  longint     end_cycle    [PACKET_LIMIT];   // accept of the last beat
   longint     done_cycle   [PACKET_LIMIT];
   logic [2:0] packet_slice [PACKET_LIMIT];
 
@@ -482,6 +485,8 @@ module chemung_rex_tb;
         packets_started = p + 1;
         count_packets++;
       end
+      if (beat == beats - 1)
+        end_cycle[p] = cycle;
       if (keep_error(s_axis_tkeep, s_axis_tlast))
         count_keep_errors++;
       #(drive_ns);
@@ -1163,6 +1168,16 @@ module chemung_rex_tb;
     send_range(marker_index, packet_count);
   endtask
 
+  // The stop and drain return every row credit, so the 256 beats of the
+  // marker packet meet an idle slice.
+  task automatic run_scan_burst();
+    send_range(0, marker_index);
+    write_expect(REG_CONTROL, 32'd0, 4'hF, RESP_OKAY, "stop before the whole-window packet");
+    wait_drained("stop before the whole-window packet");
+    write_expect(REG_CONTROL, 32'd1, 4'hF, RESP_OKAY, "restart for the whole-window packet");
+    send_range(marker_index, packet_count);
+  endtask
+
   // ==========================================================================
   // END OF RUN
   // ==========================================================================
@@ -1242,7 +1257,8 @@ module chemung_rex_tb;
   endfunction
 
   task automatic finish_run();
-    real rate;
+    real    rate;
+    longint edges;
 
     while (out_packet < packet_count)
       @(posedge clk);
@@ -1278,6 +1294,28 @@ module chemung_rex_tb;
       $display("FIGURE scan_bytes_per_cycle %0.2f", rate);
       if (rate < SCAN_MIN_RATE)
         fail($sformatf("scan_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
+    end else if (test_name == "scan_burst") begin
+      rate = window_rate(BURST_SETTLE, marker_index - 1);
+      $display("FIGURE scan_burst_bytes_per_cycle %0.2f", rate);
+      if (rate < SCAN_MIN_RATE)
+        fail($sformatf("scan_burst_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
+      // The edge count holds only if every beat went at once.
+      if (end_cycle[marker_index] - accept_cycle[marker_index] != longint'(packet_beats(marker_index) - 1))
+        fail($sformatf("whole-window packet %0d took %0d edges from its first beat to its last", marker_index,
+                       end_cycle[marker_index] - accept_cycle[marker_index]));
+      edges = done_cycle[marker_index] - accept_cycle[marker_index];
+      $display("FIGURE scan_window_edges %0d", edges);
+      rate = 0.0;
+      if (edges > PIPELINE_EDGES)
+        rate = real'(packet_length(marker_index)) / real'(edges - PIPELINE_EDGES);
+      $display("FIGURE scan_window_bytes_per_cycle %0.2f", rate);
+      if (rate < SCAN_MIN_RATE)
+        fail($sformatf("scan_window_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
+    end else if (test_name == "match_half") begin
+      rate = window_rate(MATCH_SETTLE, packet_count - MATCH_SETTLE / 8);
+      $display("FIGURE match_half_bytes_per_cycle %0.2f", rate);
+      if (rate < FULL_RATE)
+        fail($sformatf("match_half_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
     end
 
     $display("FIGURE cycles %0d", cycle - reset_end_cycle);
@@ -1333,6 +1371,7 @@ module chemung_rex_tb;
     clear_counts();
     for (int p = 0; p < PACKET_LIMIT; p++) begin
       accept_cycle[p] = 0;
+      end_cycle[p]    = 0;
       done_cycle[p]   = 0;
       packet_slice[p] = '0;
     end
@@ -1357,7 +1396,8 @@ module chemung_rex_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     if (!(test_name inside {"workload", "reset_clk", "reset_axil", "reset_pulse", "order", "burst",
-                            "table_write", "keep", "repeat", "shared", "backpressure", "hold"}))
+                            "table_write", "keep", "repeat", "shared", "backpressure", "hold", "scan_burst",
+                            "match_half"}))
       fatal($sformatf("unknown test %s", test_name));
 
     // reset_clk leaves its first reset in test mode
@@ -1367,10 +1407,14 @@ module chemung_rex_tb;
     restart_checker(0);
     if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold"} && marker_index < 1)
       fatal($sformatf("test %s needs a marker packet after the first packet", test_name));
-    if (test_name == "workload")
+    if (test_name == "scan_burst" && (marker_index <= BURST_SETTLE + 1 || marker_index != packet_count - 1))
+      fatal($sformatf("test scan_burst needs the marker on its last packet, after more than %0d others", BURST_SETTLE + 1));
+    if (test_name == "match_half" && packet_count <= MATCH_SETTLE + MATCH_SETTLE / 8)
+      fatal($sformatf("test match_half has %0d packets, too few for a steady window", packet_count));
+    if (test_name inside {"workload", "scan_burst", "match_half"})
       for (int p = 0; p < packet_count; p++)
         if (packet_idle(p) != 0)
-          fatal($sformatf("workload packet %0d asks for %0d idle cycles, the run keeps tvalid high", p, packet_idle(p)));
+          fatal($sformatf("%s packet %0d asks for %0d idle cycles, the run keeps tvalid high", test_name, p, packet_idle(p)));
 
     // Reset both domains
     repeat (RESET_CYCLES / 2) @(posedge axil_clk);
@@ -1392,6 +1436,7 @@ module chemung_rex_tb;
       "table_write":  run_table_write();
       "backpressure": run_backpressure();
       "hold":         run_hold();
+      "scan_burst":   run_scan_burst();
       default:        send_range(0, packet_count);
     endcase
 
