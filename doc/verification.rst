@@ -87,6 +87,26 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
        without a job, dealt to the slices in turn; prints
        ``FIGURE hold_short_bytes_per_cycle``
      - S3
+   * - ``scan_burst``
+     - 160 random 512-byte packets without a job, all on slice 0, ``tvalid``
+       high throughout. Sixteen slots of eight rows hold only half the
+       window, so the top always holds row credits and a packet's beats go
+       to the slice on consecutive cycles once it has a packet credit; prints
+       ``FIGURE scan_burst_bytes_per_cycle`` once 32 packets have refilled
+       the slots twice. After a stop and drain, from the marker, one packet
+       of 16,383 random bytes whose 256 beats must be taken on consecutive
+       cycles; prints ``FIGURE scan_window_edges`` from its first beat to its
+       event and ``FIGURE scan_window_bytes_per_cycle``, its length over those
+       edges less the 7 of the slice pipeline. Each rate fails below 7.75
+     - throughput
+   * - ``match_half``
+     - 2,000 packets of 64 to 1,518 bytes over all slices, ``tvalid`` high
+       throughout, with the fragments of the 16 rules of the second phase of
+       ``workload`` 70 to 90 bytes apart, the first ending 40 to 80 bytes in,
+       so every job matches and jobs cover about 49% of the payload; prints
+       ``FIGURE match_half_bytes_per_cycle`` from packet 180 to 22 before the
+       end, and fails below 44.5
+     - throughput
 
 Every run also checks the counters, the SLVERR cases of the register map, that
 ``s_axis_tready`` and ``m_evt_valid`` stay low while the ``clk`` domain is in
@@ -178,8 +198,9 @@ unchanged. About 52 slots per slice are therefore needed behind a 750-byte job.
 Coverage
 --------
 
-The sign-off coverage check runs the twelve runs on each level, and CI runs it
-at both levels. The figures are for the RTL of commit 15bdb84.
+The sign-off coverage check runs every run of the bench on each level, and CI
+runs it at both levels. The figures are for the RTL of commit 15bdb84 and the
+twelve runs the bench had then.
 
 .. list-table::
    :header-rows: 1
