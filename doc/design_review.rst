@@ -24,10 +24,12 @@ are named by their ``+test=`` argument.
      - serious
      - The reporter sends in packet arrival order. Jobs dispatch in packet
        order, so an older packet's jobs are always dispatched first. Each slot
-       holds its latest match and queues older ones in a shared pool of 32,
+       holds its latest match and queues older ones in a shared pool of 64,
        whose last entry is kept for the head, so the head's matches always
-       drain and engines wait only on a full pool.
-     - ``order``, ``hold``, ``workload`` second phase
+       drain. A finished match waits in its engine's result register while
+       the engine runs its next job, so engines wait only while the pool is
+       full and their registers are taken.
+     - ``order``, ``hold``, ``workload`` second phase, ``match_half``
    * - R2
      - A burst fills the window, the prefilter reaches row 10, rows 0 to 9
        retire and are overwritten, then a flag at row 9 resolves to a rule whose

@@ -164,9 +164,9 @@ stages, the last of them inside each slice, so they enter reset at most three
 edges after the top and leave it three edges after the top's logic. The stretch (32) exceeds the slice reset pipeline
 (3) plus the longest credit return (3) and event return (4), so every credit and
 event that a slice sends before it enters reset reaches the top while the top is
-still in reset and is dropped. A slice grants credits only by returning them, and
-the top starts with all credits in hand, so no beat reaches a slice that is still
-in reset.
+still in reset and is dropped. A slice returns credits only for beats that it
+has taken, and the top starts with its credits in hand, so no beat reaches a
+slice that is still in reset.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -227,12 +227,13 @@ zero-length packet. A packet takes at most 256 beats, the whole window. Its
 length stays within 16,383. The beats after it up to ``tlast`` are accepted and
 dropped, and KEEP_ERRORS still counts them as it counts any other beat.
 
-Ingress keeps a row credit count (256 at reset) and a packet credit count (16 at
+Ingress keeps a row credit count (16 at reset) and a packet credit count (16 at
 reset) for each slice. The first beat of a packet leaves ingress only when its
 slice has a packet credit and a row credit; every later beat needs a row credit.
-A beat that waits for a credit holds back the ones behind it. A credit returns
-only when the slice has finished with what it stands for: a row when it
-retires, a slot when the packet's last event has left the slice.
+A beat that waits for a credit holds back the ones behind it. A packet credit
+returns when the packet's last event has left the slice. The slice keeps the
+other 240 rows of its window and returns row credits as described under
+Window.
 
 CONTROL.RUN = 0 stops ingress at the next packet boundary: the packet under way
 is finished, and ``s_axis_tready`` then stays low until RUN is set.
@@ -353,10 +354,11 @@ drained when all of these have held for 16 consecutive cycles:
 * every row credit and packet credit of every slice is back at ingress;
 * the collector FIFOs, the skid and the output register are empty.
 
-A beat keeps its row credit until its row retires, and a slot its packet credit
-until its last event has left the slice, so credits cannot return before the
-slice is idle. The 16 cycles cover an event that is still on the spine when its
-packet credit arrives.
+A slot keeps its packet credit until its last event has left the slice, so with
+every packet credit back no packet is left in a slice, and its prefilter,
+scheduler and engines are idle. Rows of finished packets may still be retiring,
+which reads no table. The 16 cycles cover an event that is still on the spine
+when its packet credit arrives.
 
 Slice
 -----
@@ -381,10 +383,14 @@ byte (4 bits). Byte ``o`` of a packet whose first row is ``r`` lies at position
 then the prefilter, then the engines in round-robin order. A read returns one
 16-byte word.
 
-Rows retire in order at up to one row every other cycle, and each retired row
-returns a row credit. A row write takes all four banks for its cycle, so
-refilled rows arriving every cycle would leave the prefilter no fetch. With
-retirement paced, a slice that waits for row credits receives its beats no
+Rows retire in order, up to one a cycle, into a count of free rows. The slice
+returns a free row to the top as a row credit at most every other cycle, and
+only while fewer than 16 credits are out (held by the top or in flight, either
+way). A row write takes all four banks for its cycle, so beats on consecutive
+cycles stop the prefilter's fetch. A run of such beats uses the 16 credits out
+at its start and those that return during it, 27 beats at most in the bench
+runs. The prefilter's queue of 8 words holds 16 cycles of scan, so only a
+longer run delays the scan, by the difference. After a run, beats come no
 closer than every other cycle, and the prefilter fetches between them. The
 retire point is the lowest of:
 
@@ -460,9 +466,10 @@ Scheduler
 Hits become jobs in a FIFO of 16 jobs, in the order that the prefilter finds
 them, which is packet order and anchor order within a packet. The window start
 of a job is ``max(anchor - reverse span + 1, 0)`` within its packet. The head
-job goes to the lowest free engine, one a cycle. Hits are not merged: two hits
-of one rule have different anchors and can give different matches, so merging
-them could drop an event. When the job FIFO is full, the prefilter waits.
+job goes to the lowest free engine, one a cycle. An engine is free in the cycle
+in which its job ends, so the next job starts at the following edge. Hits are
+not merged: two hits of one rule have different anchors and can give different
+matches, so merging them could drop an event. When the job FIFO is full, the prefilter waits.
 
 Jobs are dispatched in packet order, so every job of an older packet has been
 dispatched before any job of a younger one, and a result held for a younger
@@ -513,14 +520,18 @@ Reporter and events
 A slot is complete when its packet is closed, the prefilter has scanned it to
 its end, every hit has become a job and every job has returned its result. The
 oldest open slot is the head. The reporter keeps one held match for each slot
-(its latest) and a pool of 32 queued matches shared by all slots, kept as one
-list a slot in arrival order:
+(its latest) and a pool of 64 queued matches shared by all slots, kept as one
+list a slot in arrival order. A finished match waits in its engine's result
+register, and the engine runs its next job meanwhile. The reporter takes one
+match a cycle from the result registers:
 
-* a match for a slot with no held match is held, and the engine is free at once;
+* a match for a slot with no held match is held;
 * a match for a slot with a held match moves the held one to the end of that
   slot's list and holds the new one; the head needs one free entry, any other
   slot two, so the last entry is kept for the head;
-* without that room the match stays in its engine, which takes no new job;
+* without that room the match stays in the result register, and an engine
+  whose next match is ready while its register is still full waits and takes
+  no new job;
 * the head's queued matches are sent in order, one a cycle, with ``last`` = 0;
 * when the head completes with nothing queued, the reporter sends the held
   match with ``last`` = 1, or a no-match record if nothing was held, frees the
@@ -590,11 +601,19 @@ Throughput
 ----------
 
 Each slice scans 8 bytes a cycle, so eight slices scan 64, against 44.5 for
-400 Gb/s at 1.125 GHz. Four engines confirm 4 bytes a cycle, so full rate holds
-while jobs cover half the payload or less. Engines wait for packet order only
-while the reporter's pool of 32 queued matches is full. A payload that is one repeated fragment costs one literal read a
-cycle group; if that fragment is a rule's literal, every offset is a job, jobs
-cover the whole payload and the rate falls to the engines' rate.
+400 Gb/s at 1.125 GHz. Four engines confirm up to 4 bytes a cycle. A job of
+``n`` bytes holds its engine for ``n + 5`` cycles (fetch and pipeline fill), so
+40-byte jobs confirm 3.6 bytes a cycle, against 2.8 that full rate needs at half
+coverage on an even load. Full rate therefore holds while jobs cover half the
+payload or less. Engines wait for packet order only while the reporter's pool
+of 64 queued matches is full and their result registers are taken. Once a run
+of beats has used the row credits out at its start, the rest of a long packet
+reaches its slice no faster than a beat every other cycle, and ingress waits
+with it.
+
+A payload that is one repeated fragment costs one literal read a cycle group;
+if that fragment is a rule's literal, every offset is a job, jobs cover the
+whole payload and the rate falls to the engines' rate.
 
 Derived sizes
 -------------

@@ -90,14 +90,16 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
    * - ``scan_burst``
      - 160 random 512-byte packets without a job, all on slice 0, ``tvalid``
        high throughout. Sixteen slots of eight rows hold only half the
-       window, so the top always holds row credits and a packet's beats go
-       to the slice on consecutive cycles once it has a packet credit; prints
+       window, so row credits are always free and a packet's beats go to the
+       slice as soon as it has a packet credit; prints
        ``FIGURE scan_burst_bytes_per_cycle`` once 32 packets have refilled
-       the slots twice. After a stop and drain, from the marker, one packet
-       of 16,383 random bytes whose 256 beats must be taken on consecutive
-       cycles; prints ``FIGURE scan_window_edges`` from its first beat to its
-       event and ``FIGURE scan_window_bytes_per_cycle``, its length over those
-       edges less the 7 of the slice pipeline. Each rate fails below 7.75
+       the slots twice. After a stop and drain, which brings every credit
+       back to the top, one packet of 16,383 random bytes from the marker,
+       sent at the first credit; prints ``FIGURE scan_window_beat_edges``
+       from its first beat to its last at the port, ``FIGURE
+       scan_window_edges`` from its first beat to its event and ``FIGURE
+       scan_window_bytes_per_cycle``, its length over those edges less the 7
+       of the slice pipeline. Each rate fails below 7.75
      - throughput
    * - ``match_half``
      - 2,000 packets of 64 to 1,518 bytes over all slices, ``tvalid`` high

@@ -139,16 +139,50 @@ module dfa_engine (
     flush = to_done || to_idle || restart_fwd;
   end
 
+  // RESULT REGISTER
+  // A match leaves the job for the result register, so the engine takes its
+  // next job while the reporter has yet to accept the match. The engine
+  // waits in ST_DONE only while the register still holds an earlier match.
+  logic        result_valid_q;
+  logic        result_free;
+  logic        result_load;
+  logic        finish;
+  logic [13:0] result_start;
+  logic [13:0] result_end;
+
+  assign result_free  = !result_valid_q || res_ack;
+  assign result_load  = result_free && (to_done || (state_q == ST_DONE));
+  assign finish       = (state_q == ST_RUN) && (to_idle || (to_done && result_free));
+  assign result_start = (state_q == ST_DONE || t4_fwd_q) ? match_start_q : t4_off_q;
+  assign result_end   = (state_q == ST_DONE) ? match_end_q : (t4_fwd_q ? t4_off_q : anchor_q);
+
+  // A job may start in the cycle that the last one finishes. The flush of
+  // that cycle clears only stages that the new job has not reached.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= ST_IDLE;
     end else if (state_q == ST_IDLE) begin
       if (start) state_q <= ST_RUN;
     end else if (state_q == ST_RUN) begin
-      if (to_done)      state_q <= ST_DONE;
-      else if (to_idle) state_q <= ST_IDLE;
-    end else if (res_ack) begin
+      if (to_done && !result_free) state_q <= ST_DONE;
+      else if (finish && !start)   state_q <= ST_IDLE;
+    end else if (result_free) begin
       state_q <= ST_IDLE;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)           result_valid_q <= 1'b0;
+    else if (result_load) result_valid_q <= 1'b1;
+    else if (res_ack)     result_valid_q <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (result_load) begin
+      res_slot  <= slot_q;
+      res_rule  <= rule_q;
+      res_start <= result_start;
+      res_end   <= result_end;
     end
   end
 
@@ -501,15 +535,11 @@ module dfa_engine (
   end
 
   // STATUS AND RESULT
-  assign idle      = (state_q == ST_IDLE);
+  assign idle      = (state_q == ST_IDLE) || finish;
   assign busy      = (state_q != ST_IDLE);
   assign busy_slot = slot_q;
   assign busy_row  = low_row_q;
 
-  assign res_valid = (state_q == ST_DONE);
-  assign res_slot  = slot_q;
-  assign res_rule  = rule_q;
-  assign res_start = match_start_q;
-  assign res_end   = match_end_q;
+  assign res_valid = result_valid_q;
 
 endmodule

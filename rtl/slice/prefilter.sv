@@ -34,21 +34,25 @@ module prefilter (
 );
 
   // WORD QUEUE
-  // Four entries in scan order, enough to ride out a fetch that loses its
-  // bank to a row write. An entry is a window word with its packet
-  // position, or a marker that ends a packet whose last byte was fetched
-  // before the packet closed.
-  logic [2:0]         q_count_q;
-  logic [1:0]         q_wr_q;
-  logic [1:0]         q_rd_q;
-  logic [3:0][127:0]  q_data;
-  logic [3:0][3:0]    q_slot_q;
-  logic [3:0][7:0]    q_base_q;
-  logic [3:0][9:0]    q_word_q;
-  logic [3:0][4:0]    q_bytes_q;
-  logic [3:0]         q_last_q;
-  logic [3:0]         q_mark_q;
-  logic [3:0][7:0]    q_hold_q;
+  // Eight entries in scan order, 16 cycles of scan. A run of row writes on
+  // consecutive cycles holds every bank, and the top's 16 row credits allow
+  // runs of 16 writes and a few more. An entry is a window word with its
+  // packet position, or a marker that ends a packet whose last byte was
+  // fetched before the packet closed.
+  localparam int QUEUE = 8;
+  localparam int QW    = $clog2(QUEUE);
+
+  logic [QW:0]              q_count_q;
+  logic [QW-1:0]            q_wr_q;
+  logic [QW-1:0]            q_rd_q;
+  logic [QUEUE-1:0][127:0]  q_data;
+  logic [QUEUE-1:0][3:0]    q_slot_q;
+  logic [QUEUE-1:0][7:0]    q_base_q;
+  logic [QUEUE-1:0][9:0]    q_word_q;
+  logic [QUEUE-1:0][4:0]    q_bytes_q;
+  logic [QUEUE-1:0]         q_last_q;
+  logic [QUEUE-1:0]         q_mark_q;
+  logic [QUEUE-1:0][7:0]    q_hold_q;
 
   logic               q_pop;
   logic               q_arrive;
@@ -83,7 +87,7 @@ module prefilter (
   logic [14:0]  rq_first;
   logic [14:0]  rq_rest;
   logic         rq_avail;
-  logic [2:0]   in_use;
+  logic [QW:0]  in_use;
   logic         rq_load;
   logic         rq_next_slot;
   logic         rq_final;
@@ -108,12 +112,12 @@ module prefilter (
   assign rq_hold_rows = (rq_first > {3'b000, longest_span}) ?
                         8'((rq_first - {3'b000, longest_span}) >> 6) : 8'd0;
 
-  assign in_use  = q_count_q + 3'(inflight_q) + 3'(req_valid_q);
+  assign in_use  = q_count_q + (QW+1)'(inflight_q) + (QW+1)'(req_valid_q);
 
   assign rq_load = rq_open_q && rq_fresh_q && rq_avail &&
-                   (!req_valid_q || win_grant) && (in_use < 3'd4);
+                   (!req_valid_q || win_grant) && (in_use < (QW+1)'(QUEUE));
   assign q_mark  = rq_open_q && rq_fresh_q && !rq_avail && rq_closed_q &&
-                   !req_valid_q && !inflight_q && (q_count_q != 3'd4);
+                   !req_valid_q && !inflight_q && (q_count_q != (QW+1)'(QUEUE));
   assign rq_next_slot = (rq_load && rq_final) || q_mark;
 
   always_ff @(posedge clk) begin
@@ -170,13 +174,13 @@ module prefilter (
   // QUEUE WRITE
   assign q_arrive = inflight_q;
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < QUEUE; i++) begin : g_entry
     logic         entry_clk;
     logic [127:0] data_q;
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (q_arrive && (q_wr_q == 2'(i))),
+      .enable    (q_arrive && (q_wr_q == QW'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -210,9 +214,9 @@ module prefilter (
       q_wr_q    <= '0;
       q_rd_q    <= '0;
     end else begin
-      if (q_arrive || q_mark) q_wr_q <= q_wr_q + 2'd1;
-      if (q_pop)              q_rd_q <= q_rd_q + 2'd1;
-      q_count_q <= q_count_q + 3'(q_arrive || q_mark) - 3'(q_pop);
+      if (q_arrive || q_mark) q_wr_q <= q_wr_q + QW'(1);
+      if (q_pop)              q_rd_q <= q_rd_q + QW'(1);
+      q_count_q <= q_count_q + (QW+1)'(q_arrive || q_mark) - (QW+1)'(q_pop);
     end
   end
 
@@ -233,7 +237,7 @@ module prefilter (
 
   assign head_is_mark = q_mark_q[q_rd_q];
   assign head_bytes   = q_bytes_q[q_rd_q];
-  assign consume      = (q_count_q != 3'd0) && !stall;
+  assign consume      = (q_count_q != '0) && !stall;
   assign word_done    = head_is_mark || half_q || (head_bytes <= 5'd8);
   assign q_pop        = consume && word_done;
 

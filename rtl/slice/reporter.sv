@@ -41,7 +41,7 @@ module reporter #(
   // QUEUED MATCHES
   // Older matches of a slot wait in a shared pool, one linked list a slot,
   // while the slot's latest match stays held for the last flag.
-  localparam int POOL = 32;
+  localparam int POOL = 64;
   localparam int PW   = $clog2(POOL);
 
   logic [POOL-1:0]          pool_valid_q;
@@ -81,6 +81,7 @@ module reporter #(
       eng_head_busy_q <= 1'b0;
       for (int e = 0; e < ENGINES; e++) begin
         if (eng_busy[e] && (eng_slot[e] == head_slot)) eng_head_busy_q <= 1'b1;
+        if (res_valid[e] && !res_ack[e] && (res_slot[e] == head_slot)) eng_head_busy_q <= 1'b1;
       end
     end
   end

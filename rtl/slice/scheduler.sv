@@ -199,20 +199,41 @@ module scheduler #(
     if (out_valid_q && (job_low_row == retire_q)) job_block = 1'b1;
   end
 
-  // A row retires at most every other cycle. Each retired row comes back
-  // as a beat, and a beat every cycle would hold all four banks and starve
-  // the prefilter's fetch, so the cycle between two writes is left to it.
-  assign retire = (live_q != 9'd0) && !job_block && !pf_block && !credit_row;
+  assign retire = (live_q != 9'd0) && !job_block && !pf_block;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_q   <= '0;
-      live_q     <= '0;
-      credit_row <= 1'b0;
+      retire_q <= '0;
+      live_q   <= '0;
     end else begin
-      retire_q   <= retire_q + 8'(retire);
-      live_q     <= live_q + 9'(wr_valid) - 9'(retire);
-      credit_row <= retire;
+      retire_q <= retire_q + 8'(retire);
+      live_q   <= live_q + 9'(wr_valid) - 9'(retire);
+    end
+  end
+
+  // ROW CREDITS
+  // The top holds at most 16 row credits, and the slice keeps the other
+  // free rows and returns them at most every other cycle. A row write takes
+  // all four banks, so beats on consecutive cycles stop the prefilter's
+  // fetch, and a long packet then comes no faster than every other cycle.
+  // Outstanding credits count those in flight either way.
+  localparam int ROW_CREDITS = 16;
+
+  logic [8:0] free_q;
+  logic [4:0] outstanding_q;
+  logic       give;
+
+  assign give = (free_q != 9'd0) && (outstanding_q != 5'(ROW_CREDITS)) && !credit_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q        <= 9'(256 - ROW_CREDITS);
+      outstanding_q <= 5'(ROW_CREDITS);
+      credit_row    <= 1'b0;
+    end else begin
+      free_q        <= free_q + 9'(retire) - 9'(give);
+      outstanding_q <= outstanding_q + 5'(give) - 5'(wr_valid);
+      credit_row    <= give;
     end
   end
 

@@ -32,7 +32,7 @@ module rex_ingress (
   output logic                 credits_home
 );
 
-  localparam logic [8:0] ROW_CREDITS    = 9'd256;
+  localparam logic [8:0] ROW_CREDITS    = 9'd16;    // the slice keeps its other free rows
   localparam logic [4:0] PACKET_CREDITS = 5'd16;
 
   // INPUT REGISTER
