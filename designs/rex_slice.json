@@ -13,8 +13,7 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": ["+test=workload", "+test=reset_clk", "+test=reset_axil", "+test=reset_pulse", "+test=order", "+test=burst",
-                 "+test=table_write", "+test=keep", "+test=repeat", "+test=shared", "+test=backpressure", "+test=hold",
-                 "+test=scan_burst", "+test=match_half"]
+                 "+test=table_write", "+test=keep", "+test=repeat", "+test=shared", "+test=backpressure", "+test=hold"]
   },
   "spec": "doc/spec.rst",
   "model": "model/sim.py",

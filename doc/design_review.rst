@@ -29,7 +29,7 @@ are named by their ``+test=`` argument.
        drain. A finished match waits in its engine's result register while
        the engine runs its next job, so engines wait only while the pool is
        full and their registers are taken.
-     - ``order``, ``hold``, ``workload`` second phase, ``match_half``
+     - ``order``, ``hold``, ``workload`` second phase
    * - R2
      - A burst fills the window, the prefilter reaches row 10, rows 0 to 9
        retire and are overwritten, then a flag at row 9 resolves to a rule whose

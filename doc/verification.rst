@@ -25,11 +25,13 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - 64 to 1,518-byte packets over all slices, rule literals placed so that
        jobs cover under half the payload, ``tvalid`` high throughout; prints
        ``FIGURE payload_bytes_per_cycle`` over the packets from 20% to 80% of
-       the first phase. A second phase of 600 packets, from the marker, puts
-       the fragments of 16 rules that each confirm exactly 40 bytes 80 to 120
-       bytes apart, so every job matches and jobs cover about 40% of the
-       payload; prints ``FIGURE match_bytes_per_cycle`` once 180 packets have
-       refilled every window, and fails below 44.5
+       the first phase. A second phase of 2,000 packets, from the marker,
+       puts the fragments of 16 rules that each confirm exactly 40 bytes 70
+       to 90 bytes apart, the first ending 40 to 80 bytes in, so every job
+       matches and jobs cover about 49% of the payload; prints
+       ``FIGURE match_bytes_per_cycle`` from 180 packets after the marker,
+       once every window has refilled, to 22 before the end, and fails below
+       44.5
      - throughput, R10
    * - ``reset_clk``
      - the first reset in test mode, where the AXI4-Lite side must be ready
@@ -65,11 +67,21 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - R6
    * - ``repeat``
      - a long payload of one byte whose fragment passes the filter and misses
-       the literal table; fails below 6 bytes a cycle for that slice. A second
-       phase of 32 random 1,500-byte packets, from the marker, all on the same
-       slice, whose beats the top sends at the first row credit; prints
-       ``FIGURE scan_bytes_per_cycle`` once 12 packets have refilled the
-       window, and fails below 7.75 (8 bytes a cycle less the spread of the
+       the literal table; fails below 6 bytes a cycle for that slice. From the
+       marker, three more phases of random packets without a job, all on
+       slice 0. First 32 packets of 1,500 bytes, whose beats the top sends at
+       the first row credit; prints ``FIGURE scan_bytes_per_cycle`` once 12 of
+       them have refilled the window, up to the last of them. Then 160 packets
+       of 512 bytes, whose 16 slots of eight rows hold only half the window, so
+       a packet's beats go to the slice as soon as it has a packet credit;
+       prints ``FIGURE scan_burst_bytes_per_cycle`` once 32 of them have
+       refilled the slots twice. After a stop and drain, which brings every
+       credit back to the top, one packet of 16,383 bytes sent at the first
+       credit; prints ``FIGURE scan_window_beat_edges`` from its first beat to
+       its last at the port, ``FIGURE scan_window_edges`` from its first beat
+       to its event and ``FIGURE scan_window_bytes_per_cycle``, its length over
+       those edges less the 7 of the slice pipeline. Each of the three scan
+       rates fails below 7.75 (8 bytes a cycle less the spread of the
        measurement)
      - R11, throughput
    * - ``shared``
@@ -87,28 +99,6 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
        without a job, dealt to the slices in turn; prints
        ``FIGURE hold_short_bytes_per_cycle``
      - S3
-   * - ``scan_burst``
-     - 160 random 512-byte packets without a job, all on slice 0, ``tvalid``
-       high throughout. Sixteen slots of eight rows hold only half the
-       window, so row credits are always free and a packet's beats go to the
-       slice as soon as it has a packet credit; prints
-       ``FIGURE scan_burst_bytes_per_cycle`` once 32 packets have refilled
-       the slots twice. After a stop and drain, which brings every credit
-       back to the top, one packet of 16,383 random bytes from the marker,
-       sent at the first credit; prints ``FIGURE scan_window_beat_edges``
-       from its first beat to its last at the port, ``FIGURE
-       scan_window_edges`` from its first beat to its event and ``FIGURE
-       scan_window_bytes_per_cycle``, its length over those edges less the 7
-       of the slice pipeline. Each rate fails below 7.75
-     - throughput
-   * - ``match_half``
-     - 2,000 packets of 64 to 1,518 bytes over all slices, ``tvalid`` high
-       throughout, with the fragments of the 16 rules of the second phase of
-       ``workload`` 70 to 90 bytes apart, the first ending 40 to 80 bytes in,
-       so every job matches and jobs cover about 49% of the payload; prints
-       ``FIGURE match_half_bytes_per_cycle`` from packet 180 to 22 before the
-       end, and fails below 44.5
-     - throughput
 
 Every run also checks the counters, the SLVERR cases of the register map, that
 ``s_axis_tready`` and ``m_evt_valid`` stay low while the ``clk`` domain is in

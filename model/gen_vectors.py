@@ -192,12 +192,11 @@ class Builder:
 MATCH_FRAGMENTS = [b"Q00Z", b"Q01Z", b"Q02Z", b"Q03Z", b"Q04Z", b"Q05Z", b"Q06Z", b"Q07Z",
                    b"Q08Z", b"Q09Z", b"Q28Z", b"Q29Z", b"Q48Z", b"Q49Z", b"Q68Z", b"Q69Z"]
 MATCH_SPAN = 40                         # bytes that each rule of match.rules confirms
-MATCH_PACKETS = 600
+MATCH_PACKETS = 2000
 SCAN_PACKETS = 32
 SCAN_LENGTH = 1500
 BURST_PACKETS = 160
 BURST_LENGTH = 512                      # eight beats, so 16 slots hold only 128 rows
-HALF_PACKETS = 2000
 
 
 def build_workload():
@@ -231,15 +230,15 @@ def build_workload():
         builder.add(length, placed=placed, scattered=pieces)
 
     # Second phase: every job matches. A fragment of match.rules ends 40 to
-    # 80 bytes into each packet and then every 80 to 120 bytes, so jobs
-    # cover about 40% of the payload, and a long packet has a dozen matches.
+    # 80 bytes into each packet and then every 70 to 90 bytes, so jobs cover
+    # just under half the payload, and a long packet has about 18 matches.
     for index in range(MATCH_PACKETS):
         length = stream.between(64, 1518)
         placed = []
         end = stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
         while end <= length:
             placed.append((end - 4, stream.choice(MATCH_FRAGMENTS)))
-            end += stream.between(80, 120)
+            end += stream.between(70, 90)
         builder.add(length, placed=placed, flags=FLAG_MARKER if index == 0 else 0)
     return builder.run
 
@@ -426,35 +425,14 @@ def build_repeat():
     # top sends as soon as the slice returns row credits
     for index in range(SCAN_PACKETS):
         builder.add(SCAN_LENGTH, slice_number, flags=FLAG_MARKER if index == 0 else 0)
-    return builder.run
 
-
-def build_scan_burst():
-    builder = Builder("scan_burst", ["main"])
-    slice_number = 0
+    # Third phase: eight-beat packets on the same slice
     for _ in range(BURST_PACKETS):
         builder.add(BURST_LENGTH, slice_number)
 
-    # Second phase, once the block has drained: one packet that fills the
-    # whole window, its 256 beats on consecutive cycles
-    builder.add(LONGEST_PACKET, slice_number, flags=FLAG_MARKER)
-    return builder.run
-
-
-def build_match_half():
-    # A fragment of match.rules ends 40 to 80 bytes into each packet and then
-    # every 70 to 90 bytes, so every job matches and jobs cover just under
-    # half the payload.
-    builder = Builder("match_half", ["match"])
-    stream = builder.stream
-    for _ in range(HALF_PACKETS):
-        length = stream.between(64, 1518)
-        placed = []
-        end = stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
-        while end <= length:
-            placed.append((end - 4, stream.choice(MATCH_FRAGMENTS)))
-            end += stream.between(70, 90)
-        builder.add(length, placed=placed)
+    # Fourth phase, once the block has drained: one packet that fills the
+    # whole window
+    builder.add(LONGEST_PACKET, slice_number)
     return builder.run
 
 
@@ -701,8 +679,6 @@ BUILDERS = {
     "shared": build_shared,
     "backpressure": build_backpressure,
     "hold": build_hold,
-    "scan_burst": build_scan_burst,
-    "match_half": build_match_half,
 }
 
 
@@ -747,11 +723,11 @@ def evaluate(run, slice_table=DEFAULT_SLICE_TABLE):
     return Outcome(run, files, results, programs)
 
 
-def work_summary(outcome):
-    """Engine bytes (both phases of every job) against payload bytes, per slice and in total."""
+def work_summary(outcome, last=None):
+    """Engine bytes (both phases of every job) against payload bytes, per slice, of the packets before last."""
     work = [0] * SLICES
     payload_bytes = [0] * SLICES
-    for result in outcome.results:
+    for result in outcome.results[:last]:
         work[result.slice] += result.work
         payload_bytes[result.slice] += result.length
     return work, payload_bytes
@@ -804,18 +780,20 @@ def check_outcome(outcome):
     if run.name in ("reset_clk", "reset_axil", "reset_pulse", "table_write") and run.marker() is None:
         raise AssertionError(f"{run.name}: no marker packet")
     if run.name == "workload":
-        work, payload_bytes = work_summary(outcome)
-        for slice_number in range(SLICES):
-            if not payload_bytes[slice_number]:
-                raise AssertionError("workload leaves a slice without packets")
-            if 2 * work[slice_number] >= payload_bytes[slice_number]:
-                raise AssertionError(f"workload jobs cover half of slice {slice_number}")
-        if any(packet.idle for packet in run.packets):
-            raise AssertionError("workload has idle cycles")
         second = run.marker()
         if second is None:
             raise AssertionError("workload: no marker at the second phase")
-        check_matches(outcome, second, 0.35, 0.5)
+        work, payload_bytes = work_summary(outcome, second)
+        for slice_number in range(SLICES):
+            if not payload_bytes[slice_number]:
+                raise AssertionError("workload first phase leaves a slice without packets")
+            if 2 * work[slice_number] >= payload_bytes[slice_number]:
+                raise AssertionError(f"workload first phase jobs cover half of slice {slice_number}")
+        if any(packet.idle for packet in run.packets):
+            raise AssertionError("workload has idle cycles")
+        if {result.slice for result in results[second:]} != set(range(SLICES)):
+            raise AssertionError("workload second phase leaves a slice without packets")
+        check_matches(outcome, second, 0.45, 0.5)
     if run.name == "hold":
         second = run.marker()
         if second is None:
@@ -843,26 +821,16 @@ def check_outcome(outcome):
         if outcome.programs[0].literal[literal_key(fragment)[0]] is not None:
             raise AssertionError("repeated fragment's literal index is not empty")
         second = run.marker()
-        if second is None or len(run.packets) - second != SCAN_PACKETS:
-            raise AssertionError("repeat: the second phase does not start at the marker")
-        if any(result.slice != 0 or result.jobs for result in results[second:]):
-            raise AssertionError("repeat second phase leaves slice 0 or has a job")
-    if run.name == "scan_burst":
-        second = run.marker()
-        if second != len(run.packets) - 1 or run.packets[second].length != LONGEST_PACKET:
-            raise AssertionError("scan_burst: the marker is not on a last packet that fills the window")
-        if any(packet.length != BURST_LENGTH for packet in run.packets[:second]):
-            raise AssertionError(f"scan_burst first phase has a packet of other than {BURST_LENGTH} bytes")
+        if second is None:
+            raise AssertionError("repeat: no marker at the second phase")
+        lengths = [packet.length for packet in run.packets[second:]]
+        if lengths != [SCAN_LENGTH] * SCAN_PACKETS + [BURST_LENGTH] * BURST_PACKETS + [LONGEST_PACKET]:
+            raise AssertionError(f"repeat: the packets from the marker are not {SCAN_PACKETS} of {SCAN_LENGTH} bytes, "
+                                 f"{BURST_PACKETS} of {BURST_LENGTH} and one that fills the window")
         if any(packet.idle for packet in run.packets):
-            raise AssertionError("scan_burst has idle cycles")
-        if any(result.slice != 0 or result.jobs for result in results):
-            raise AssertionError("scan_burst leaves slice 0 or has a job")
-    if run.name == "match_half":
-        if run.marker() is not None or any(packet.idle for packet in run.packets):
-            raise AssertionError("match_half has a marker or idle cycles")
-        if {result.slice for result in results} != set(range(SLICES)):
-            raise AssertionError("match_half leaves a slice without packets")
-        check_matches(outcome, 0, 0.45, 0.5)
+            raise AssertionError("repeat has idle cycles")
+        if any(result.slice != 0 or result.jobs for result in results[second:]):
+            raise AssertionError("repeat: a packet from the marker on leaves slice 0 or has a job")
     if run.name == "burst":
         longest = max(job.work for result in results for job in result.jobs)
         if longest != 8128:

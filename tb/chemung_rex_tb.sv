@@ -18,6 +18,8 @@ module chemung_rex_tb;
   localparam real REPEAT_MIN_RATE = 6.0;
   localparam real SCAN_MIN_RATE   = 7.75;   // 8 bytes a cycle, less the measurement's own spread
   localparam real FULL_RATE       = 44.5;
+  localparam int  SCAN_PACKETS    = 32;     // repeat: 1,500-byte packets from the marker
+  localparam int  BURST_PACKETS   = 160;    // repeat: 512-byte packets after them, then one of 256 beats
   localparam int  SCAN_SETTLE     = 12;     // packets that refill the window before the scan measurement
   localparam int  MATCH_SETTLE    = 180;    // packets that refill every window before the match measurement
   localparam int  BURST_SETTLE    = 32;     // packets that refill the 16 slots twice before the burst measurement
@@ -1169,13 +1171,13 @@ module chemung_rex_tb;
   endtask
 
   // The stop and drain return every row credit, so the 256 beats of the
-  // marker packet meet an idle slice.
-  task automatic run_scan_burst();
-    send_range(0, marker_index);
+  // last packet meet an idle slice.
+  task automatic run_repeat();
+    send_range(0, packet_count - 1);
     write_expect(REG_CONTROL, 32'd0, 4'hF, RESP_OKAY, "stop before the whole-window packet");
     wait_drained("stop before the whole-window packet");
     write_expect(REG_CONTROL, 32'd1, 4'hF, RESP_OKAY, "restart for the whole-window packet");
-    send_range(marker_index, packet_count);
+    send_range(packet_count - 1, packet_count);
   endtask
 
   // ==========================================================================
@@ -1259,6 +1261,8 @@ module chemung_rex_tb;
   task automatic finish_run();
     real    rate;
     longint edges;
+    int     burst_first;
+    int     window_packet;
 
     while (out_packet < packet_count)
       @(posedge clk);
@@ -1290,29 +1294,27 @@ module chemung_rex_tb;
       $display("FIGURE repeat_bytes_per_cycle %0.2f", rate);
       if (rate < REPEAT_MIN_RATE)
         fail($sformatf("repeat_bytes_per_cycle %0.2f is below %0.1f", rate, REPEAT_MIN_RATE));
-      rate = window_rate(marker_index + SCAN_SETTLE, packet_count - 1);
+      burst_first   = marker_index + SCAN_PACKETS;
+      window_packet = burst_first + BURST_PACKETS;
+      rate = window_rate(marker_index + SCAN_SETTLE, burst_first - 1);
       $display("FIGURE scan_bytes_per_cycle %0.2f", rate);
       if (rate < SCAN_MIN_RATE)
         fail($sformatf("scan_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
-    end else if (test_name == "scan_burst") begin
-      rate = window_rate(BURST_SETTLE, marker_index - 1);
+
+      rate = window_rate(burst_first + BURST_SETTLE, window_packet - 1);
       $display("FIGURE scan_burst_bytes_per_cycle %0.2f", rate);
       if (rate < SCAN_MIN_RATE)
         fail($sformatf("scan_burst_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
-      $display("FIGURE scan_window_beat_edges %0d", end_cycle[marker_index] - accept_cycle[marker_index]);
-      edges = done_cycle[marker_index] - accept_cycle[marker_index];
+
+      $display("FIGURE scan_window_beat_edges %0d", end_cycle[window_packet] - accept_cycle[window_packet]);
+      edges = done_cycle[window_packet] - accept_cycle[window_packet];
       $display("FIGURE scan_window_edges %0d", edges);
       rate = 0.0;
       if (edges > PIPELINE_EDGES)
-        rate = real'(packet_length(marker_index)) / real'(edges - PIPELINE_EDGES);
+        rate = real'(packet_length(window_packet)) / real'(edges - PIPELINE_EDGES);
       $display("FIGURE scan_window_bytes_per_cycle %0.2f", rate);
       if (rate < SCAN_MIN_RATE)
         fail($sformatf("scan_window_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
-    end else if (test_name == "match_half") begin
-      rate = window_rate(MATCH_SETTLE, packet_count - MATCH_SETTLE / 8);
-      $display("FIGURE match_half_bytes_per_cycle %0.2f", rate);
-      if (rate < FULL_RATE)
-        fail($sformatf("match_half_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
     end
 
     $display("FIGURE cycles %0d", cycle - reset_end_cycle);
@@ -1393,8 +1395,7 @@ module chemung_rex_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     if (!(test_name inside {"workload", "reset_clk", "reset_axil", "reset_pulse", "order", "burst",
-                            "table_write", "keep", "repeat", "shared", "backpressure", "hold", "scan_burst",
-                            "match_half"}))
+                            "table_write", "keep", "repeat", "shared", "backpressure", "hold"}))
       fatal($sformatf("unknown test %s", test_name));
 
     // reset_clk leaves its first reset in test mode
@@ -1402,13 +1403,16 @@ module chemung_rex_tb;
 
     load_vectors();
     restart_checker(0);
-    if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold"} && marker_index < 1)
+    if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat"}
+        && marker_index < 1)
       fatal($sformatf("test %s needs a marker packet after the first packet", test_name));
-    if (test_name == "scan_burst" && (marker_index <= BURST_SETTLE + 1 || marker_index != packet_count - 1))
-      fatal($sformatf("test scan_burst needs the marker on its last packet, after more than %0d others", BURST_SETTLE + 1));
-    if (test_name == "match_half" && packet_count <= MATCH_SETTLE + MATCH_SETTLE / 8)
-      fatal($sformatf("test match_half has %0d packets, too few for a steady window", packet_count));
-    if (test_name inside {"workload", "scan_burst", "match_half"})
+    if (test_name == "workload" && packet_count - marker_index <= MATCH_SETTLE + MATCH_SETTLE / 8)
+      fatal($sformatf("test workload has %0d packets from its marker, too few for a steady window",
+                      packet_count - marker_index));
+    if (test_name == "repeat" && packet_count - marker_index != SCAN_PACKETS + BURST_PACKETS + 1)
+      fatal($sformatf("test repeat has %0d packets from its marker, expected %0d", packet_count - marker_index,
+                      SCAN_PACKETS + BURST_PACKETS + 1));
+    if (test_name inside {"workload", "repeat"})
       for (int p = 0; p < packet_count; p++)
         if (packet_idle(p) != 0)
           fatal($sformatf("%s packet %0d asks for %0d idle cycles, the run keeps tvalid high", test_name, p, packet_idle(p)));
@@ -1433,7 +1437,7 @@ module chemung_rex_tb;
       "table_write":  run_table_write();
       "backpressure": run_backpressure();
       "hold":         run_hold();
-      "scan_burst":   run_scan_burst();
+      "repeat":       run_repeat();
       default:        send_range(0, packet_count);
     endcase
 

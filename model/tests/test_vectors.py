@@ -1,3 +1,4 @@
+import re
 import shutil
 
 import pytest
@@ -12,7 +13,7 @@ from model.tables import Tables
 CASES = gen_vectors.CASES
 RUNS = list(gen_vectors.BUILDERS)
 RESTARTING = {"reset_clk", "reset_pulse"}
-MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat", "scan_burst"}
+MARKED = {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat"}
 
 
 @pytest.fixture(scope="module")
@@ -103,14 +104,30 @@ def test_wrong_event_fails_the_comparison():
 
 # RUN CONTENTS
 def test_workload_shape(outcomes):
-    run = outcomes["workload"].run
-    packets = run.packets
-    assert run.marker() == 320
-    assert len(packets) - run.marker() == gen_vectors.MATCH_PACKETS
+    outcome = outcomes["workload"]
+    packets = outcome.run.packets
+    second = outcome.run.marker()
+    assert second == 320
+    assert len(packets) - second == gen_vectors.MATCH_PACKETS
     assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
-    assert {packet.tuser & 7 for packet in packets} == set(range(8))
-    work, payload_bytes = gen_vectors.work_summary(outcomes["workload"])
+    assert {packet.tuser & 7 for packet in packets[:second]} == set(range(8))
+    assert {packet.tuser & 7 for packet in packets[second:]} == set(range(8))
+    work, payload_bytes = gen_vectors.work_summary(outcome, second)
     assert 2 * sum(work) < sum(payload_bytes)
+
+
+def test_workload_second_phase_matches(outcomes):
+    outcome = outcomes["workload"]
+    second = outcome.run.marker()
+    for packet in outcome.run.packets[second:]:
+        ends = [offset + len(value) for offset, value in packet.inserts]
+        assert all(value in gen_vectors.MATCH_FRAGMENTS for _, value in packet.inserts)
+        assert not ends or 40 <= ends[0] <= 80
+        assert all(70 <= later - earlier <= 90 for earlier, later in zip(ends, ends[1:]))
+    results = outcome.results[second:]
+    assert all(job.matched and job.work == gen_vectors.MATCH_SPAN for result in results for job in result.jobs)
+    share = sum(result.work for result in results) / sum(result.length for result in results)
+    assert 0.45 < share < 0.5
 
 
 def test_keep_run_covers_every_flag(outcomes):
@@ -174,6 +191,30 @@ def test_self_check_catches_a_sweep_on_the_wrong_maps():
     run.text_first = True
     with pytest.raises(AssertionError, match="not on class maps"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_repeat_phases_after_the_marker(outcomes):
+    outcome = outcomes["repeat"]
+    second = outcome.run.marker()
+    packets = outcome.run.packets[second:]
+    burst_first = gen_vectors.SCAN_PACKETS
+    window = burst_first + gen_vectors.BURST_PACKETS
+    assert len(packets) == window + 1
+    assert all(packet.length == gen_vectors.SCAN_LENGTH for packet in packets[:burst_first])
+    assert all(packet.length == gen_vectors.BURST_LENGTH for packet in packets[burst_first:window])
+    assert packets[window].length == LONGEST_PACKET and packets[window].beats() == gen_vectors.WINDOW_ROWS
+    assert all(packet.idle == 0 and not packet.inserts for packet in packets)
+    assert all(result.slice == 0 and not result.jobs for result in outcome.results[second:])
+    # sixteen slots of the burst phase hold half the window at most
+    assert 16 * packets[burst_first].beats() <= gen_vectors.WINDOW_ROWS // 2
+
+
+def test_bench_phase_counts_follow_the_generator():
+    text = (gen_vectors.ROOT / "tb" / "chemung_rex_tb.sv").read_text()
+    for name in ("SCAN_PACKETS", "BURST_PACKETS"):
+        found = re.search(rf"localparam int\s+{name}\s*=\s*(\d+);", text)
+        assert found, name
+        assert int(found.group(1)) == getattr(gen_vectors, name), name
 
 
 def test_repeat_run_has_long_repeated_payloads(outcomes):
@@ -256,52 +297,31 @@ def test_self_check_catches_a_heavy_workload():
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 
-def test_scan_burst_shape(outcomes):
-    outcome = outcomes["scan_burst"]
-    packets = outcome.run.packets
-    second = outcome.run.marker()
-    assert second == gen_vectors.BURST_PACKETS == len(packets) - 1
-    assert all(packet.length == gen_vectors.BURST_LENGTH for packet in packets[:second])
-    assert packets[second].length == LONGEST_PACKET and packets[second].beats() == gen_vectors.WINDOW_ROWS
-    assert all(packet.idle == 0 and not packet.inserts for packet in packets)
-    assert all(result.slice == 0 and not result.jobs for result in outcome.results)
-    # sixteen slots of the first phase hold half the window at most
-    assert 16 * packets[0].beats() <= gen_vectors.WINDOW_ROWS // 2
-
-
-def test_match_half_shape(outcomes):
-    outcome = outcomes["match_half"]
-    packets = outcome.run.packets
-    assert len(packets) == gen_vectors.HALF_PACKETS and outcome.run.marker() is None
-    assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
-    assert {packet.tuser & 7 for packet in packets} == set(range(8))
-    for packet in packets:
-        ends = [offset + len(value) for offset, value in packet.inserts]
-        assert all(value in gen_vectors.MATCH_FRAGMENTS for _, value in packet.inserts)
-        assert not ends or 40 <= ends[0] <= 80
-        assert all(70 <= later - earlier <= 90 for earlier, later in zip(ends, ends[1:]))
-    work, payload_bytes = gen_vectors.work_summary(outcome)
-    assert 0.45 < sum(work) / sum(payload_bytes) < 0.5
-
-
-def test_self_check_catches_a_job_in_scan_burst():
-    run = gen_vectors.BUILDERS["scan_burst"]()
-    run.packets[40].inserts = [(100, b"exec ls;")]
+def test_self_check_catches_a_job_in_the_burst_phase():
+    run = gen_vectors.BUILDERS["repeat"]()
+    run.packets[run.marker() + gen_vectors.SCAN_PACKETS + 40].inserts = [(100, b"exec ls;")]
     with pytest.raises(AssertionError, match="has a job"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 
+def test_self_check_catches_a_short_window_packet():
+    run = gen_vectors.BUILDERS["repeat"]()
+    run.packets[-1].length -= 64
+    with pytest.raises(AssertionError, match="fills the window"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
 def test_self_check_catches_a_short_match():
-    run = gen_vectors.BUILDERS["match_half"]()
-    packet = next(packet for packet in run.packets if packet.inserts)
+    run = gen_vectors.BUILDERS["workload"]()
+    packet = next(packet for packet in run.packets[run.marker():] if packet.inserts)
     packet.inserts[0] = (10, packet.inserts[0][1])
     with pytest.raises(AssertionError, match="not a 40-byte match"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 
 def test_self_check_catches_sparse_matches():
-    run = gen_vectors.BUILDERS["match_half"]()
-    for packet in run.packets:
+    run = gen_vectors.BUILDERS["workload"]()
+    for packet in run.packets[run.marker():]:
         packet.inserts = packet.inserts[::2]
-    with pytest.raises(AssertionError, match="cover"):
+    with pytest.raises(AssertionError, match=r"jobs cover 0\.\d+ of the payload"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))

@@ -303,7 +303,7 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 | `rtl/` | SystemVerilog: `lib/` wrappers, `slice/` the slice, `top/` the top |
 | `tb/` | self-checking top-level testbench |
 | `model/` | Python reference model, rule compiler and vector generator |
-| `tests/` | GDS writer test, slice budget and flat timing tests; `cases/` holds the rule sets, the vectors of the fourteen bench runs, the GDS writer's LEF and KLayout technology, and the bad input for the threshold-swap stage's wire check |
+| `tests/` | GDS writer test, slice budget and flat timing tests; `cases/` holds the rule sets, the vectors of the twelve bench runs, the GDS writer's LEF and KLayout technology, and the bad input for the threshold-swap stage's wire check |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Tcl flow, one folder for each level, `lib/` for shared procedures |
 | `scripts/` | project checks that the sign-off command does not make |
