@@ -466,9 +466,12 @@ Scheduler
 Hits become jobs in a FIFO of 16 jobs, in the order that the prefilter finds
 them, which is packet order and anchor order within a packet. The window start
 of a job is ``max(anchor - reverse span + 1, 0)`` within its packet. The head
-job goes to the lowest free engine, one a cycle. An engine is free in the cycle
-in which its job ends, so the next job starts at the following edge. Hits are
-not merged: two hits of one rule have different anchors and can give different
+job goes to the lowest free engine, one a cycle. An engine whose job will end
+at the next edge for certain (its last byte one stage from the decision, no
+forward phase to follow and an empty result register) counts as free one cycle
+ahead, so its next job starts at the edge where the last one ends. A job that
+ends early, at a dead state or an accept before its last byte, leaves its
+engine idle for one cycle. Hits are not merged: two hits of one rule have different anchors and can give different
 matches, so merging them could drop an event. When the job FIFO is full, the prefilter waits.
 
 Jobs are dispatched in packet order, so every job of an older packet has been

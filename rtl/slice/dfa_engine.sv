@@ -156,8 +156,6 @@ module dfa_engine (
   assign result_start = (state_q == ST_DONE || t4_fwd_q) ? match_start_q : t4_off_q;
   assign result_end   = (state_q == ST_DONE) ? match_end_q : (t4_fwd_q ? t4_off_q : anchor_q);
 
-  // A job may start in the cycle that the last one finishes. The flush of
-  // that cycle clears only stages that the new job has not reached.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_q <= ST_IDLE;
@@ -534,8 +532,22 @@ module dfa_engine (
     t4_off_q    <= t3_off_q;
   end
 
+  // A job whose last byte reaches stage 4 in the next cycle ends there for
+  // certain, by accept or not, and with an empty result register it needs
+  // no ST_DONE. The engine then counts as free in that cycle, from this
+  // register alone, and the next job starts at the edge where the last one
+  // ends. The flush of that edge clears only stages that the new job has
+  // not reached.
+  logic ends_next_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) ends_next_q <= 1'b0;
+    else        ends_next_q <= (state_q == ST_RUN) && t3_last_q && (t3_fwd_q || fwd_none) &&
+                               !result_valid_q && !flush;
+  end
+
   // STATUS AND RESULT
-  assign idle      = (state_q == ST_IDLE) || finish;
+  assign idle      = (state_q == ST_IDLE) || ends_next_q;
   assign busy      = (state_q != ST_IDLE);
   assign busy_slot = slot_q;
   assign busy_row  = low_row_q;

@@ -44,7 +44,7 @@ module prefilter (
 
   logic [QW:0]              q_count_q;
   logic [QW-1:0]            q_wr_q;
-  logic [QW-1:0]            q_rd_q;
+  logic [QUEUE-1:0]         q_rd_hot_q;   // read entry, one-hot
   logic [QUEUE-1:0][127:0]  q_data;
   logic [QUEUE-1:0][3:0]    q_slot_q;
   logic [QUEUE-1:0][7:0]    q_base_q;
@@ -210,13 +210,48 @@ module prefilter (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      q_count_q <= '0;
-      q_wr_q    <= '0;
-      q_rd_q    <= '0;
+      q_count_q  <= '0;
+      q_wr_q     <= '0;
+      q_rd_hot_q <= QUEUE'(1);
     end else begin
-      if (q_arrive || q_mark) q_wr_q <= q_wr_q + QW'(1);
-      if (q_pop)              q_rd_q <= q_rd_q + QW'(1);
+      if (q_arrive || q_mark) q_wr_q     <= q_wr_q + QW'(1);
+      if (q_pop)              q_rd_hot_q <= {q_rd_hot_q[QUEUE-2:0], q_rd_hot_q[QUEUE-1]};
       q_count_q <= q_count_q + (QW+1)'(q_arrive || q_mark) - (QW+1)'(q_pop);
+    end
+  end
+
+  // FRONT ENTRY
+  // The read pointer is one-hot, so each entry's select drives only that
+  // entry's bits and the read is a plain AND-OR.
+  logic [127:0] front_data;
+  logic [3:0]   front_slot;
+  logic [7:0]   front_base;
+  logic [9:0]   front_word;
+  logic [4:0]   front_bytes;
+  logic         front_last;
+  logic         front_is_mark;
+  logic [7:0]   front_hold;
+
+  always_comb begin
+    front_data    = '0;
+    front_slot    = '0;
+    front_base    = '0;
+    front_word    = '0;
+    front_bytes   = '0;
+    front_last    = 1'b0;
+    front_is_mark = 1'b0;
+    front_hold    = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (q_rd_hot_q[i]) begin
+        front_data    = front_data | q_data[i];
+        front_slot    = front_slot | q_slot_q[i];
+        front_base    = front_base | q_base_q[i];
+        front_word    = front_word | q_word_q[i];
+        front_bytes   = front_bytes | q_bytes_q[i];
+        front_last    = front_last | q_last_q[i];
+        front_is_mark = front_is_mark | q_mark_q[i];
+        front_hold    = front_hold | q_hold_q[i];
+      end
     end
   end
 
@@ -225,25 +260,21 @@ module prefilter (
   logic        consume;
   logic        half_q;
   logic [4:0]  scan_ptr_q;
-  logic        head_is_mark;
   logic        word_done;
   logic [63:0] half_bytes;
-  logic [4:0]  head_bytes;
   logic [4:0]  half_count;
   logic [13:0] group_off;
   logic [2:0][7:0] carry_q;
   logic [10:0][7:0] span;
   logic [7:0]  lane_valid;
 
-  assign head_is_mark = q_mark_q[q_rd_q];
-  assign head_bytes   = q_bytes_q[q_rd_q];
   assign consume      = (q_count_q != '0) && !stall;
-  assign word_done    = head_is_mark || half_q || (head_bytes <= 5'd8);
+  assign word_done    = front_is_mark || half_q || (front_bytes <= 5'd8);
   assign q_pop        = consume && word_done;
 
-  assign half_bytes = q_data[q_rd_q][64*half_q +: 64];
-  assign half_count = half_q ? (head_bytes - 5'd8) : head_bytes;
-  assign group_off  = {q_word_q[q_rd_q], half_q, 3'b000};
+  assign half_bytes = half_q ? front_data[127:64] : front_data[63:0];
+  assign half_count = half_q ? (front_bytes - 5'd8) : front_bytes;
+  assign group_off  = {front_word, half_q, 3'b000};
 
   always_comb begin
     for (int k = 0; k < 3; k++) span[k] = carry_q[k];
@@ -259,12 +290,12 @@ module prefilter (
       scan_ptr_q <= '0;
     end else if (consume) begin
       half_q <= !word_done;
-      if (word_done && q_last_q[q_rd_q]) scan_ptr_q <= scan_ptr_q + 5'd1;
+      if (word_done && front_last) scan_ptr_q <= scan_ptr_q + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (consume && !head_is_mark) begin
+    if (consume && !front_is_mark) begin
       for (int k = 0; k < 3; k++) carry_q[k] <= span[k + 8];
     end
   end
@@ -298,23 +329,23 @@ module prefilter (
 
   always_ff @(posedge clk) begin
     if (!rst_n)      h_valid_q <= 1'b0;
-    else if (!stall) h_valid_q <= consume && !head_is_mark;
+    else if (!stall) h_valid_q <= consume && !front_is_mark;
   end
 
   logic hash_clk;
 
   rex_clock_gate u_hash_gate (
     .clk       (clk),
-    .enable    (consume && !head_is_mark),
+    .enable    (consume && !front_is_mark),
     .scan_en   (scan_en),
     .gated_clk (hash_clk)
   );
 
   always_ff @(posedge hash_clk) begin
-    h_slot_q  <= q_slot_q[q_rd_q];
-    h_base_q  <= q_base_q[q_rd_q];
+    h_slot_q  <= front_slot;
+    h_base_q  <= front_base;
     h_index_q <= group_off[13:3];
-    h_hold_q  <= q_hold_q[q_rd_q];
+    h_hold_q  <= front_hold;
     h_lanes_q <= lane_valid;
     for (int i = 0; i < 8; i++) begin
       h_filter_q[i]  <= mix1[i][26:0];

@@ -30,8 +30,6 @@ module reporter #(
   output logic                        credit_packet
 );
 
-  localparam int EW = (ENGINES > 1) ? $clog2(ENGINES) : 1;
-
   // HELD MATCHES
   logic [15:0]          held_valid_q;
   logic [15:0][7:0]     held_rule;
@@ -117,48 +115,71 @@ module reporter #(
     end
   end
 
+  // POOL DRAIN
+  // The head's list drains into the event FIFO one match a cycle.
+  logic          drain;
+  logic [PW-1:0] drain_entry;
+  logic          drain_ends;
+
+  assign drain       = head_open && list_valid_q[head_slot] && fifo_space;
+  assign drain_entry = list_first_q[head_slot];
+  assign drain_ends  = (drain_entry == list_last_q[head_slot]);
+
   // RESULT SELECTION
   // A result is taken when its slot holds nothing, or when the held match
   // can move to the end of the slot's list. Other slots move theirs only
   // while two entries are free, so the last entry is kept for the head,
   // whose list drains whatever the engines hold. The lowest engine wins.
-  logic [ENGINES-1:0] for_head;
-  logic [ENGINES-1:0] slot_held;
-  logic [ENGINES-1:0] can_take;
-  logic               take;
-  logic [EW-1:0]      pick;
-  logic [3:0]         take_slot;
-  logic               take_queues;
+  // Each engine's slot is looked up before the grant, so the grant only
+  // selects among four finished answers. A result of the head slot keeps
+  // the head from completing (see HEAD COMPLETION), so a take never meets
+  // the completion of its own slot.
+  logic [ENGINES-1:0]          for_head;
+  logic [ENGINES-1:0]          slot_held;
+  logic [ENGINES-1:0]          list_restart;
+  logic [ENGINES-1:0][PW-1:0]  slot_last;
+  logic [ENGINES-1:0]          can_take;
+  logic                        take;
+  logic [15:0]                 take_hot;      // slot of the take, one-hot
+  logic [35:0]                 take_match;
+  logic                        take_queues;
+  logic                        take_restart;  // the moved match starts its slot's list
+  logic [PW-1:0]               queue_last;
 
   always_comb begin
     for (int e = 0; e < ENGINES; e++) begin
-      for_head[e]  = (res_slot[e] == head_slot);
-      slot_held[e] = held_valid_q[res_slot[e]];
-      can_take[e]  = res_valid[e] && !(complete && for_head[e]) &&
-                     (!slot_held[e] || (for_head[e] ? free_valid_q : free_two_q));
+      for_head[e]     = (res_slot[e] == head_slot);
+      slot_held[e]    = held_valid_q[res_slot[e]];
+      slot_last[e]    = list_last_q[res_slot[e]];
+      list_restart[e] = !list_valid_q[res_slot[e]] || (for_head[e] && drain && drain_ends);
+      can_take[e]     = res_valid[e] && (!slot_held[e] || (for_head[e] ? free_valid_q : free_two_q));
     end
-    res_ack = can_take & ~(can_take - ENGINES'(1));
-    take    = (can_take != '0);
-    pick    = '0;
+    res_ack    = can_take & ~(can_take - ENGINES'(1));
+    take       = (can_take != '0);
+    take_hot   = '0;
+    take_match = '0;
+    queue_last = '0;
     for (int e = 0; e < ENGINES; e++) begin
-      if (res_ack[e]) pick = pick | EW'(e);
+      if (res_ack[e]) begin
+        take_hot   = take_hot | (16'd1 << res_slot[e]);
+        take_match = take_match | {res_rule[e], res_start[e], res_end[e]};
+        queue_last = queue_last | slot_last[e];
+      end
     end
-    take_slot   = res_slot[pick];
-    take_queues = |(res_ack & slot_held);
+    take_queues  = |(res_ack & slot_held);
+    take_restart = |(res_ack & list_restart);
   end
 
   // POOL LISTS
-  // The head's list drains into the event FIFO one match a cycle. A held
-  // match that moves to the pool goes to the end of its slot's list.
-  logic        drain;
-  logic [PW-1:0] drain_entry;
-  logic          drain_ends;
-  logic [PW-1:0] queue_last;
+  // A held match that moves to the pool goes to the end of its slot's list.
+  logic [35:0] moved_match;
 
-  assign drain       = head_open && list_valid_q[head_slot] && fifo_space;
-  assign drain_entry = list_first_q[head_slot];
-  assign drain_ends  = (drain_entry == list_last_q[head_slot]);
-  assign queue_last  = list_last_q[take_slot];
+  always_comb begin
+    moved_match = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (take_hot[i]) moved_match = moved_match | {held_rule[i], held_start[i], held_end[i]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -169,9 +190,9 @@ module reporter #(
         pool_valid_q[drain_entry] <= 1'b0;
         if (drain_ends) list_valid_q[head_slot] <= 1'b0;
       end
-      if (take_queues) begin
-        pool_valid_q[free_entry_q] <= 1'b1;
-        list_valid_q[take_slot]  <= 1'b1;
+      if (take_queues) pool_valid_q[free_entry_q] <= 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        if (take_queues && take_hot[i]) list_valid_q[i] <= 1'b1;
       end
     end
   end
@@ -180,13 +201,13 @@ module reporter #(
   // starts the list again from the new entry.
   always_ff @(posedge clk) begin
     if (drain && !drain_ends) list_first_q[head_slot] <= pool_next_q[drain_entry];
-    if (take_queues) begin
-      list_last_q[take_slot] <= free_entry_q;
-      if (!list_valid_q[take_slot] || (drain && drain_ends && (take_slot == head_slot)))
-        list_first_q[take_slot] <= free_entry_q;
-      else
-        pool_next_q[queue_last] <= free_entry_q;
+    for (int i = 0; i < 16; i++) begin
+      if (take_queues && take_hot[i]) begin
+        list_last_q[i] <= free_entry_q;
+        if (take_restart) list_first_q[i] <= free_entry_q;
+      end
     end
+    if (take_queues && !take_restart) pool_next_q[queue_last] <= free_entry_q;
   end
 
   // The offered entry is written on every take. An entry that the take does
@@ -204,7 +225,7 @@ module reporter #(
     );
 
     always_ff @(posedge pool_clk) begin
-      match_q <= {held_rule[take_slot], held_start[take_slot], held_end[take_slot]};
+      match_q <= moved_match;
     end
 
     assign pool_match[i] = match_q;
@@ -247,7 +268,9 @@ module reporter #(
         held_valid_q[head_slot] <= 1'b0;
         head_ptr                <= head_ptr + 5'd1;
       end
-      if (take) held_valid_q[take_slot] <= 1'b1;
+      for (int i = 0; i < 16; i++) begin
+        if (take_hot[i]) held_valid_q[i] <= 1'b1;
+      end
     end
   end
 
@@ -257,13 +280,13 @@ module reporter #(
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take && (take_slot == 4'(i))),
+      .enable    (take_hot[i]),
       .scan_en   (scan_en),
       .gated_clk (held_clk)
     );
 
     always_ff @(posedge held_clk) begin
-      match_q <= {res_rule[pick], res_start[pick], res_end[pick]};
+      match_q <= take_match;
     end
 
     assign {held_rule[i], held_start[i], held_end[i]} = match_q;
