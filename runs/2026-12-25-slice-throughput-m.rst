@@ -1,0 +1,191 @@
+Slice throughput at the first credit and at half coverage (run M)
+=================================================================
+
+Two more throughput cases fell short on the slice of 8c61c23, both in the
+specification's figures (Prefilter, Throughput) and both outside the bench
+runs of the first mend (``runs/2026-12-24-slice-throughput.rst``). The RTL
+was changed again after freeze (903b9fb, with timing rework in the commit
+that adds this record), the bench gained a check for each case, and the
+slice was laid out again from synthesis. The routed layout and the top are
+still to come.
+
+Scan rate at the first credit
+-----------------------------
+
+A row write takes all four window banks for its cycle. The first mend paced
+only the beats that wait for a retired row. Beats sent from credits that the
+top already held still came on consecutive cycles: a packet's beats whenever
+its packet credit returned, or a whole-window packet as 256 writes in a row
+on an idle slice, since the top started with all 256 row credits. The
+prefilter's queue of four words (eight cycles of scan) ran dry in every such
+run.
+
+- 512-byte packets on one slice, sent at the first credit: 7.42 bytes a cycle.
+- One 16,383-byte packet on an idle slice: 2,317 edges from its first beat to
+  its event, 7.09 bytes a cycle.
+
+The top now holds at most 16 row credits per slice. The slice keeps its other
+free rows in a count, retires rows up to one a cycle into it, and returns a
+credit at most every other cycle while fewer than 16 are out. A run of beats
+on consecutive cycles uses the 16 credits out at its start and those that
+return during it, at most 27 beats in every bench run (25 at the far
+columns). The prefilter's queue grew to eight words, 16 cycles of scan. A
+strict cap at 16 beats, with no credit returned during a run, was tried and
+dropped: the workload's first phase fell from 50.54 to 43.43 bytes a cycle,
+because a long packet then goes at a beat every other cycle after 16 beats
+and ingress waits with it.
+
+Full rate with matching jobs over half the payload
+--------------------------------------------------
+
+With fragments 70 to 90 bytes apart (49% of the payload in 40-byte jobs that
+all match) the block gave 37.5 to 42.6 bytes a cycle over twelve seeds. A
+monitor in a scratch copy of the bench showed the job FIFO full in two thirds
+of the cycles and, of the engines' time, 62 to 71% running, 14 to 25% waiting
+with a result that the reporter could not take (its pool at the last free
+entry, kept for the head) and 12 to 17% idle. A job of 40 bytes held its
+engine for 45 cycles, plus one cycle waiting for the reporter and one idle
+before the next start.
+
+Three changes were kept:
+
+- Each engine moves a finished match into a result register and takes its
+  next job while the reporter has yet to accept the match. It waits only
+  when a second match is ready with the register still full.
+- An engine whose job ends at the next edge for certain (its last byte in
+  stage 3, no forward phase to follow, an empty result register) counts as
+  free from a register, so the next job starts at the edge where the last
+  one ends.
+- The reporter's pool grew from 32 to 64 entries.
+
+The same generator with twelve other seeds, run outside the bench from a
+scratch copy of the tree (1,500 packets each, the bench's window):
+
+.. list-table:: Block rate over the seeds (bytes a cycle)
+   :header-rows: 1
+
+   * - variant (all with an eight-word queue)
+     - seeds
+     - lowest
+     - highest
+     - below 44.5
+   * - pool 32, engines as before, 12 row credits
+     - 6
+     - 38.02
+     - 42.60
+     - 6
+   * - pool 128, engines as before
+     - 6
+     - 43.75
+     - 48.94
+     - 2
+   * - pool 64, result registers only
+     - 6
+     - 43.88
+     - 48.46
+     - 2
+   * - pool 32, result registers and no idle cycle
+     - 12
+     - 40.11
+     - 44.79
+     - 11
+   * - pool 48, result registers and no idle cycle
+     - 12
+     - 42.94
+     - 49.17
+     - 2
+   * - pool 32 and 24 collector places a slice (event credits), result
+       registers and no idle cycle
+     - 12
+     - 43.07
+     - 48.47
+     - 1
+   * - pool 64, result registers and no idle cycle (kept)
+     - 12
+     - 44.93
+     - 51.62
+     - 0
+   * - pool 128, result registers and no idle cycle
+     - 12
+     - 45.62
+     - 52.73
+     - 0
+
+The lowest seed passes by 0.43 bytes a cycle. With the same RTL the monitor
+still shows event credits at zero for most cycles in every slice: matches of
+packets that are not yet the block's oldest wait in the slices, and the
+figure rests on the sequence of flow hashes as well as on the slice.
+
+Bench
+-----
+
+The sign-off command's design check allows twelve bench runs, so the checks
+are phases of existing runs (``doc/verification.rst``):
+
+- ``workload``, second phase: 2,000 packets with the 40-byte match fragments
+  70 to 90 bytes apart (jobs cover 48.8% of the payload),
+  ``match_bytes_per_cycle`` at least 44.5;
+- ``repeat``, after its 1,500-byte phase: 160 packets of 512 bytes on slice 0
+  (``scan_burst_bytes_per_cycle``) and, after a drain, one 16,383-byte packet
+  (``scan_window_edges``, ``scan_window_bytes_per_cycle``), each rate at least
+  7.75.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 924bc11 (RTL of 8c61c23)
+     - this RTL
+   * - ``match_bytes_per_cycle`` (at least 44.5)
+     - 39.56, fails
+     - 46.98
+   * - ``scan_burst_bytes_per_cycle`` (at least 7.75)
+     - 7.42, fails
+     - 8.00
+   * - ``scan_window_edges``
+     - 2,317
+     - 2,088
+   * - ``scan_window_bytes_per_cycle`` (at least 7.75)
+     - 7.09, fails
+     - 7.87
+   * - ``scan_window_beat_edges`` (port)
+     - 255
+     - 481
+   * - ``payload_bytes_per_cycle`` (workload, first phase)
+     - 46.90
+     - 50.54
+   * - ``scan_bytes_per_cycle`` (1,500-byte packets)
+     - 7.98
+     - 7.98
+
+``signoff run signoff/rex_slice.toml --only lock,design,bench,mutants,coverage``
+passes on 11ab530; the runs take 70 s together against the 40 s that the
+command advises.
+
+Size
+----
+
+The size check counts the synthesized cells without buffers and ties:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+   * - 8c61c23 (run J)
+     - 75,497
+     - 15,662
+   * - 8c61c23 with the eight-word queue alone
+     - 76,723
+     - 16,325
+   * - 903b9fb with a pool of 32
+     - 79,668
+     - 16,503
+   * - 903b9fb
+     - 80,766
+     - 17,944
+
+The limit is 78,000 (1.5 times the 52,000 planned). No variant that holds
+both figures comes under it, so the size check is a miss, listed in
+``signoff/pending``.

@@ -12,24 +12,32 @@ leave in packet order on a 64-bit valid/ready stream.
 The design is **not signed off**. RTL freeze is declared at b7313e0: the
 RTL under `rtl/` is frozen as it stands in that commit, and from there on an
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Two changes have been made since: the ingress input
+in its commit. Three changes have been made since: the ingress input
 register's lookup select and first flag are reset (4032ecf), as the
-four-state reset check failed on the final netlist, and the slice paces its
+four-state reset check failed on the final netlist; the slice paces its
 row retirement and queues matches in a shared pool (a0bd824 to 8c61c23),
-as the bench's scan-rate and matching full-rate tests failed.
+as the bench's scan-rate and matching full-rate tests failed; and the slice
+keeps all but 16 row credits in a count of its own, fetches into an
+eight-word queue, lets each engine hand its match to a result register and
+queues up to 64 matches (903b9fb, f774569), as scan at the first credit and
+full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rst`).
 
-**The top's layout does not match the RTL on main.** The slice of 8c61c23
-is routed clean (run L, `runs/2026-12-25-slice-route-l.rst`, picture
-`runs/images/rex_slice_run_l.png`): 0 router violations after pass 8, and its
-full sign-off fails only on a pending row that had nothing under it (since
+**No layout matches the RTL on main.** The slice RTL changed again after
+run L (903b9fb, f774569), and its new layout (run M) has reached placement
+only; the figures of run M are in `runs/2026-12-25-slice-throughput-m.rst`.
+The slice of f774569 is also over its cell limit (80,929 against 78,000,
+listed in `signoff/pending`). Run L, the clean route of the slice of 8c61c23
+(`runs/2026-12-25-slice-route-l.rst`, picture
+`runs/images/rex_slice_run_l.png`), is the last routed slice: its full
+sign-off failed only on a pending row that had nothing under it (since
 removed), with slack (setup -25.1 ps, hold -3.2 ps), clock slew and signal
-slew open. The top has not been built on it: its last routed layouts and
-sign-off figures (runs C to I) are of the slice RTL of 10de348, and the top
-of run K reached global route on the new slice's tree-stage views. Since
+slew open. The top has not been built on either new slice: its last routed
+layouts and sign-off figures (runs C to I) are of the slice RTL of 10de348,
+and the top of run K reached global route on run J's tree-stage views. Since
 89f2b6b the top's flow credits input budgets with half the clock's
 early-to-late spread, which took the top's global-route setup from -170.4 to
--29.7 ps in a copy of the stage, so the top's next build starts from its
-floorplan.
+-29.7 ps in a copy of the stage. The slice of f774569 is 8.6 um taller than
+run L's, so the top's die grows with it at its next floorplan.
 
 On the frozen RTL (10de348) the slice, at 56% utilization, routed clean, and with threshold swaps after
 routing its sign-off (SIGNOFF OPEN, 24 checks passed) is at
@@ -65,7 +73,9 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | after freeze | an RTL change names its report, review item or failing test in its commit |
 | changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
 | | the slice retires rows at most every other cycle, and its reporter queues older matches of a slot in a pool of 32 entries; reason: the bench's `scan_bytes_per_cycle` (7.18) and `match_bytes_per_cycle` (32.15) failed (a0bd824, with timing and size fixes in c468336, 2f3ad20 and 8c61c23; runs/2026-12-24-slice-throughput.rst) |
+| | the top holds at most 16 row credits and the slice returns its other free rows at most every other cycle, the prefilter queue holds eight words, each engine has a result register and is free one cycle ahead of a certain end, and the pool holds 64 matches; reason: a slice scanned 7.42 bytes a cycle with 512-byte packets sent at the first credit and 7.09 on a whole-window packet, and the block gave 37.5 to 42.6 bytes a cycle with every job matching over 49% of the payload (903b9fb, timing rework f774569; runs/2026-12-25-slice-throughput-m.rst) |
 | slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed clean in run L) |
+| slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
 
 ## Targets and results
 
@@ -74,11 +84,13 @@ whose files made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 46.90 (44.84 on 10de348) | bench `workload`, first phase, 8c61c23 |
-| full rate with every job matching, jobs over 39.7% of the payload | at least 44.5 bytes a cycle | 46.27 (32.15 on 10de348, which fails); other seeds over 1,500 packets 48.77 to 49.58, one 600-packet seed of a0bd824 below at 44.42 | bench `workload`, second phase, 8c61c23 |
-| scan rate of one slice, beats at the first row credit | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, second phase, 8c61c23 |
+| sustained throughput | at least 44.5 bytes a cycle | 50.54 (46.90 on 8c61c23, 44.84 on 10de348) | bench `workload`, first phase, f774569 |
+| full rate with every job matching, jobs over 48.8% of the payload | at least 44.5 bytes a cycle | 46.98 (39.56 on 8c61c23, which fails); twelve other seeds over 1,500 packets 44.93 to 51.62, run outside the bench | bench `workload`, second phase, f774569 (`runs/2026-12-25-slice-throughput-m.rst`) |
+| scan rate of one slice, beats at the first row credit with the window full | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, 1,500-byte phase, f774569 |
+| scan rate of one slice, 512-byte packets sent at the first credit | 8 bytes a cycle (the run fails below 7.75) | 8.00 (7.42 on 8c61c23, which fails) | bench `repeat`, 512-byte phase, f774569 |
+| scan rate of one slice, a 16,383-byte packet on an idle slice | 8 bytes a cycle (the run fails below 7.75) | 7.87, 2,088 edges to its event (7.09 and 2,317 on 8c61c23, which fails) | bench `repeat`, last packet, f774569 |
 | order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, b7313e0 |
-| bench runs | 12 runs pass | 12 pass at both levels; the runs take 45 to 50 s together, over the 40 s that the command advises | `signoff run --only bench`, c468336 (both levels) and 8c61c23 (own Verilator build of the same bench) |
+| bench runs | 12 runs pass | 12 pass at both levels; the runs take 70 s together at the slice (46 s at the top), over the 40 s that the command advises | `signoff run --only bench`, 11ab530 (both levels) and f774569 (own Verilator build of the same bench) |
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
@@ -94,7 +106,7 @@ whose files made it.
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
 | flat timing | closed across both levels: setup and hold met in every mode and corner, the top timed with the slice netlists and their parasitics | open (`flat_timing` in `signoff/pending`). Run I: func SS setup -124.8 ps (the top's own `m_evt_ready`), into the slices -93.9 ps (`east_data` into slices 3 and 7); func SS hold -25.9 ps (slice 1 into the station), FF -10.2; shift SS hold -25.9, FF -18.0. The script exits 1 on any negative figure | `scripts/flat_timing.py` on run I with the slice of its rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); earlier runs C, D and H in their records |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
-| slice cells | 52,000 planned, 78,000 at most without buffers | 82,657 (75,506 without buffers and ties) | slice synthesis, 8c61c23 (run J) |
+| slice cells | 52,000 planned, 78,000 at most without buffers | **80,929** without buffers and ties (88,495 in all, 17,953 flops), over the limit; 75,506 on 8c61c23 | slice synthesis, f774569 (run M) |
 | top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
 | block cells | about 224,000 | about 646,700 | 8 slices and the top |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
@@ -228,12 +240,25 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
-- No top on the slice RTL on main (8c61c23). The slice is routed clean
-  (run L); its passes took 2.5 times as long as run I's, and run L repeated
-  run K's passes exactly and 6 to 12% faster, so the machine was not the
-  cause. The top's build from its floorplan on run L's views, its sign-off,
-  flat timing, latency and the reset X check are next; every top layout
-  figure in this file is of the slice RTL of 10de348.
+- The slice RTL of f774569 (scan at the first credit, full rate at 49% job
+  coverage) has no routed layout yet: run M reached placement in this
+  record's session, and its route, sign-off, views and the top on them are
+  next. The last routed slice is run L (8c61c23); every top layout figure in
+  this file is of the slice RTL of 10de348.
+- The slice of f774569 has 80,929 cells without buffers and ties, over the
+  78,000 of the size check (`signoff/pending`). The eight-word prefilter
+  queue, the engines' result registers and the pool of 64 matches add 2,291
+  flops; no variant that was tried holds both throughput figures under the
+  limit (`runs/2026-12-25-slice-throughput-m.rst`).
+- Full rate with every job matching over 49% of the payload passes on every
+  seed tried, the lowest (of twelve, run outside the bench) by 0.43 bytes a
+  cycle. Event credits stand at zero in most cycles in every slice, as
+  matches of packets that are not yet the block's oldest wait in the slices,
+  so the figure rests on the sequence of flow hashes as well as the slice.
+- A whole-window packet on an idle slice scans at 7.87 bytes a cycle: the
+  first run of beats (16 credits and those that return during it) holds the
+  banks before the prefilter's queue has filled, and the paced beats after it
+  leave the prefilter exactly one fetch in two cycles, so it does not catch up.
 - The slice's worst setup after routing (run L, -25.1 ps at sign-off) is
   `slice_id` into the spine capture's lane clock gates, under the slice's
   estimated 400 ps input budget; in the top `slice_id` is tied to a constant
@@ -244,8 +269,9 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
   first phase of `workload` gives 41.5 to 53.5 bytes a cycle over six other
   seeds, and one 600-packet seed of the matching phase gave 44.42 on
   a0bd824 (runs/2026-12-24-slice-throughput.rst).
-- The bench's runs take 45 to 50 s together, over the 40 s that the sign-off
-  command advises for gate-level simulation and mutants.
+- The bench's runs take 70 s together at the slice (46 s at the top), over
+  the 40 s that the sign-off command advises for gate-level simulation and
+  mutants.
 
 - Top setup at SS: -80.5 ps on run I, all `m_evt_ready` into `m_evt_data`,
   through 206 ps of hold cells that the flow sized while it counted input
