@@ -189,3 +189,66 @@ The size check counts the synthesized cells without buffers and ties:
 The limit is 78,000 (1.5 times the 52,000 planned). No variant that holds
 both figures comes under it, so the size check is a miss, listed in
 ``signoff/pending``.
+
+Timing
+------
+
+The first placement of 903b9fb (8 threads, after the stage's own repair)
+read:
+
+.. code-block:: text
+
+   worst slack max -121.36
+   tns max -351503.28
+   Startpoint: u_reporter.head_ptr[0]$_SDFFE_PN0P_
+   Endpoint: u_reporter.pool_next_q[111]$_DFFE_PP_
+
+Of 4,471 failing endpoints, 3,183 were the reporter's pool and held
+matches and its list links, 40 logic levels from the head pointer through
+head completion, the result grant, the grant's slot lookups and the link
+write. The grant also reached every engine's job registers: with the
+engine free in the cycle of its decision, the scheduler's dispatch waited on
+the decision stage and on the reporter's grant (``len_q`` -107.6 ps,
+``count_q`` -104.7 ps). The prefilter's binary read pointer drove about
+1,300 loads of the eight-entry queue through five buffers (``h_filter_q``
+-107.1 ps, ``scan_ptr_q`` -110.4 ps). The class map read into ``hot_q``,
+which the change does not touch, read -102.7 ps; the stage's repair had
+spent itself on the reporter.
+
+The run was stopped and f774569 reworked the three paths:
+
+- the reporter looks up each engine's slot (held flag, list end, list
+  restart) before the grant, which then selects among four finished answers
+  with AND-OR, and the grant no longer waits on head completion, since a
+  waiting head result already keeps the head from completing;
+- an engine counts as free from a register set when its last byte is in
+  stage 3 with no forward phase to follow and an empty result register,
+  instead of from the decision stage and the grant;
+- the prefilter's read pointer is one-hot, and the front entry is an AND-OR
+  of the entries.
+
+The bench figures did not move (all twelve runs, and three of the twelve
+seeds above repeated to the hundredth).
+
+Run M, the slice of f774569
+---------------------------
+
+Synthesis: 88,495 cells, 80,929 without buffers and ties, 17,953 flops. The
+outline at 56% grew from run L's 215.136 x 207.360 um to
+216.864 x 216.000 um. Placement took 1,717 s at 8 threads; its repair
+started from -144.5 ps (TNS -230.2 ns over 3,136 endpoints, the worst at the
+reporter's ``list_first_q``) and ended at:
+
+.. code-block:: text
+
+   worst slack max 0.93
+   tns max 0.00
+   Startpoint: u_reporter.head_ptr[0]$_SDFFE_PN0P_
+   Endpoint: u_reporter.g_event[0].event_q[15]$_DFF_P_
+   Design area 26253 um^2 56% utilization.
+
+with 29.7% LVT, 64.2% RVT and 6.1% SLVT cells (run J: +0.71 ps, 28.7%,
+66.3%, 4.9%). The worst path is the head's drain: head pointer, the slot's
+first pool entry, the pool read and the event build. A version that keeps
+the head's first entry in a register of its own passed the bench in a
+scratch copy and was not taken, since the placement met timing without it.

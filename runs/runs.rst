@@ -1219,3 +1219,25 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Run L: the slice of 8c61c23 routed clean
+   * - 2026-12-25
+     - rex_slice
+     - 903b9fb (run M, first placement)
+     - placement (8 threads), after repair; stopped for the timing rework of f774569
+     - -121.4
+     - -351,503
+     - not judged
+     -
+     -
+     - 26,312
+     - Slice throughput at the first credit and at half coverage (run M)
+   * - 2026-12-25
+     - rex_slice
+     - f774569 (run M)
+     - placement (8 threads), after repair
+     - +0.9
+     - 0
+     - not judged
+     -
+     -
+     - 26,253
+     - Slice throughput at the first credit and at half coverage (run M)
