@@ -225,7 +225,10 @@ and 19 of 20. On the RTL of commit 71dd2f8 the top level still catches 27 of 30
 and 20 of 20, and the slice now 27 of 30 and 19 of 20, because the second phase
 of ``hold`` opens all 16 slots of slice 0. With the count pulse registered in
 ``rex_counter`` (commit 8088658) the draw at the top changed, and it catches 26
-of 30 and 20 of 20. The survivors left are:
+of 30 and 20 of 20. On the RTL of f774569 (the slice's credit count, result
+registers and pool of 64) the draws changed again: the top catches 26 of 30
+and 19 of 20 in control logic, the slice 26 of 30 and 18 of 20. The survivors
+left are:
 
 .. list-table::
    :header-rows: 1
@@ -241,16 +244,22 @@ of 30 and 20 of 20. The survivors left are:
      - no other slot is written while slot 3 is open, and the flag is read only
        for allocated slots; the tool's proof did not finish on the whole design
    * - top
-     - slice 7 filter B bit 493 inverted from 0 to 1
-     - it only adds false flags, which the literal table rejects, and no hidden
-       rule has B index 493
-   * - top
      - ``low_full`` of a counter stuck at 0
      - the upper half steps only after 65,535 counts, which would add about
        65,000 cycles to the runs and break their 40 s budget
+   * - top
+     - bit 4 of ``packet_rows`` stuck at 0 in the cut compare used right after
+       a beat (254 rows)
+     - that compare is used only for beats on consecutive cycles, and since the
+       slice returns row credits at most every other cycle a packet's beats are
+       consecutive only within its first run of at most 27, far from row 238
+   * - top
+     - the acknowledge stuck at 0 where an engine of slice 6 frees its result
+       register
+     - a match then waits one more cycle in the engine; speed only
    * - slice
-     - two changes to the bank round-robin
-     - they change engine fairness and speed, not results
+     - a bank round-robin pointer step changed
+     - it changes engine fairness and speed, not results
    * - slice
      - a dead state no longer ends a job on engine 0
      - the job runs to its span or packet end and still gives no match
@@ -258,9 +267,23 @@ of 30 and 20 of 20. The survivors left are:
      - a filter select node of lane 1, bitmap A, forced to 1
      - it needs a hidden fragment in those 8 indices, and the hidden rules reach
        16 of 64 nodes a bitmap
+   * - slice
+     - engine 0's early free flag never set
+     - the engine idles one cycle between jobs; the bench's matching rate is
+       46.98 against its bound of 44.5, so one cycle a job does not fail it
+   * - slice
+     - the clock gate of pool entry 63 opened without a take
+     - the gate still needs the entry offered, and an offered entry is free,
+       so the write changes nothing that is read
+   * - slice
+     - the prefilter's carry bytes loaded on a packet-end marker
+     - the next group is the next packet's first, whose lanes 0 to 2 are not
+       valid, so the carry is never read
 
-The slice survivors show only as lost speed or need a hidden fragment that no
-rule set of the runs has, and are listed as weaknesses of the bench.
+The survivors that show only as lost speed, or need a hidden fragment that no
+rule set of the runs has, are listed as weaknesses of the bench. Entry 63 of
+the pool and the carry bytes are judged equivalent by the reasoning above,
+which no tool proved.
 
 Netlist checks
 --------------
