@@ -252,3 +252,21 @@ with 29.7% LVT, 64.2% RVT and 6.1% SLVT cells (run J: +0.71 ps, 28.7%,
 first pool entry, the pool read and the event build. A version that keeps
 the head's first entry in a register of its own passed the bench in a
 scratch copy and was not taken, since the placement met timing without it.
+
+The tree stage took 2,595 s at 8 threads. Setup repair started from
+-240.9 ps (TNS -100.2 ns over 3,527 endpoints, the worst at engine 1's line
+clock gate, as on run J) and hold repair put in 10,274 hold buffers, most on
+scan links (run L's tree: 7,383). It ended at:
+
+.. code-block:: text
+
+   worst slack max -49.93
+   worst slack min 13.40
+   tns max -13737.44
+   Startpoint: g_engine[0].u_engine.t2_byte_q[1]$_DFF_P_
+   Endpoint: g_engine[0].u_engine.hot_q[8]$_SDFF_PP0_
+   Design area 27870 um^2 60% utilization.
+
+against run J's -75.2 ps, TNS -6.6 ns and +13.0 ps. The worst path is the
+class map read into the transition loop's one-hot class, which the change
+does not touch.

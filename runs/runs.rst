@@ -1241,3 +1241,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 26,253
      - Slice throughput at the first credit and at half coverage (run M)
+   * - 2026-12-25
+     - rex_slice
+     - f774569 (run M)
+     - clock tree (8 threads), after setup and hold repair (10,274 hold buffers)
+     - -49.9
+     - -13,737
+     - +13.4
+     -
+     -
+     - 27,870
+     - Slice throughput at the first credit and at half coverage (run M)
