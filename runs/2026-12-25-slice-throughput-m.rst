@@ -270,3 +270,31 @@ scan links (run L's tree: 7,383). It ended at:
 against run J's -75.2 ps, TNS -6.6 ns and +13.0 ps. The worst path is the
 class map read into the transition loop's one-hot class, which the change
 does not touch.
+
+Global route (8 threads, 3,653 s with its repair) ended with no overflow
+(38.5% of M2 to M6 used, extra iterations as on run L) and:
+
+.. code-block:: text
+
+   worst slack max -13.76
+   worst slack min -3.90
+   tns max -86.25
+   Startpoint: slice_id[1] (input port clocked by clk)
+   Endpoint: u_ingress.g_lane[7].u_data_gate.u_icg
+   Design area 27634 um^2 59% utilization.
+
+Run K's global route of the slice of 8c61c23 read -49.5 ps, TNS -774 ps and
++1.9 ps. The worst path is again ``slice_id`` into a spine lane clock gate
+under the slice's estimated 400 ps input budget; the hold miss is a scan
+link between two group registers of the literal lookup, which the route's
+later repair stages judge again. SLVT is 8.6% of the cells.
+
+Detailed routing was not started: at run L's pace it takes about 3.4 hours,
+which did not fit in this session. The route, the post-route stages, the
+slice's sign-off and its views for the top are the next steps, from this
+database.
+
+Leaf nets of the prefilter's gated clocks (``hash_clk``, ``flag_clk`` and the
+literal lookup's ``group_clk``) still span 100 to 160 um with 7 to 16
+registers on one buffer in this tree, the cause of run L's clock slew miss;
+the tree script was not changed for this run.

@@ -1252,3 +1252,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 27,870
      - Slice throughput at the first credit and at half coverage (run M)
+   * - 2026-12-25
+     - rex_slice
+     - f774569 (run M)
+     - global route (8 threads), after setup and hold repair
+     - -13.8
+     - -86
+     - -3.9
+     - 0
+     -
+     - 27,634
+     - Slice throughput at the first credit and at half coverage (run M)
