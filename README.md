@@ -23,8 +23,10 @@ queues up to 64 matches (903b9fb, f774569), as scan at the first credit and
 full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rst`).
 
 **No layout matches the RTL on main.** The slice RTL changed again after
-run L (903b9fb, f774569), and its new layout (run M) has reached placement
-only; the figures of run M are in `runs/2026-12-25-slice-throughput-m.rst`.
+run L (903b9fb, f774569), and its new layout (run M) has reached global
+route: no overflow, setup -13.8 ps, hold -3.9 ps
+(`runs/2026-12-25-slice-throughput-m.rst`). Its detailed route and sign-off
+are next.
 The slice of f774569 is also over its cell limit (80,929 against 78,000,
 listed in `signoff/pending`). Run L, the clean route of the slice of 8c61c23
 (`runs/2026-12-25-slice-route-l.rst`, picture
@@ -76,6 +78,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | | the top holds at most 16 row credits and the slice returns its other free rows at most every other cycle, the prefilter queue holds eight words, each engine has a result register and is free one cycle ahead of a certain end, and the pool holds 64 matches; reason: a slice scanned 7.42 bytes a cycle with 512-byte packets sent at the first credit and 7.09 on a whole-window packet, and the block gave 37.5 to 42.6 bytes a cycle with every job matching over 49% of the payload (903b9fb, timing rework f774569; runs/2026-12-25-slice-throughput-m.rst) |
 | slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed clean in run L) |
 | slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
+| top die on the slice of f774569 | 997.056 x 493.560 um (floorplan of run M's top, on the slice's tree-stage views) |
 
 ## Targets and results
 
@@ -93,9 +96,9 @@ whose files made it.
 | bench runs | 12 runs pass | 12 pass at both levels; the runs take 70 s together at the slice (46 s at the top), over the 40 s that the command advises | `signoff run --only bench`, 11ab530 (both levels) and f774569 (own Verilator build of the same bench) |
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
-| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`) |
-| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps | slice clock tree, df1e989 files; run J, 8c61c23 |
-| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps | slice global route, df1e989 files; run K, cf6489c |
+| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569 |
+| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569 |
+| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): 14,059 after pass 3, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps Run L (8c61c23, 240-minute budget): the same passes repeated exactly, then 390 after pass 4 and **0 after pass 8** (12,069 s at 12 threads); after threshold swaps setup -29.5 ps (`slice_id`), TNS -876 ps, hold -4.0 ps (a scan link at FF) | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`); run L, 00eb0ea (`runs/2026-12-25-slice-route-l.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`). Run K (8c61c23, route with 14,059 violations): setup -28.0 ps at SS, 148 endpoints (`slice_id` into a spine lane clock gate); hold -0.6 ps at FF. Run L (8c61c23, clean route): setup -25.1 ps at SS, 153 endpoints, TNS -863 ps (`slice_id` into a spine lane clock gate); hold -3.2 ps at FF, one scan link | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, `--only slack,clocks,electrical`, cf6489c; run L, `--record`, 00eb0ea |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
@@ -241,9 +244,9 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 ## Open items
 
 - The slice RTL of f774569 (scan at the first credit, full rate at 49% job
-  coverage) has no routed layout yet: run M reached placement in this
-  record's session, and its route, sign-off, views and the top on them are
-  next. The last routed slice is run L (8c61c23); every top layout figure in
+  coverage) has no routed layout yet: run M reached global route (no
+  overflow, setup -13.8 ps, hold -3.9 ps), and its detailed route, sign-off,
+  views and the top on them are next. The last routed slice is run L (8c61c23); every top layout figure in
   this file is of the slice RTL of 10de348.
 - The slice of f774569 has 80,929 cells without buffers and ties, over the
   78,000 of the size check (`signoff/pending`). The eight-word prefilter
