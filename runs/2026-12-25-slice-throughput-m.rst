@@ -298,3 +298,41 @@ Leaf nets of the prefilter's gated clocks (``hash_clk``, ``flag_clk`` and the
 literal lookup's ``group_clk``) still span 100 to 160 um with 7 to 16
 registers on one buffer in this tree, the cause of run L's clock slew miss;
 the tree script was not changed for this run.
+
+Top on run M's tree-stage views
+-------------------------------
+
+Beside the slice's global route, the top was built from synthesis on run M's
+tree-stage slice views (``TOP_SLICE_VIEWS=4_cts``, 4 threads, the input
+budgets with half the early-to-late spread of 89f2b6b). The die grew with the
+slice from 960.768 x 476.280 um to 997.056 x 493.560 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - TNS (ps)
+     - hold (ps)
+     - worst
+   * - placement (1,788 s)
+     - -226.2
+     - -3,420
+     - not judged
+     - a scan link from a collector entry into ``spine_data[2]`` across the
+       die; ``u_collector.head_valid`` into ``u_regs.drain_count`` -117.8
+   * - clock tree (1,684 s, 3,541 hold buffers)
+     - -226.9
+     - -40,530
+     - +10.6
+     - the same scan link; the reset stretch register into ``u_regs`` -173.4
+   * - global route (839 s), no overflow (12.5% of M2 to M7)
+     - -45.3
+     - -2,316
+     - -12.6
+     - ``s_axis_tdata`` into the ingress input register, ``m_evt_ready`` into
+       ``m_evt_data`` -43.3; hold ``resp_rdata`` into ``s_axil_rdata``
+
+The copy of run K's tree and global-route stages with the same SDC, on run
+J's views and the smaller die, read -29.7 ps, TNS -700 ps and -21.1 ps. The
+top's route and its post-route stages wait for the finished slice's views.

@@ -1263,3 +1263,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 27,634
      - Slice throughput at the first credit and at half coverage (run M)
+   * - 2026-12-25
+     - chemung_rex
+     - 0315686 files, run M's tree-stage slice views
+     - global route (4 threads), after repair; die 997.056 x 493.560 um
+     - -45.3
+     - -2,316
+     - -12.6
+     - 0
+     -
+     -
+     - Slice throughput at the first credit and at half coverage (run M)

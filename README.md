@@ -33,9 +33,10 @@ listed in `signoff/pending`). Run L, the clean route of the slice of 8c61c23
 `runs/images/rex_slice_run_l.png`), is the last routed slice: its full
 sign-off failed only on a pending row that had nothing under it (since
 removed), with slack (setup -25.1 ps, hold -3.2 ps), clock slew and signal
-slew open. The top has not been built on either new slice: its last routed
-layouts and sign-off figures (runs C to I) are of the slice RTL of 10de348,
-and the top of run K reached global route on run J's tree-stage views. Since
+slew open. The top has not been routed on either new slice: its last routed
+layouts and sign-off figures (runs C to I) are of the slice RTL of 10de348.
+On run M's tree-stage views it reached global route with no overflow, setup
+-45.3 ps and hold -12.6 ps. Since
 89f2b6b the top's flow credits input budgets with half the clock's
 early-to-late spread, which took the top's global-route setup from -170.4 to
 -29.7 ps in a copy of the stage. The slice of f774569 is 8.6 um taller than
@@ -104,7 +105,7 @@ whose files made it.
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
 | placed top WNS at SS | -45 ps or better | -12.0 ps, TNS -40 ps | top placement on the routed slice's views, 4032ecf (`runs/2026-12-22-top-signoff.rst`) |
 | top after the clock tree | setup and hold met | setup -88.6 ps (TNS -24,271 ps, scan links and the reset stretch register's fanout), hold -31.8 ps. Run I: setup -306.9 ps (scan links with the scan enable free; `m_evt_ready` -133.2 ps), hold -29.1 ps | top clock tree, 4032ecf and 3f38fc7 (the same figures); run I, 54ec562 |
-| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps. Run I: 0 overflow; setup -174.6 ps (TNS -14,120 ps, `m_evt_ready`), hold -14.7 ps Run K (new slice's tree-stage views): 0 overflow; setup -170.4 ps (`m_evt_ready`), hold -19.9 ps. Copy of run K's tree and global-route stages with the input budget credit: 0 overflow; setup -29.7 ps (TNS -700 ps, `m_evt_ready`), hold -21.1 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, b3af8b9 (`runs/2026-12-23-top-clock-corners.rst`); run I, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, cf6489c; copy, 89f2b6b (`runs/2026-12-25-slice-route-l.rst`) |
+| top global route | no overflow | 0; setup -78.8 ps (TNS -4,480 ps, `m_evt_ready` into `m_evt_data`), hold -7.2 ps; 8.8% SLVT. Run D: 0 overflow; setup -188.5 ps (`m_evt_ready` into `m_evt_data` through a hold cell), hold -16.1 ps; 8.6% SLVT. Run H: 0 overflow; setup -168.1 ps (TNS -13,004 ps, the same path), hold -3.7 ps. Run I: 0 overflow; setup -174.6 ps (TNS -14,120 ps, `m_evt_ready`), hold -14.7 ps Run K (new slice's tree-stage views): 0 overflow; setup -170.4 ps (`m_evt_ready`), hold -19.9 ps. Copy of run K's tree and global-route stages with the input budget credit: 0 overflow; setup -29.7 ps (TNS -700 ps, `m_evt_ready`), hold -21.1 ps Run M (on the new slice's tree-stage views, die 997.056 x 493.560 um): 0 overflow; setup -45.3 ps (`s_axis_tdata` into the ingress input register), TNS -2,316 ps, hold -12.6 ps | top global route, 3f38fc7 (-78.0 ps on 4032ecf); run D (`runs/2026-12-23-top-run-d.rst`); run H, b3af8b9 (`runs/2026-12-23-top-clock-corners.rst`); run I, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, cf6489c; copy, 89f2b6b (`runs/2026-12-25-slice-route-l.rst`); run M, 0315686 (`runs/2026-12-25-slice-throughput-m.rst`) |
 | top detailed route | no violations | first route (4032ecf): 0 after pass 22; second route (3f38fc7) and a further round: the same 5 at `s_axis_tdata[167]` after pass 25; route repair (3e373a7): the port moved two tracks, 0 violations; flow SDC after threshold swaps: setup -15.6 ps (TNS -221 ps), hold -38.7 ps. Run D: 0 after pass 23 (4,330 s at 10 threads); after threshold swaps setup -263.7 ps, hold -10.1 ps. Run E: 0 after pass 23; setup -134.4 ps, hold -7.3 ps. Run H: 0 after pass 21; setup -128.2 ps (TNS -7,503 ps), hold -7.7 ps. Run I: 0 after pass 23 (3,707 s at 14 threads); setup -138.7 ps (TNS -7,191 ps), hold -13.4 ps | top routes, `runs/2026-12-23-top-route-repair.rst`, `runs/2026-12-23-top-run-d.rst`, `runs/2026-12-23-top-clock-corners.rst`, `runs/2026-12-23-rebuild-run-i.rst` |
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
 | flat timing | closed across both levels: setup and hold met in every mode and corner, the top timed with the slice netlists and their parasitics | open (`flat_timing` in `signoff/pending`). Run I: func SS setup -124.8 ps (the top's own `m_evt_ready`), into the slices -93.9 ps (`east_data` into slices 3 and 7); func SS hold -25.9 ps (slice 1 into the station), FF -10.2; shift SS hold -25.9, FF -18.0. The script exits 1 on any negative figure | `scripts/flat_timing.py` on run I with the slice of its rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); earlier runs C, D and H in their records |
