@@ -4,8 +4,8 @@ Slice throughput at the first credit and at half coverage (run M)
 Two more throughput cases fell short on the slice of 8c61c23, both in the
 specification's figures (Prefilter, Throughput) and both outside the bench
 runs of the first mend (``runs/2026-12-24-slice-throughput.rst``). The RTL
-was changed again after freeze (903b9fb, with timing rework in the commit
-that adds this record), the bench gained a check for each case, and the
+was changed again after freeze (903b9fb, with a timing rework in f774569),
+the bench gained a check for each case, and the
 slice was laid out again from synthesis. The routed layout and the top are
 still to come.
 
@@ -39,8 +39,9 @@ Full rate with matching jobs over half the payload
 --------------------------------------------------
 
 With fragments 70 to 90 bytes apart (49% of the payload in 40-byte jobs that
-all match) the block gave 37.5 to 42.6 bytes a cycle over twelve seeds. A
-monitor in a scratch copy of the bench showed the job FIFO full in two thirds
+all match) the block gave 37.75 and 41.79 bytes a cycle on two seeds of
+8c61c23, and 38.0 to 42.6 on six seeds with the credit change alone. A
+monitor in a scratch copy of the bench, with the credit change, showed the job FIFO full in two thirds
 of the cycles and, of the engines' time, 62 to 71% running, 14 to 25% waiting
 with a result that the reporter could not take (its pool at the last free
 entry, kept for the head) and 12 to 17% idle. A job of 40 bytes held its
@@ -111,10 +112,11 @@ scratch copy of the tree (1,500 packets each, the bench's window):
      - 52.73
      - 0
 
-The lowest seed passes by 0.43 bytes a cycle. With the same RTL the monitor
-still shows event credits at zero for most cycles in every slice: matches of
-packets that are not yet the block's oldest wait in the slices, and the
-figure rests on the sequence of flow hashes as well as on the slice.
+The lowest seed passes by 0.43 bytes a cycle. On that seed, with the kept
+RTL, the monitor shows each slice's event credits at zero in 46 to 80% of the
+cycles: matches of packets that are not yet the block's oldest wait in the
+slices, and the figure rests on the sequence of flow hashes as well as on
+the slice.
 
 Bench
 -----
@@ -185,6 +187,9 @@ The size check counts the synthesized cells without buffers and ties:
    * - 903b9fb
      - 80,766
      - 17,944
+   * - f774569 (run M)
+     - 80,929
+     - 17,953
 
 The limit is 78,000 (1.5 times the 52,000 planned). No variant that holds
 both figures comes under it, so the size check is a miss, listed in

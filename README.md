@@ -76,7 +76,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | after freeze | an RTL change names its report, review item or failing test in its commit |
 | changes after freeze | the ingress input register's lookup select and first flag are reset (the clock gate opens in reset); reason: the four-state reset check failed on `m_evt_valid` in the final netlist, traced to those two registers (runs/2026-12-22-top-signoff.rst) |
 | | the slice retires rows at most every other cycle, and its reporter queues older matches of a slot in a pool of 32 entries; reason: the bench's `scan_bytes_per_cycle` (7.18) and `match_bytes_per_cycle` (32.15) failed (a0bd824, with timing and size fixes in c468336, 2f3ad20 and 8c61c23; runs/2026-12-24-slice-throughput.rst) |
-| | the top holds at most 16 row credits and the slice returns its other free rows at most every other cycle, the prefilter queue holds eight words, each engine has a result register and is free one cycle ahead of a certain end, and the pool holds 64 matches; reason: a slice scanned 7.42 bytes a cycle with 512-byte packets sent at the first credit and 7.09 on a whole-window packet, and the block gave 37.5 to 42.6 bytes a cycle with every job matching over 49% of the payload (903b9fb, timing rework f774569; runs/2026-12-25-slice-throughput-m.rst) |
+| | the top holds at most 16 row credits and the slice returns its other free rows at most every other cycle, the prefilter queue holds eight words, each engine has a result register and is free one cycle ahead of a certain end, and the pool holds 64 matches; reason: a slice scanned 7.42 bytes a cycle with 512-byte packets sent at the first credit and 7.09 on a whole-window packet, and the block gave 37.75 and 41.79 bytes a cycle on two seeds with every job matching over 49% of the payload (903b9fb, timing rework f774569; runs/2026-12-25-slice-throughput-m.rst) |
 | slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed clean in run L) |
 | slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
 | top die on the slice of f774569 | 997.056 x 493.560 um (floorplan of run M's top, on the slice's tree-stage views) |
@@ -256,7 +256,7 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
   limit (`runs/2026-12-25-slice-throughput-m.rst`).
 - Full rate with every job matching over 49% of the payload passes on every
   seed tried, the lowest (of twelve, run outside the bench) by 0.43 bytes a
-  cycle. Event credits stand at zero in most cycles in every slice, as
+  cycle. Event credits stand at zero in 46 to 80% of the cycles, as
   matches of packets that are not yet the block's oldest wait in the slices,
   so the figure rests on the sequence of flow hashes as well as the slice.
 - A whole-window packet on an idle slice scans at 7.87 bytes a cycle: the
