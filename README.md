@@ -26,8 +26,7 @@ full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rs
 run L (903b9fb, f774569), and its new layout (run M) has reached global
 route: no overflow, setup -13.8 ps, hold -3.9 ps
 (`runs/2026-12-25-slice-throughput-m.rst`). Its detailed route and sign-off
-are next.
-The slice of f774569 is also over its cell limit (80,929 against 78,000,
+are next. The slice of f774569 is also over its cell limit (80,929 against 78,000,
 listed in `signoff/pending`). Run L, the clean route of the slice of 8c61c23
 (`runs/2026-12-25-slice-route-l.rst`, picture
 `runs/images/rex_slice_run_l.png`), is the last routed slice: its full
@@ -36,11 +35,12 @@ removed), with slack (setup -25.1 ps, hold -3.2 ps), clock slew and signal
 slew open. The top has not been routed on either new slice: its last routed
 layouts and sign-off figures (runs C to I) are of the slice RTL of 10de348.
 On run M's tree-stage views it reached global route with no overflow, setup
--45.3 ps and hold -12.6 ps. Since
-89f2b6b the top's flow credits input budgets with half the clock's
-early-to-late spread, which took the top's global-route setup from -170.4 to
--29.7 ps in a copy of the stage. The slice of f774569 is 8.6 um taller than
-run L's, so the top's die grows with it at its next floorplan.
+-45.3 ps and hold -12.6 ps. Since 89f2b6b the top's flow credits input
+budgets with half the clock's early-to-late spread, which took the top's
+global-route setup from -170.4 to -29.7 ps in a copy of the stage. The slice
+of f774569 is 8.6 um taller than run L's, and the top's die grows with it to
+997.056 x 493.560 um; the bump map and IR figures of the smaller die no
+longer apply.
 
 On the frozen RTL (10de348) the slice, at 56% utilization, routed clean, and with threshold swaps after
 routing its sign-off (SIGNOFF OPEN, 24 checks passed) is at
