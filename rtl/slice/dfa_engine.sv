@@ -5,7 +5,7 @@ module dfa_engine (
   input  logic                scan_en,
 
   input  logic                start,
-  input  logic [3:0]          job_slot,
+  input  logic [4:0]          job_slot,
   input  logic [7:0]          job_base,
   input  logic [13:0]         job_anchor,
   input  logic [13:0]         job_low,
@@ -19,8 +19,8 @@ module dfa_engine (
   input  logic [7:0]          job_rule,
   input  logic [1:0]          job_map,
 
-  input  logic [15:0][13:0]   slot_len,
-  input  logic [15:0]         slot_closed,
+  input  logic [31:0][13:0]   slot_len,
+  input  logic [31:0]         slot_closed,
 
   output logic                win_req,
   output logic [9:0]          win_word,
@@ -37,11 +37,11 @@ module dfa_engine (
 
   output logic                idle,
   output logic                busy,
-  output logic [3:0]          busy_slot,
+  output logic [4:0]          busy_slot,
   output logic [7:0]          busy_row,
 
   output logic                res_valid,
-  output logic [3:0]          res_slot,
+  output logic [4:0]          res_slot,
   output logic [7:0]          res_rule,
   output logic [13:0]         res_start,
   output logic [13:0]         res_end,
@@ -61,7 +61,7 @@ module dfa_engine (
 
   // JOB
   logic [1:0]  state_q;
-  logic [3:0]  slot_q;
+  logic [4:0]  slot_q;
   logic [7:0]  base_q;
   logic [13:0] anchor_q;
   logic [13:0] low_q;

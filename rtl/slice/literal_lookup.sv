@@ -6,7 +6,7 @@ module literal_lookup (
 
   input  logic                grp_valid,
   output logic                grp_ready,
-  input  logic [3:0]          grp_slot,
+  input  logic [4:0]          grp_slot,
   input  logic [7:0]          grp_base,
   input  logic [10:0]         grp_index,    // group offset over 8
   input  logic [7:0]          grp_hold,
@@ -21,20 +21,20 @@ module literal_lookup (
 
   output logic                hit_valid,
   input  logic                hit_ready,
-  output logic [3:0]          hit_slot,
+  output logic [4:0]          hit_slot,
   output logic [7:0]          hit_base,
   output logic [13:0]         hit_anchor,
   output logic [49:0]         hit_info,     // entry bits 61:36 and 23:0
 
   input  logic [7:0]          retire_row,
   output logic                row_block,
-  input  logic [3:0]          head_slot,
+  input  logic [4:0]          head_slot,
   output logic                head_match
 );
 
   // GROUP FIFO
   logic [3:0]             gf_valid_q;
-  logic [3:0][3:0]        gf_slot;
+  logic [3:0][4:0]        gf_slot;
   logic [3:0][7:0]        gf_base;
   logic [3:0][10:0]       gf_index;
   logic [3:0][7:0]        gf_hold;
@@ -90,7 +90,7 @@ module literal_lookup (
   logic [7:0]  lk_set_q;
   logic [7:0]  lk_index_q;
   logic [11:0] lk_print_q;
-  logic [3:0]  lk_slot_q;
+  logic [4:0]  lk_slot_q;
   logic [7:0]  lk_base_q;
   logic [10:0] lk_group_q;
   logic [7:0]  lk_hold_q;
@@ -101,7 +101,7 @@ module literal_lookup (
 
   // HIT STAGE
   logic [7:0]  ht_lanes_q;
-  logic [3:0]  ht_slot_q;
+  logic [4:0]  ht_slot_q;
   logic [7:0]  ht_base_q;
   logic [10:0] ht_group_q;
   logic [7:0]  ht_hold_q;
@@ -250,7 +250,7 @@ module literal_lookup (
 
   for (genvar i = 0; i < 4; i++) begin : g_group
     logic         group_clk;
-    logic [218:0] group_q;
+    logic [219:0] group_q;
 
     rex_clock_gate u_gate (
       .clk       (clk),

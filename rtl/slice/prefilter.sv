@@ -4,10 +4,10 @@ module prefilter (
   input  logic                rst_n,
   input  logic                scan_en,
 
-  input  logic [15:0][7:0]    slot_base,
-  input  logic [15:0][13:0]   slot_len,
-  input  logic [15:0]         slot_closed,
-  input  logic [4:0]          alloc_ptr,
+  input  logic [31:0][7:0]    slot_base,
+  input  logic [31:0][13:0]   slot_len,
+  input  logic [31:0]         slot_closed,
+  input  logic [5:0]          alloc_ptr,
 
   output logic                win_req,
   output logic [9:0]          win_word,
@@ -22,14 +22,14 @@ module prefilter (
 
   output logic                hit_valid,
   input  logic                hit_ready,
-  output logic [3:0]          hit_slot,
+  output logic [4:0]          hit_slot,
   output logic [7:0]          hit_base,
   output logic [13:0]         hit_anchor,
   output logic [49:0]         hit_info,
 
   input  logic [7:0]          retire_row,
   output logic                row_block,
-  input  logic [4:0]          head_ptr,
+  input  logic [5:0]          head_ptr,
   output logic                head_busy
 );
 
@@ -46,7 +46,7 @@ module prefilter (
   logic [QW-1:0]            q_wr_q;
   logic [QUEUE-1:0]         q_rd_hot_q;   // read entry, one-hot
   logic [QUEUE-1:0][127:0]  q_data;
-  logic [QUEUE-1:0][3:0]    q_slot_q;
+  logic [QUEUE-1:0][4:0]    q_slot_q;
   logic [QUEUE-1:0][7:0]    q_base_q;
   logic [QUEUE-1:0][9:0]    q_word_q;
   logic [QUEUE-1:0][4:0]    q_bytes_q;
@@ -59,7 +59,7 @@ module prefilter (
   logic               q_mark;
 
   // FETCH
-  logic [4:0]   rq_ptr_q;
+  logic [5:0]   rq_ptr_q;
   logic [10:0]  rq_word_q;
   logic         rq_fresh_q;
   logic         rq_open_q;
@@ -69,7 +69,7 @@ module prefilter (
 
   logic         req_valid_q;
   logic [9:0]   req_addr_q;
-  logic [3:0]   req_slot_q;
+  logic [4:0]   req_slot_q;
   logic [7:0]   req_base_q;
   logic [9:0]   req_word_q;
   logic [4:0]   req_bytes_q;
@@ -77,7 +77,7 @@ module prefilter (
   logic [7:0]   req_hold_q;
 
   logic         inflight_q;
-  logic [3:0]   fl_slot_q;
+  logic [4:0]   fl_slot_q;
   logic [7:0]   fl_base_q;
   logic [9:0]   fl_word_q;
   logic [4:0]   fl_bytes_q;
@@ -97,9 +97,9 @@ module prefilter (
   // one more cycle, so nothing is fetched in that cycle.
   always_ff @(posedge clk) begin
     rq_open_q   <= (rq_ptr_q != alloc_ptr);
-    rq_base_q   <= slot_base[rq_ptr_q[3:0]];
-    rq_len_q    <= slot_len[rq_ptr_q[3:0]];
-    rq_closed_q <= slot_closed[rq_ptr_q[3:0]];
+    rq_base_q   <= slot_base[rq_ptr_q[4:0]];
+    rq_len_q    <= slot_len[rq_ptr_q[4:0]];
+    rq_closed_q <= slot_closed[rq_ptr_q[4:0]];
   end
 
   assign rq_first = {rq_word_q, 4'h0};
@@ -131,7 +131,7 @@ module prefilter (
       rq_fresh_q <= !rq_next_slot;
       inflight_q <= req_valid_q && win_grant;
       if (rq_next_slot) begin
-        rq_ptr_q  <= rq_ptr_q + 5'd1;
+        rq_ptr_q  <= rq_ptr_q + 6'd1;
         rq_word_q <= '0;
       end else if (rq_load) begin
         rq_word_q <= rq_word_q + 11'd1;
@@ -151,7 +151,7 @@ module prefilter (
 
   always_ff @(posedge clk) begin
     if (rq_load) begin
-      req_slot_q  <= rq_ptr_q[3:0];
+      req_slot_q  <= rq_ptr_q[4:0];
       req_base_q  <= rq_base_q;
       req_word_q  <= rq_word_q[9:0];
       req_bytes_q <= (rq_rest >= 15'd16) ? 5'd16 : rq_rest[4:0];
@@ -202,7 +202,7 @@ module prefilter (
       q_hold_q[q_wr_q]  <= fl_hold_q;
       q_mark_q[q_wr_q]  <= 1'b0;
     end else if (q_mark) begin
-      q_slot_q[q_wr_q]  <= rq_ptr_q[3:0];
+      q_slot_q[q_wr_q]  <= rq_ptr_q[4:0];
       q_last_q[q_wr_q]  <= 1'b1;
       q_mark_q[q_wr_q]  <= 1'b1;
     end
@@ -224,7 +224,7 @@ module prefilter (
   // The read pointer is one-hot, so each entry's select drives only that
   // entry's bits and the read is a plain AND-OR.
   logic [127:0] front_data;
-  logic [3:0]   front_slot;
+  logic [4:0]   front_slot;
   logic [7:0]   front_base;
   logic [9:0]   front_word;
   logic [4:0]   front_bytes;
@@ -259,7 +259,7 @@ module prefilter (
   logic        stall;
   logic        consume;
   logic        half_q;
-  logic [4:0]  scan_ptr_q;
+  logic [5:0]  scan_ptr_q;
   logic        word_done;
   logic [63:0] half_bytes;
   logic [4:0]  half_count;
@@ -290,7 +290,7 @@ module prefilter (
       scan_ptr_q <= '0;
     end else if (consume) begin
       half_q <= !word_done;
-      if (word_done && front_last) scan_ptr_q <= scan_ptr_q + 5'd1;
+      if (word_done && front_last) scan_ptr_q <= scan_ptr_q + 6'd1;
     end
   end
 
@@ -319,7 +319,7 @@ module prefilter (
   end
 
   logic             h_valid_q;
-  logic [3:0]       h_slot_q;
+  logic [4:0]       h_slot_q;
   logic [7:0]       h_base_q;
   logic [10:0]      h_index_q;
   logic [7:0]       h_hold_q;
@@ -355,7 +355,7 @@ module prefilter (
 
   // FILTER STAGE
   logic             f_valid_q;
-  logic [3:0]       f_slot_q;
+  logic [4:0]       f_slot_q;
   logic [7:0]       f_base_q;
   logic [10:0]      f_index_q;
   logic [7:0]       f_hold_q;
@@ -449,7 +449,7 @@ module prefilter (
     .hit_info   (hit_info),
     .retire_row (retire_row),
     .row_block  (lit_block),
-    .head_slot  (head_ptr[3:0]),
+    .head_slot  (head_ptr[4:0]),
     .head_match (lit_head)
   );
 
@@ -460,7 +460,7 @@ module prefilter (
 
   assign scan_open = (scan_ptr_q != alloc_ptr);
 
-  assign row_block = (scan_open && (slot_base[scan_ptr_q[3:0]] == retire_row)) ||
+  assign row_block = (scan_open && (slot_base[scan_ptr_q[4:0]] == retire_row)) ||
                      (h_valid_q && (h_hold_q == retire_row)) ||
                      (f_valid_q && (f_hold_q == retire_row)) ||
                      lit_block;
@@ -470,8 +470,8 @@ module prefilter (
       head_busy <= 1'b0;
     end else begin
       head_busy <= (scan_ptr_q == head_ptr) ||
-                   (h_valid_q && (h_slot_q == head_ptr[3:0])) ||
-                   (f_valid_q && (f_slot_q == head_ptr[3:0])) ||
+                   (h_valid_q && (h_slot_q == head_ptr[4:0])) ||
+                   (f_valid_q && (f_slot_q == head_ptr[4:0])) ||
                    lit_head;
     end
   end

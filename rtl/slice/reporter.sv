@@ -8,21 +8,21 @@ module reporter #(
   input  logic [2:0]                  slice_id,
 
   input  logic [ENGINES-1:0]          res_valid,
-  input  logic [ENGINES-1:0][3:0]     res_slot,
+  input  logic [ENGINES-1:0][4:0]     res_slot,
   input  logic [ENGINES-1:0][7:0]     res_rule,
   input  logic [ENGINES-1:0][13:0]    res_start,
   input  logic [ENGINES-1:0][13:0]    res_end,
   output logic [ENGINES-1:0]          res_ack,
 
   input  logic [ENGINES-1:0]          eng_busy,
-  input  logic [ENGINES-1:0][3:0]     eng_slot,
+  input  logic [ENGINES-1:0][4:0]     eng_slot,
   input  logic                        pf_head_busy,
   input  logic                        sched_head_busy,
 
-  input  logic [15:0][15:0]           slot_seq,
-  input  logic [15:0][13:0]           slot_len,
-  input  logic [4:0]                  alloc_ptr,
-  output logic [4:0]                  head_ptr,
+  input  logic [31:0][15:0]           slot_seq,
+  input  logic [31:0][13:0]           slot_len,
+  input  logic [5:0]                  alloc_ptr,
+  output logic [5:0]                  head_ptr,
 
   input  logic                        evt_credit,
   output logic                        evt_valid,
@@ -31,23 +31,23 @@ module reporter #(
 );
 
   // HELD MATCHES
-  logic [15:0]          held_valid_q;
-  logic [15:0][7:0]     held_rule;
-  logic [15:0][13:0]    held_start;
-  logic [15:0][13:0]    held_end;
+  logic [31:0]          held_valid_q;
+  logic [31:0][7:0]     held_rule;
+  logic [31:0][13:0]    held_start;
+  logic [31:0][13:0]    held_end;
 
   // QUEUED MATCHES
   // Older matches of a slot wait in a shared pool, one linked list a slot,
   // while the slot's latest match stays held for the last flag.
-  localparam int POOL = 64;
+  localparam int POOL = 96;
   localparam int PW   = $clog2(POOL);
 
   logic [POOL-1:0]          pool_valid_q;
   logic [POOL-1:0][PW-1:0]  pool_next_q;
   logic [POOL-1:0][35:0]    pool_match;
-  logic [15:0]              list_valid_q;
-  logic [15:0][PW-1:0]      list_first_q;
-  logic [15:0][PW-1:0]      list_last_q;
+  logic [31:0]              list_valid_q;
+  logic [31:0][PW-1:0]      list_first_q;
+  logic [31:0][PW-1:0]      list_last_q;
 
   // EVENT FIFO
   logic [3:0][63:0]     fifo;
@@ -61,13 +61,13 @@ module reporter #(
   // HEAD COMPLETION
   // The activity flags are registered against the head slot, so they are
   // ignored for one cycle after the head moves on.
-  logic [3:0] head_slot;
+  logic [4:0] head_slot;
   logic       head_open;
   logic       settle_q;
   logic       eng_head_busy_q;
   logic       complete;
 
-  assign head_slot = head_ptr[3:0];
+  assign head_slot = head_ptr[4:0];
   assign head_open = (head_ptr != alloc_ptr);
   assign complete  = head_open && !settle_q && fifo_space && !list_valid_q[head_slot] &&
                      !pf_head_busy && !sched_head_busy && !eng_head_busy_q;
@@ -140,7 +140,7 @@ module reporter #(
   logic [ENGINES-1:0][PW-1:0]  slot_last;
   logic [ENGINES-1:0]          can_take;
   logic                        take;
-  logic [15:0]                 take_hot;      // slot of the take, one-hot
+  logic [31:0]                 take_hot;      // slot of the take, one-hot
   logic [35:0]                 take_match;
   logic                        take_queues;
   logic                        take_restart;  // the moved match starts its slot's list
@@ -161,7 +161,7 @@ module reporter #(
     queue_last = '0;
     for (int e = 0; e < ENGINES; e++) begin
       if (res_ack[e]) begin
-        take_hot   = take_hot | (16'd1 << res_slot[e]);
+        take_hot   = take_hot | (32'd1 << res_slot[e]);
         take_match = take_match | {res_rule[e], res_start[e], res_end[e]};
         queue_last = queue_last | slot_last[e];
       end
@@ -176,7 +176,7 @@ module reporter #(
 
   always_comb begin
     moved_match = '0;
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 32; i++) begin
       if (take_hot[i]) moved_match = moved_match | {held_rule[i], held_start[i], held_end[i]};
     end
   end
@@ -191,7 +191,7 @@ module reporter #(
         if (drain_ends) list_valid_q[head_slot] <= 1'b0;
       end
       if (take_queues) pool_valid_q[free_entry_q] <= 1'b1;
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 32; i++) begin
         if (take_queues && take_hot[i]) list_valid_q[i] <= 1'b1;
       end
     end
@@ -201,7 +201,7 @@ module reporter #(
   // starts the list again from the new entry.
   always_ff @(posedge clk) begin
     if (drain && !drain_ends) list_first_q[head_slot] <= pool_next_q[drain_entry];
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 32; i++) begin
       if (take_queues && take_hot[i]) begin
         list_last_q[i] <= free_entry_q;
         if (take_restart) list_first_q[i] <= free_entry_q;
@@ -266,15 +266,15 @@ module reporter #(
       settle_q <= complete;
       if (complete) begin
         held_valid_q[head_slot] <= 1'b0;
-        head_ptr                <= head_ptr + 5'd1;
+        head_ptr                <= head_ptr + 6'd1;
       end
-      for (int i = 0; i < 16; i++) begin
+      for (int i = 0; i < 32; i++) begin
         if (take_hot[i]) held_valid_q[i] <= 1'b1;
       end
     end
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_held
+  for (genvar i = 0; i < 32; i++) begin : g_held
     logic        held_clk;
     logic [35:0] match_q;
 
@@ -293,10 +293,13 @@ module reporter #(
   end
 
   // EVENT FIFO AND OUTPUT REGISTER
-  logic [3:0] credits_q;
+  // The collector holds 24 events of this slice, one for each credit.
+  localparam logic [4:0] EVENT_CREDITS = 5'd24;
+
+  logic [4:0] credits_q;
   logic       send;
 
-  assign send = (fifo_count_q != 3'd0) && (credits_q != 4'd0);
+  assign send = (fifo_count_q != 3'd0) && (credits_q != 5'd0);
 
   for (genvar i = 0; i < 4; i++) begin : g_event
     logic        event_clk;
@@ -321,7 +324,7 @@ module reporter #(
       fifo_wr_q     <= '0;
       fifo_rd_q     <= '0;
       fifo_count_q  <= '0;
-      credits_q     <= 4'd8;
+      credits_q     <= EVENT_CREDITS;
       evt_valid     <= 1'b0;
       evt_data      <= '0;
       credit_packet <= 1'b0;
@@ -329,7 +332,7 @@ module reporter #(
       if (push) fifo_wr_q <= fifo_wr_q + 2'd1;
       if (send) fifo_rd_q <= fifo_rd_q + 2'd1;
       fifo_count_q  <= fifo_count_q + 3'(push) - 3'(send);
-      credits_q     <= credits_q + 4'(evt_credit) - 4'(send);
+      credits_q     <= credits_q + 5'(evt_credit) - 5'(send);
       evt_valid     <= send;
       credit_packet <= send && fifo[fifo_rd_q][47];
       if (send) evt_data <= fifo[fifo_rd_q];

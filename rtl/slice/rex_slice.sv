@@ -81,11 +81,11 @@ module rex_slice #(
   logic              wr_valid;
   logic [7:0]        wr_row;
   logic [511:0]      wr_data;
-  logic [15:0][7:0]  slot_base;
-  logic [15:0][15:0] slot_seq;
-  logic [15:0][13:0] slot_len;
-  logic [15:0]       slot_closed;
-  logic [4:0]        alloc_ptr;
+  logic [31:0][7:0]  slot_base;
+  logic [31:0][15:0] slot_seq;
+  logic [31:0][13:0] slot_len;
+  logic [31:0]       slot_closed;
+  logic [5:0]        alloc_ptr;
 
   slice_ingress u_ingress (
     .clk         (clk),
@@ -138,13 +138,13 @@ module rex_slice #(
   // PREFILTER
   logic         hit_valid;
   logic         hit_ready;
-  logic [3:0]   hit_slot;
+  logic [4:0]   hit_slot;
   logic [7:0]   hit_base;
   logic [13:0]  hit_anchor;
   logic [49:0]  hit_info;
   logic [7:0]   retire_row;
   logic         pf_block;
-  logic [4:0]   head_ptr;
+  logic [5:0]   head_ptr;
   logic         pf_head_busy;
 
   prefilter u_prefilter (
@@ -178,7 +178,7 @@ module rex_slice #(
 
   // SCHEDULER
   logic [ENGINES-1:0]          eng_start;
-  logic [3:0]                  job_slot;
+  logic [4:0]                  job_slot;
   logic [7:0]                  job_base;
   logic [13:0]                 job_anchor;
   logic [13:0]                 job_low;
@@ -193,7 +193,7 @@ module rex_slice #(
   logic [1:0]                  job_map;
   logic [ENGINES-1:0]          eng_idle;
   logic [ENGINES-1:0]          eng_busy;
-  logic [ENGINES-1:0][3:0]     eng_slot;
+  logic [ENGINES-1:0][4:0]     eng_slot;
   logic [ENGINES-1:0][7:0]     eng_row;
   logic                        sched_head_busy;
 
@@ -228,7 +228,7 @@ module rex_slice #(
     .pf_block      (pf_block),
     .retire_row    (retire_row),
     .credit_row    (credit_row),
-    .head_slot     (head_ptr[3:0]),
+    .head_slot     (head_ptr[4:0]),
     .head_busy     (sched_head_busy)
   );
 
@@ -249,7 +249,7 @@ module rex_slice #(
 
   // ENGINES
   logic [ENGINES-1:0]          res_valid;
-  logic [ENGINES-1:0][3:0]     res_slot;
+  logic [ENGINES-1:0][4:0]     res_slot;
   logic [ENGINES-1:0][7:0]     res_rule;
   logic [ENGINES-1:0][13:0]    res_start;
   logic [ENGINES-1:0][13:0]    res_end;

@@ -8,13 +8,13 @@ module scheduler #(
 
   input  logic                        hit_valid,
   output logic                        hit_ready,
-  input  logic [3:0]                  hit_slot,
+  input  logic [4:0]                  hit_slot,
   input  logic [7:0]                  hit_base,
   input  logic [13:0]                 hit_anchor,
   input  logic [49:0]                 hit_info,     // map, rule, start states, spans
 
   output logic [ENGINES-1:0]          eng_start,
-  output logic [3:0]                  job_slot,
+  output logic [4:0]                  job_slot,
   output logic [7:0]                  job_base,
   output logic [13:0]                 job_anchor,
   output logic [13:0]                 job_low,
@@ -36,7 +36,7 @@ module scheduler #(
   output logic [7:0]                  retire_row,
   output logic                        credit_row,
 
-  input  logic [3:0]                  head_slot,
+  input  logic [4:0]                  head_slot,
   output logic                        head_busy
 );
 
@@ -58,7 +58,7 @@ module scheduler #(
   // JOB FIFO
   // Entry fields from the top: slot, window start row, packet base row,
   // anchor, window start, forward span, start states, rule and class map.
-  localparam int JOB_BITS = 86;
+  localparam int JOB_BITS = 87;
 
   logic [DEPTH-1:0]                 entry_valid_q;
   logic [DEPTH-1:0][JOB_BITS-1:0]   entry_job;
@@ -102,7 +102,7 @@ module scheduler #(
   logic         out_load;
   logic         dispatch;
   logic         out_clk;
-  logic [3:0]   fifo_slot;
+  logic [4:0]   fifo_slot;
   logic [7:0]   fifo_low_row;
   logic [7:0]   fifo_base;
   logic [13:0]  fifo_anchor;
@@ -199,41 +199,20 @@ module scheduler #(
     if (out_valid_q && (job_low_row == retire_q)) job_block = 1'b1;
   end
 
-  assign retire = (live_q != 9'd0) && !job_block && !pf_block;
+  // A row retires at most every other cycle. Each retired row comes back
+  // as a beat, and a beat every cycle would hold all four banks and starve
+  // the prefilter's fetch, so the cycle between two writes is left to it.
+  assign retire = (live_q != 9'd0) && !job_block && !pf_block && !credit_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retire_q <= '0;
-      live_q   <= '0;
+      retire_q   <= '0;
+      live_q     <= '0;
+      credit_row <= 1'b0;
     end else begin
-      retire_q <= retire_q + 8'(retire);
-      live_q   <= live_q + 9'(wr_valid) - 9'(retire);
-    end
-  end
-
-  // ROW CREDITS
-  // The top holds at most 16 row credits, and the slice keeps the other
-  // free rows and returns them at most every other cycle. A row write takes
-  // all four banks, so beats on consecutive cycles stop the prefilter's
-  // fetch, and a long packet then comes no faster than every other cycle.
-  // Outstanding credits count those in flight either way.
-  localparam int ROW_CREDITS = 16;
-
-  logic [8:0] free_q;
-  logic [4:0] outstanding_q;
-  logic       give;
-
-  assign give = (free_q != 9'd0) && (outstanding_q != 5'(ROW_CREDITS)) && !credit_row;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      free_q        <= 9'(256 - ROW_CREDITS);
-      outstanding_q <= 5'(ROW_CREDITS);
-      credit_row    <= 1'b0;
-    end else begin
-      free_q        <= free_q + 9'(retire) - 9'(give);
-      outstanding_q <= outstanding_q + 5'(give) - 5'(wr_valid);
-      credit_row    <= give;
+      retire_q   <= retire_q + 8'(retire);
+      live_q     <= live_q + 9'(wr_valid) - 9'(retire);
+      credit_row <= retire;
     end
   end
 
@@ -246,7 +225,7 @@ module scheduler #(
     end else begin
       head_busy <= 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (entry_valid_q[i] && (entry_job[i][85:82] == head_slot)) head_busy <= 1'b1;
+        if (entry_valid_q[i] && (entry_job[i][86:82] == head_slot)) head_busy <= 1'b1;
       end
       if (out_valid_q && (job_slot == head_slot)) head_busy <= 1'b1;
     end

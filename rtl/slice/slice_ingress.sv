@@ -17,11 +17,11 @@ module slice_ingress (
   output logic [7:0]          wr_row,
   output logic [511:0]        wr_data,
 
-  output logic [15:0][7:0]    slot_base,
-  output logic [15:0][15:0]   slot_seq,
-  output logic [15:0][13:0]   slot_len,
-  output logic [15:0]         slot_closed,
-  output logic [4:0]          alloc_ptr
+  output logic [31:0][7:0]    slot_base,
+  output logic [31:0][15:0]   slot_seq,
+  output logic [31:0][13:0]   slot_len,
+  output logic [31:0]         slot_closed,
+  output logic [5:0]          alloc_ptr
 );
 
   // SLICE INPUT REGISTER
@@ -83,18 +83,18 @@ module slice_ingress (
   // SLOT TABLE
   // Length and closed are updated at the edge that writes the row, so a
   // reader never sees a byte count ahead of the bank contents.
-  logic [3:0]  cur_slot_q;
+  logic [4:0]  cur_slot_q;
   logic [13:0] cur_len_q;
-  logic [3:0]  beat_slot;
+  logic [4:0]  beat_slot;
   logic [13:0] beat_len;
 
-  assign beat_slot = in_first_q ? alloc_ptr[3:0] : cur_slot_q;
+  assign beat_slot = in_first_q ? alloc_ptr[4:0] : cur_slot_q;
   assign beat_len  = (in_first_q ? 14'd0 : cur_len_q) + 14'(in_bytes_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      alloc_ptr   <= 5'd0;
-      cur_slot_q  <= 4'd0;
+      alloc_ptr   <= 6'd0;
+      cur_slot_q  <= 5'd0;
       cur_len_q   <= 14'd0;
       slot_len    <= '0;
       slot_closed <= '0;
@@ -103,17 +103,17 @@ module slice_ingress (
       cur_len_q              <= beat_len;
       slot_len[beat_slot]    <= beat_len;
       slot_closed[beat_slot] <= in_last_q;
-      if (in_first_q) alloc_ptr <= alloc_ptr + 5'd1;
+      if (in_first_q) alloc_ptr <= alloc_ptr + 6'd1;
     end
   end
 
-  for (genvar i = 0; i < 16; i++) begin : g_slot
+  for (genvar i = 0; i < 32; i++) begin : g_slot
     logic        slot_clk;
     logic [23:0] open_q;
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid_q && in_first_q && (alloc_ptr[3:0] == 4'(i))),
+      .enable    (in_valid_q && in_first_q && (alloc_ptr[4:0] == 5'(i))),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );

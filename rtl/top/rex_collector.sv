@@ -19,15 +19,19 @@ module rex_collector (
 );
 
   // EVENT FIFOS
-  // Each FIFO is a head register in front of a seven-entry store, so the
-  // release compare starts from a register. Eight places match the eight
-  // credits of a slice, so an arriving event always finds room.
-  localparam logic [2:0] STORE_LAST = 3'd6;
+  // Each FIFO is a head register in front of a 23-entry store, so the
+  // release compare starts from a register. Its 24 places match the 24
+  // event credits of a slice, so an arriving event always finds room. The
+  // events of packets that wait for their turn wait here, which frees their
+  // slots in the slice.
+  localparam int STORE = 23;
+  localparam int SW    = $clog2(STORE + 1);
+  localparam logic [SW-1:0] STORE_LAST = SW'(STORE - 1);
 
-  logic [7:0][6:0][63:0] store_mem;
-  logic [7:0][2:0]       store_write;
-  logic [7:0][2:0]       store_read;
-  logic [7:0][2:0]       store_count;
+  logic [7:0][STORE-1:0][63:0] store_mem;
+  logic [7:0][SW-1:0]          store_write;
+  logic [7:0][SW-1:0]          store_read;
+  logic [7:0][SW-1:0]          store_count;
   logic [7:0]            store_empty;
   logic [7:0]            head_valid;
   logic [7:0][63:0]      head_data;
@@ -38,7 +42,7 @@ module rex_collector (
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      store_empty[s] = (store_count[s] == 3'd0);
+      store_empty[s] = (store_count[s] == '0);
       head_free[s]   = ~head_valid[s] | pop[s];
       store_pop[s]   = head_free[s] & ~store_empty[s];
       store_push[s]  = evt_valid[s] & ~(head_free[s] & store_empty[s]);
@@ -46,13 +50,13 @@ module rex_collector (
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_slice
-    for (genvar e = 0; e < 7; e++) begin : g_entry
+    for (genvar e = 0; e < STORE; e++) begin : g_entry
       logic        entry_clk;
       logic [63:0] entry;
 
       rex_clock_gate u_gate (
         .clk       (clk),
-        .enable    (evt_valid[s] & (store_write[s] == 3'(e))),
+        .enable    (evt_valid[s] & (store_write[s] == SW'(e))),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
@@ -83,13 +87,13 @@ module rex_collector (
         if (head_free[s])
           head_valid[s] <= ~store_empty[s] | evt_valid[s];
         if (store_push[s])
-          store_write[s] <= (store_write[s] == STORE_LAST) ? 3'd0 : store_write[s] + 3'd1;
+          store_write[s] <= (store_write[s] == STORE_LAST) ? '0 : store_write[s] + SW'(1);
         if (store_pop[s])
-          store_read[s] <= (store_read[s] == STORE_LAST) ? 3'd0 : store_read[s] + 3'd1;
+          store_read[s] <= (store_read[s] == STORE_LAST) ? '0 : store_read[s] + SW'(1);
         if (store_push[s] && !store_pop[s])
-          store_count[s] <= store_count[s] + 3'd1;
+          store_count[s] <= store_count[s] + SW'(1);
         else if (store_pop[s] && !store_push[s])
-          store_count[s] <= store_count[s] - 3'd1;
+          store_count[s] <= store_count[s] - SW'(1);
       end
       evt_credit <= pop;
     end

@@ -32,8 +32,8 @@ module rex_ingress (
   output logic                 credits_home
 );
 
-  localparam logic [8:0] ROW_CREDITS    = 9'd16;    // the slice keeps its other free rows
-  localparam logic [4:0] PACKET_CREDITS = 5'd16;
+  localparam logic [8:0] ROW_CREDITS    = 9'd256;
+  localparam logic [5:0] PACKET_CREDITS = 6'd32;
 
   // INPUT REGISTER
   logic         in_valid;
@@ -231,9 +231,9 @@ module rex_ingress (
   logic [7:0]      row_taken;
   logic [7:0]      packet_taken;
   logic [7:0][8:0] row_count;
-  logic [7:0][4:0] packet_count;
+  logic [7:0][5:0] packet_count;
   logic [7:0][8:0] row_settled;      // count once the pending take and return are applied
-  logic [7:0][4:0] packet_settled;
+  logic [7:0][5:0] packet_settled;
   logic [7:0]      row_ready;        // a row credit is free this cycle
   logic [7:0]      packet_ready;
   logic [7:0]      row_take;
@@ -256,7 +256,7 @@ module rex_ingress (
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       row_settled[s]    = row_count[s] + 9'(row_return[s]) - 9'(row_taken[s]);
-      packet_settled[s] = packet_count[s] + 5'(packet_return[s]) - 5'(packet_taken[s]);
+      packet_settled[s] = packet_count[s] + 6'(packet_return[s]) - 6'(packet_taken[s]);
     end
   end
 
@@ -273,7 +273,7 @@ module rex_ingress (
       packet_count <= packet_settled;
       for (int s = 0; s < 8; s++) begin
         row_ready[s]    <= (row_settled[s][8:1] != '0) | ((row_settled[s] != '0) & ~row_take[s]);
-        packet_ready[s] <= (packet_settled[s][4:1] != '0) | ((packet_settled[s] != '0) & ~packet_take[s]);
+        packet_ready[s] <= (packet_settled[s][5:1] != '0) | ((packet_settled[s] != '0) & ~packet_take[s]);
       end
     end
   end
