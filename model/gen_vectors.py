@@ -192,11 +192,14 @@ class Builder:
 MATCH_FRAGMENTS = [b"Q00Z", b"Q01Z", b"Q02Z", b"Q03Z", b"Q04Z", b"Q05Z", b"Q06Z", b"Q07Z",
                    b"Q08Z", b"Q09Z", b"Q28Z", b"Q29Z", b"Q48Z", b"Q49Z", b"Q68Z", b"Q69Z"]
 MATCH_SPAN = 40                         # bytes that each rule of match.rules confirms
-MATCH_PACKETS = 2000
+MATCH_SEQUENCES = (38, 165, 176)        # half-coverage sequences of the workload's second phase
+MATCH_PACKETS = 1000                    # packets of each sequence
 SCAN_PACKETS = 32
 SCAN_LENGTH = 1500
 BURST_PACKETS = 160
-BURST_LENGTH = 512                      # eight beats, so 16 slots hold only 128 rows
+BURST_LENGTH = 512                      # eight beats, so 32 slots hold the whole window
+LONG_LENGTHS = (4096, 16383)            # workload third phase: one group of each length, dealt in turn
+LONG_PACKETS = 32                       # packets of each group
 
 
 def build_workload():
@@ -229,18 +232,38 @@ def build_workload():
                 placed.append((stream.between(tag + 100, length - 1), b"}"))
         builder.add(length, placed=placed, scattered=pieces)
 
-    # Second phase: every job matches. A fragment of match.rules ends 40 to
-    # 80 bytes into each packet and then every 70 to 90 bytes, so jobs cover
-    # just under half the payload, and a long packet has about 18 matches.
-    for index in range(MATCH_PACKETS):
-        length = stream.between(64, 1518)
-        placed = []
-        end = stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
-        while end <= length:
-            placed.append((end - 4, stream.choice(MATCH_FRAGMENTS)))
-            end += stream.between(70, 90)
-        builder.add(length, placed=placed, flags=FLAG_MARKER if index == 0 else 0)
+    # Second phase: every job matches, in sequences of their own
+    second = len(builder.run.packets)
+    for sequence in MATCH_SEQUENCES:
+        builder.run.packets.extend(match_sequence(sequence, MATCH_PACKETS).packets)
+    builder.run.packets[second].flags |= FLAG_MARKER
+
+    # Third phase: groups of long packets of random bytes, each group of one
+    # length, dealt to the slices in turn
+    for length in LONG_LENGTHS:
+        for index in range(LONG_PACKETS):
+            builder.add(length, index % SLICES)
     return builder.run
+
+
+def match_sequence(number, count):
+    """A run of count packets in which every job matches.
+
+    A fragment of match.rules ends 40 to 80 bytes into each packet and then
+    every 70 to 90 bytes, so jobs cover just under half the payload, and a
+    long packet has about 18 matches. The packets and their flow hashes come
+    from the stream of sequence number alone.
+    """
+    part = Builder(f"match sequence {number}", ["main", "match"])
+    for index in range(count):
+        length = part.stream.between(64, 1518)
+        placed = []
+        end = part.stream.between(MATCH_SPAN, 2 * MATCH_SPAN)
+        while end <= length:
+            placed.append((end - 4, part.stream.choice(MATCH_FRAGMENTS)))
+            end += part.stream.between(70, 90)
+        part.add(length, placed=placed)
+    return part.run
 
 
 def build_reset(name, restart):
@@ -755,15 +778,15 @@ def check_sweeps(outcome, inverse, maps):
         raise AssertionError(f"{outcome.run.name}: too few sweep matches in some slice")
 
 
-def check_matches(outcome, first, low, high):
-    """Every fragment from packet first on gives one 40-byte match, and jobs cover low to high of the payload."""
+def check_matches(outcome, first, last, low, high):
+    """Every fragment of packets first to last - 1 gives one 40-byte match, and jobs cover low to high of their payload."""
     run = outcome.run
     indices = [literal_key(int.from_bytes(fragment, "big"))[0] for fragment in MATCH_FRAGMENTS]
     if len(set(indices)) != len(MATCH_FRAGMENTS):
         raise AssertionError("match fragments share a literal index")
     covered = 0
     length = 0
-    for index in range(first, len(run.packets)):
+    for index in range(first, last):
         packet = run.packets[index]
         jobs = outcome.results[index].jobs
         if len(jobs) != len(packet.inserts) or any(not job.matched or job.work != MATCH_SPAN for job in jobs):
@@ -791,9 +814,19 @@ def check_outcome(outcome):
                 raise AssertionError(f"workload first phase jobs cover half of slice {slice_number}")
         if any(packet.idle for packet in run.packets):
             raise AssertionError("workload has idle cycles")
-        if {result.slice for result in results[second:]} != set(range(SLICES)):
-            raise AssertionError("workload second phase leaves a slice without packets")
-        check_matches(outcome, second, 0.45, 0.5)
+        third = second + len(MATCH_SEQUENCES) * MATCH_PACKETS
+        if len(run.packets) != third + len(LONG_LENGTHS) * LONG_PACKETS:
+            raise AssertionError(f"workload has {len(run.packets) - third} packets after its second phase, "
+                                 f"not {len(LONG_LENGTHS) * LONG_PACKETS}")
+        for first in range(second, third, MATCH_PACKETS):
+            if {result.slice for result in results[first:first + MATCH_PACKETS]} != set(range(SLICES)):
+                raise AssertionError("workload second phase leaves a slice without packets")
+            check_matches(outcome, first, first + MATCH_PACKETS, 0.45, 0.5)
+        for index in range(third, len(run.packets)):
+            if run.packets[index].length != LONG_LENGTHS[(index - third) // LONG_PACKETS]:
+                raise AssertionError(f"workload third phase packet {index} of {run.packets[index].length} bytes")
+            if results[index].slice != (index - third) % SLICES or results[index].jobs:
+                raise AssertionError(f"workload third phase packet {index} is out of turn or has a job")
     if run.name == "hold":
         second = run.marker()
         if second is None:

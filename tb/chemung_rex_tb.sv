@@ -21,9 +21,14 @@ module chemung_rex_tb;
   localparam int  SCAN_PACKETS    = 32;     // repeat: 1,500-byte packets from the marker
   localparam int  BURST_PACKETS   = 160;    // repeat: 512-byte packets after them, then one of 256 beats
   localparam int  SCAN_SETTLE     = 12;     // packets that refill the window before the scan measurement
-  localparam int  MATCH_SETTLE    = 180;    // packets that refill every window before the match measurement
-  localparam int  BURST_SETTLE    = 32;     // packets that refill the 16 slots twice before the burst measurement
-  localparam int  PIPELINE_EDGES  = 7;      // slice pipeline from the first beat to an event
+  localparam int  MATCH_SETTLE    = 180;    // packets that refill every window before a match measurement
+  localparam int  MATCH_SEQUENCES = 3;      // workload: half-coverage sequences from the marker
+  localparam int  MATCH_PACKETS   = 1000;   // workload: packets of each sequence
+  localparam int  LONG_GROUPS     = 2;      // workload: groups of long packets after the sequences
+  localparam int  LONG_PACKETS    = 32;     // workload: packets of each group, all of one length
+  localparam int  LONG_SETTLE     = 8;      // packets of a group, one a slice, before its measurement
+  localparam int  BURST_SETTLE    = 64;     // packets that refill the 32 slots twice before the burst measurement
+  localparam int  WINDOW_BEATS    = 256;    // beats of a packet that fills the window
 
   // PORTS
   logic         clk = 1'b0;
@@ -1260,9 +1265,12 @@ module chemung_rex_tb;
 
   task automatic finish_run();
     real    rate;
+    real    lowest;
     longint edges;
     int     burst_first;
     int     window_packet;
+    int     first;
+    int     long_first;
 
     while (out_packet < packet_count)
       @(posedge clk);
@@ -1280,10 +1288,35 @@ module chemung_rex_tb;
     if (test_name == "workload") begin
       rate = window_rate(marker_index * 20 / 100, marker_index * 80 / 100);
       $display("FIGURE payload_bytes_per_cycle %0.2f", rate);
-      rate = window_rate(marker_index + MATCH_SETTLE, packet_count - MATCH_SETTLE / 8);
-      $display("FIGURE match_bytes_per_cycle %0.2f", rate);
+      // Each half-coverage sequence is judged on its own window; the
+      // figure is the lowest of them.
+      lowest = 0.0;
+      for (int s = 0; s < MATCH_SEQUENCES; s++) begin
+        first = marker_index + s * MATCH_PACKETS;
+        rate  = window_rate(first + MATCH_SETTLE, first + MATCH_PACKETS);
+        $display("FIGURE match_sequence%0d_bytes_per_cycle %0.2f", s + 1, rate);
+        if (rate < FULL_RATE)
+          fail($sformatf("match_sequence%0d_bytes_per_cycle %0.2f is below %0.1f", s + 1, rate, FULL_RATE));
+        if (s == 0 || rate < lowest)
+          lowest = rate;
+      end
+      $display("FIGURE match_bytes_per_cycle %0.2f", lowest);
+      // Each group of long packets, dealt in turn, is judged on its own
+      // window; the last packet of the run ends the last window.
+      for (int g = 0; g < LONG_GROUPS; g++) begin
+        long_first = marker_index + MATCH_SEQUENCES * MATCH_PACKETS + g * LONG_PACKETS;
+        rate = window_rate(long_first + LONG_SETTLE, long_first + LONG_PACKETS - (g == LONG_GROUPS - 1));
+        $display("FIGURE long%0d_bytes_per_cycle %0.2f", packet_length(long_first), rate);
+        if (rate < FULL_RATE)
+          fail($sformatf("long%0d_bytes_per_cycle %0.2f is below %0.1f", packet_length(long_first), rate, FULL_RATE));
+      end
+    end else if (test_name == "sequence") begin
+      // One half-coverage sequence of scripts/match_sweep.py, outside the
+      // twelve runs of the design's bench
+      rate = window_rate(MATCH_SETTLE, packet_count - MATCH_SETTLE / 8);
+      $display("FIGURE sequence_bytes_per_cycle %0.2f", rate);
       if (rate < FULL_RATE)
-        fail($sformatf("match_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
+        fail($sformatf("sequence_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
     end else if (test_name == "hold") begin
       rate = window_rate(marker_index * 20 / 100, marker_index * 80 / 100);
       $display("FIGURE hold_bytes_per_cycle %0.2f", rate);
@@ -1306,15 +1339,14 @@ module chemung_rex_tb;
       if (rate < SCAN_MIN_RATE)
         fail($sformatf("scan_burst_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
 
-      $display("FIGURE scan_window_beat_edges %0d", end_cycle[window_packet] - accept_cycle[window_packet]);
-      edges = done_cycle[window_packet] - accept_cycle[window_packet];
-      $display("FIGURE scan_window_edges %0d", edges);
-      rate = 0.0;
-      if (edges > PIPELINE_EDGES)
-        rate = real'(packet_length(window_packet)) / real'(edges - PIPELINE_EDGES);
-      $display("FIGURE scan_window_bytes_per_cycle %0.2f", rate);
-      if (rate < SCAN_MIN_RATE)
-        fail($sformatf("scan_window_bytes_per_cycle %0.2f is below %0.2f", rate, SCAN_MIN_RATE));
+      // An idle slice takes the whole-window packet's 256 beats on
+      // consecutive cycles, so ingress never waits for it.
+      edges = end_cycle[window_packet] - accept_cycle[window_packet];
+      $display("FIGURE scan_window_beat_edges %0d", edges);
+      if (edges != WINDOW_BEATS - 1)
+        fail($sformatf("scan_window_beat_edges %0d: the whole-window packet's beats are not taken on consecutive cycles",
+                       edges));
+      $display("FIGURE scan_window_edges %0d", done_cycle[window_packet] - accept_cycle[window_packet]);
     end
 
     $display("FIGURE cycles %0d", cycle - reset_end_cycle);
@@ -1395,7 +1427,7 @@ module chemung_rex_tb;
     if (!$value$plusargs("cases=%s", case_dir))
       case_dir = "tests/cases";
     if (!(test_name inside {"workload", "reset_clk", "reset_axil", "reset_pulse", "order", "burst",
-                            "table_write", "keep", "repeat", "shared", "backpressure", "hold"}))
+                            "table_write", "keep", "repeat", "shared", "backpressure", "hold", "sequence"}))
       fatal($sformatf("unknown test %s", test_name));
 
     // reset_clk leaves its first reset in test mode
@@ -1406,9 +1438,10 @@ module chemung_rex_tb;
     if (test_name inside {"reset_clk", "reset_axil", "reset_pulse", "table_write", "hold", "workload", "repeat"}
         && marker_index < 1)
       fatal($sformatf("test %s needs a marker packet after the first packet", test_name));
-    if (test_name == "workload" && packet_count - marker_index <= MATCH_SETTLE + MATCH_SETTLE / 8)
-      fatal($sformatf("test workload has %0d packets from its marker, too few for a steady window",
-                      packet_count - marker_index));
+    if (test_name == "workload" &&
+        packet_count - marker_index != MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS)
+      fatal($sformatf("test workload has %0d packets from its marker, expected %0d", packet_count - marker_index,
+                      MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS));
     if (test_name == "repeat" && packet_count - marker_index != SCAN_PACKETS + BURST_PACKETS + 1)
       fatal($sformatf("test repeat has %0d packets from its marker, expected %0d", packet_count - marker_index,
                       SCAN_PACKETS + BURST_PACKETS + 1));

@@ -107,11 +107,19 @@ def test_workload_shape(outcomes):
     outcome = outcomes["workload"]
     packets = outcome.run.packets
     second = outcome.run.marker()
+    third = second + len(gen_vectors.MATCH_SEQUENCES) * gen_vectors.MATCH_PACKETS
     assert second == 320
-    assert len(packets) - second == gen_vectors.MATCH_PACKETS
-    assert all(64 <= packet.length <= 1518 and packet.idle == 0 for packet in packets)
+    assert len(packets) - third == len(gen_vectors.LONG_LENGTHS) * gen_vectors.LONG_PACKETS
+    assert all(64 <= packet.length <= 1518 for packet in packets[:third])
+    assert [packet.length for packet in packets[third:]] == \
+        [length for length in gen_vectors.LONG_LENGTHS for _ in range(gen_vectors.LONG_PACKETS)]
+    assert gen_vectors.LONG_LENGTHS[-1] == LONGEST_PACKET
+    assert all(packet.idle == 0 for packet in packets)
     assert {packet.tuser & 7 for packet in packets[:second]} == set(range(8))
-    assert {packet.tuser & 7 for packet in packets[second:]} == set(range(8))
+    for first in range(second, third, gen_vectors.MATCH_PACKETS):
+        assert {packet.tuser & 7 for packet in packets[first:first + gen_vectors.MATCH_PACKETS]} == set(range(8))
+    assert [packet.tuser & 7 for packet in packets[third:]] == \
+        [index % 8 for _ in gen_vectors.LONG_LENGTHS for index in range(gen_vectors.LONG_PACKETS)]
     work, payload_bytes = gen_vectors.work_summary(outcome, second)
     assert 2 * sum(work) < sum(payload_bytes)
 
@@ -119,13 +127,15 @@ def test_workload_shape(outcomes):
 def test_workload_second_phase_matches(outcomes):
     outcome = outcomes["workload"]
     second = outcome.run.marker()
-    for packet in outcome.run.packets[second:]:
+    third = second + len(gen_vectors.MATCH_SEQUENCES) * gen_vectors.MATCH_PACKETS
+    for packet in outcome.run.packets[second:third]:
         ends = [offset + len(value) for offset, value in packet.inserts]
         assert all(value in gen_vectors.MATCH_FRAGMENTS for _, value in packet.inserts)
         assert not ends or 40 <= ends[0] <= 80
         assert all(70 <= later - earlier <= 90 for earlier, later in zip(ends, ends[1:]))
-    results = outcome.results[second:]
+    results = outcome.results[second:third]
     assert all(job.matched and job.work == gen_vectors.MATCH_SPAN for result in results for job in result.jobs)
+    assert not any(result.jobs for result in outcome.results[third:])
     share = sum(result.work for result in results) / sum(result.length for result in results)
     assert 0.45 < share < 0.5
 
@@ -205,16 +215,19 @@ def test_repeat_phases_after_the_marker(outcomes):
     assert packets[window].length == LONGEST_PACKET and packets[window].beats() == gen_vectors.WINDOW_ROWS
     assert all(packet.idle == 0 and not packet.inserts for packet in packets)
     assert all(result.slice == 0 and not result.jobs for result in outcome.results[second:])
-    # sixteen slots of the burst phase hold half the window at most
-    assert 16 * packets[burst_first].beats() <= gen_vectors.WINDOW_ROWS // 2
+    # the 32 slots of the burst phase hold the window at most
+    assert 32 * packets[burst_first].beats() <= gen_vectors.WINDOW_ROWS
 
 
 def test_bench_phase_counts_follow_the_generator():
     text = (gen_vectors.ROOT / "tb" / "chemung_rex_tb.sv").read_text()
-    for name in ("SCAN_PACKETS", "BURST_PACKETS"):
+    for name in ("SCAN_PACKETS", "BURST_PACKETS", "MATCH_PACKETS", "LONG_PACKETS"):
         found = re.search(rf"localparam int\s+{name}\s*=\s*(\d+);", text)
         assert found, name
         assert int(found.group(1)) == getattr(gen_vectors, name), name
+    for name, value in (("MATCH_SEQUENCES", len(gen_vectors.MATCH_SEQUENCES)), ("LONG_GROUPS", len(gen_vectors.LONG_LENGTHS))):
+        found = re.search(rf"localparam int\s+{name}\s*=\s*(\d+);", text)
+        assert found and int(found.group(1)) == value, name
 
 
 def test_repeat_run_has_long_repeated_payloads(outcomes):
@@ -324,4 +337,18 @@ def test_self_check_catches_sparse_matches():
     for packet in run.packets[run.marker():]:
         packet.inserts = packet.inserts[::2]
     with pytest.raises(AssertionError, match=r"jobs cover 0\.\d+ of the payload"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_long_packet_out_of_turn():
+    run = gen_vectors.BUILDERS["workload"]()
+    run.packets[-1].tuser ^= 1
+    with pytest.raises(AssertionError, match="out of turn"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_short_long_packet():
+    run = gen_vectors.BUILDERS["workload"]()
+    run.packets[-1].length -= 64
+    with pytest.raises(AssertionError, match="third phase packet"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
