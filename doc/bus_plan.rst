@@ -318,7 +318,7 @@ show four things to follow up:
   whole die in one cycle. The placed top had 7 repeaters on those of slices 0
   and 4, and after the clock tree the credit to slice 0 missed setup by 141 ps.
   The credits of columns 0 and 1 now pass the station, one cycle later, which
-  the eight credits of each slice absorb.
+  the event credits of each slice absorb (8 then, 24 now).
 * ``evt_valid`` of columns 2 and 3 passes up to 8 logic cells in the
   collector before a register, against at most 3 on every other bus.
 * Neither the station nor the ingress tag register is held in place. The

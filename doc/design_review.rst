@@ -24,11 +24,15 @@ are named by their ``+test=`` argument.
      - serious
      - The reporter sends in packet arrival order. Jobs dispatch in packet
        order, so an older packet's jobs are always dispatched first. Each slot
-       holds its latest match and queues older ones in a shared pool of 64,
+       holds its latest match and queues older ones in a shared pool of 96,
        whose last entry is kept for the head, so the head's matches always
        drain. A finished match waits in its engine's result register while
        the engine runs its next job, so engines wait only while the pool is
-       full and their registers are taken.
+       full and their registers are taken. Packets that finish ahead of
+       their turn wait in 32 slots a slice, and their events in 24 collector
+       places a slice, so that a slice's lead over the slice with the oldest
+       packet does not stop ingress at full rate with jobs over half the
+       payload.
      - ``order``, ``hold``, ``workload`` second phase
    * - R2
      - A burst fills the window, the prefilter reaches row 10, rows 0 to 9
@@ -163,9 +167,9 @@ are named by their ``+test=`` argument.
      - serious
      - Each slot holds one match, so an engine is freed at once unless a
        younger packet has a second match. The second part (order held across
-       slices behind a long job) is still open. Behind a 750-byte job the 16
-       slots of the job's slice fill, and the block accepts 15.4 bytes a
-       cycle. About 52 slots per slice would be needed.
+       slices behind a long job) is still open. Behind a 750-byte job the 32
+       slots of the job's slice fill, and the block accepts 28.4 bytes a
+       cycle (15.4 with 16 slots).
      - ``hold``, both phases (second phase below 44.5, open)
    * - S4
      - One map of 16 byte classes cannot separate the 16 letters of

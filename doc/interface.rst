@@ -227,7 +227,7 @@ All slice ports sit on the spine edge, on M5.
    * - ``evt_credit``
      - in
      - 1
-     - one event credit returned (one-cycle pulse); 8 credits at reset
+     - one event credit returned (one-cycle pulse); 24 credits at reset
    * - ``cfg_valid``
      - in
      - 1

@@ -48,8 +48,8 @@ The main parameters are fixed here. Only ENGINES is a parameter of the RTL.
      - 256 rows of 64 bytes (16 KB) in 4 banks of 256 x 128 bits
      - a row spans the four banks, bank ``b`` holds bytes 16b to 16b+15 of each row
    * - packet slots
-     - 16 per slice
-     - packets open in one slice at once
+     - 32 per slice
+     - packets open in one slice at once, finished ones waiting for their turn included
    * - fragment
      - 4 bytes
      - the literal that anchors a rule
@@ -69,8 +69,8 @@ The main parameters are fixed here. Only ENGINES is a parameter of the RTL.
      - at most 16,383 bytes in 256 beats
      - 14-bit offsets and a 256-row window; a longer packet is cut
    * - event FIFO
-     - 8 entries per slice in the collector
-     - covers the event credit round trip of 7 cycles
+     - 24 entries per slice in the collector
+     - holds events that wait for their packet's turn, well beyond the event credit round trip of 7 cycles
 
 Clocks, resets and modes
 ------------------------
@@ -227,13 +227,13 @@ zero-length packet. A packet takes at most 256 beats, the whole window. Its
 length stays within 16,383. The beats after it up to ``tlast`` are accepted and
 dropped, and KEEP_ERRORS still counts them as it counts any other beat.
 
-Ingress keeps a row credit count (16 at reset) and a packet credit count (16 at
-reset) for each slice. The first beat of a packet leaves ingress only when its
-slice has a packet credit and a row credit; every later beat needs a row credit.
-A beat that waits for a credit holds back the ones behind it. A packet credit
-returns when the packet's last event has left the slice. The slice keeps the
-other 240 rows of its window and returns row credits as described under
-Window.
+Ingress keeps a row credit count (256 at reset, one for each row of the
+slice's window) and a packet credit count (32 at reset, one for each slot) for
+each slice. The first beat of a packet leaves ingress only when its slice has a
+packet credit and a row credit; every later beat needs a row credit. A beat
+that waits for a credit holds back the ones behind it. A row credit returns
+when its row retires (see Window). A packet credit returns when the packet's
+last event has left the slice.
 
 CONTROL.RUN = 0 stops ingress at the next packet boundary: the packet under way
 is finished, and ``s_axis_tready`` then stays low until RUN is set.
@@ -332,7 +332,7 @@ register drives them and each slice counts them at the edge after.
 Collector
 ~~~~~~~~~
 
-The collector keeps one FIFO of 8 events for each slice and gives each slice 8
+The collector keeps one FIFO of 24 events for each slice and gives each slice 24
 event credits at reset. It releases the head whose sequence number equals the
 expected one, one event per cycle, into the output register, which has a
 two-entry skid so that ``m_evt_ready`` only loads registers. An event with
@@ -383,16 +383,18 @@ byte (4 bits). Byte ``o`` of a packet whose first row is ``r`` lies at position
 then the prefilter, then the engines in round-robin order. A read returns one
 16-byte word.
 
-Rows retire in order, up to one a cycle, into a count of free rows. The slice
-returns a free row to the top as a row credit at most every other cycle, and
-only while fewer than 16 credits are out (held by the top or in flight, either
-way). A row write takes all four banks for its cycle, so beats on consecutive
-cycles stop the prefilter's fetch. A run of such beats uses the 16 credits out
-at its start and those that return during it, 27 beats at most in the bench
-runs. The prefilter's queue of 8 words holds 16 cycles of scan, so only a
-longer run delays the scan, by the difference. After a run, beats come no
-closer than every other cycle, and the prefilter fetches between them. The
-retire point is the lowest of:
+Rows retire in order, at most one every other cycle, and each retired row goes
+back to the top at once as a row credit. A row write takes all four banks for
+its cycle, so beats on consecutive cycles stop the prefilter's fetch. Beats
+that wait for returning credits come no closer than the credits, every other
+cycle, and the prefilter fetches between them. Beats sent from credits that
+the top already holds come on consecutive cycles: an idle slice takes a
+whole-window packet in 256 cycles, so ingress does not wait for it. The
+prefilter's queue of 8 words holds 16 cycles of scan, so a run of beats delays
+the scan only by the part of it beyond 16 cycles. With packets of every size
+sent at its first credit, a slice scans 8 bytes a cycle; a whole-window packet
+that reaches an idle slice in one run is scanned behind it. The retire point
+is the lowest of:
 
 * the window start of every queued or running job;
 * the position of every flagged offset not yet resolved by the literal table,
@@ -523,7 +525,7 @@ Reporter and events
 A slot is complete when its packet is closed, the prefilter has scanned it to
 its end, every hit has become a job and every job has returned its result. The
 oldest open slot is the head. The reporter keeps one held match for each slot
-(its latest) and a pool of 64 queued matches shared by all slots, kept as one
+(its latest) and a pool of 96 queued matches shared by all slots, kept as one
 list a slot in arrival order. A finished match waits in its engine's result
 register, and the engine runs its next job meanwhile. The reporter takes one
 match a cycle from the result registers:
@@ -607,12 +609,29 @@ Each slice scans 8 bytes a cycle, so eight slices scan 64, against 44.5 for
 400 Gb/s at 1.125 GHz. Four engines confirm up to 4 bytes a cycle. A job of
 ``n`` bytes holds its engine for ``n + 5`` cycles (fetch and pipeline fill), so
 40-byte jobs confirm 3.6 bytes a cycle, against 2.8 that full rate needs at half
-coverage on an even load. Full rate therefore holds while jobs cover half the
-payload or less. Engines wait for packet order only while the reporter's pool
-of 64 queued matches is full and their result registers are taken. Once a run
-of beats has used the row credits out at its start, the rest of a long packet
-reaches its slice no faster than a beat every other cycle, and ingress waits
-with it.
+coverage on an even load.
+
+Events leave in packet order, so while one slice works on the block's oldest
+packet the others keep what they finish after it: the packets in their slots
+(32 a slice), their matches held or in the pool (96 a slice), and their events
+in the reporter's FIFO and the collector (24 a slice). With packets dealt by
+random flow hash, one slice takes more than its share over thousands of
+cycles, its window of 16 KB holds up to about 2,000 cycles of its own
+confirmation, and the other slices keep what they finish over that lead. With
+every job matching over 49% of the payload, 200 random sequences of 1,500
+packets gave 45.45 to 56.16 bytes a cycle (median 51.80), and
+the bench judges three of them (Verification). Full rate therefore holds
+while jobs cover half the payload or less. Engines wait for packet order only
+while the pool is full and their result registers are taken.
+
+Long packets dealt to the slices in turn reach each slice on consecutive
+cycles while its window has room, and an idle slice takes a whole-window packet
+without a wait: the block takes 60.54 bytes a cycle with 4,096-byte packets,
+56.83 with 9,000 and 52.64 with 16,383. Long packets of mixed lengths
+can fall below full rate: when a slice's next packet is longer than the rows
+it has freed since its last one, ingress waits for the rest, which free at
+the slice's scan rate. With lengths drawn at random from 4,096 to 16,383 bytes
+a trial gave 41.0 bytes a cycle.
 
 A payload that is one repeated fragment costs one literal read a cycle group;
 if that fragment is a rule's literal, every offset is a job, jobs cover the

@@ -25,13 +25,20 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - 64 to 1,518-byte packets over all slices, rule literals placed so that
        jobs cover under half the payload, ``tvalid`` high throughout; prints
        ``FIGURE payload_bytes_per_cycle`` over the packets from 20% to 80% of
-       the first phase. A second phase of 2,000 packets, from the marker,
+       the first phase. A second phase, from the marker, of three sequences
+       of 1,000 packets, each drawn with its flow hashes from a stream of its
+       own (sequences 38, 165 and 176 of the generator's numbering, which
+       fell to 41.99, 44.26 and 42.78 bytes a cycle on the RTL of e0f7214),
        puts the fragments of 16 rules that each confirm exactly 40 bytes 70
        to 90 bytes apart, the first ending 40 to 80 bytes in, so every job
        matches and jobs cover about 49% of the payload; prints
-       ``FIGURE match_bytes_per_cycle`` from 180 packets after the marker,
-       once every window has refilled, to 22 before the end, and fails below
-       44.5
+       ``FIGURE match_sequenceN_bytes_per_cycle`` for each from its 180th
+       packet, once every window has refilled, to its end, and
+       ``FIGURE match_bytes_per_cycle``, the lowest, and fails below 44.5.
+       A third phase of 32 packets of 4,096 bytes, then 32 of 16,383, dealt
+       to the slices in turn; prints ``FIGURE long4096_bytes_per_cycle`` and
+       ``FIGURE long16383_bytes_per_cycle`` for each group from its ninth
+       packet, and fails below 44.5
      - throughput, R10
    * - ``reset_clk``
      - the first reset in test mode, where the AXI4-Lite side must be ready
@@ -72,17 +79,16 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
        slice 0. First 32 packets of 1,500 bytes, whose beats the top sends at
        the first row credit; prints ``FIGURE scan_bytes_per_cycle`` once 12 of
        them have refilled the window, up to the last of them. Then 160 packets
-       of 512 bytes, whose 16 slots of eight rows hold only half the window, so
+       of 512 bytes, whose 32 slots of eight rows hold at most the window, so
        a packet's beats go to the slice as soon as it has a packet credit;
-       prints ``FIGURE scan_burst_bytes_per_cycle`` once 32 of them have
-       refilled the slots twice. After a stop and drain, which brings every
-       credit back to the top, one packet of 16,383 bytes sent at the first
-       credit; prints ``FIGURE scan_window_beat_edges`` from its first beat to
-       its last at the port, ``FIGURE scan_window_edges`` from its first beat
-       to its event and ``FIGURE scan_window_bytes_per_cycle``, its length over
-       those edges less the 7 of the slice pipeline. Each of the three scan
-       rates fails below 7.75 (8 bytes a cycle less the spread of the
-       measurement)
+       prints ``FIGURE scan_burst_bytes_per_cycle`` once 64 of them have
+       refilled the slots twice. Each of the two scan rates fails below 7.75
+       (8 bytes a cycle less the spread of the measurement). After a stop and
+       drain, which brings every credit back to the top, one packet of 16,383
+       bytes sent at the first credit; prints
+       ``FIGURE scan_window_beat_edges`` from its first beat to its last at
+       the port, and fails unless they are 255 apart (a beat every cycle), and
+       ``FIGURE scan_window_edges`` from its first beat to its event
      - R11, throughput
    * - ``shared``
      - two rules on one fragment, the five words that need more than one class
@@ -152,21 +158,23 @@ The second phase of ``hold`` is the second part of design review case S3, in
 which short packets without a job wait at the collector for the event of an
 older packet with a 750-byte job in another slice. Jobs cover 5.2% of the
 phase's payload. Over its four rounds, from the first beat of the first long
-packet to the first beat of the last packet, the block accepts 15.38 bytes a
-cycle (``FIGURE hold_short_bytes_per_cycle``) against the 44.5 that 400G needs,
-so this part of S3 is still open. The run prints the figure and sets no bound.
+packet to the first beat of the last packet, the block accepts 28.43 bytes a
+cycle (``FIGURE hold_short_bytes_per_cycle``, RTL of the 32-slot slice) against
+the 44.5 that 400G needs, so this part of S3 is still open. The run prints the
+figure and sets no bound.
 
 The packet slots of the slice that runs the long job fill first. That slice
-holds the long packet and the 15 short packets behind it, its packet credits at
+holds the long packet and the short packets behind it, its packet credits at
 ingress fall to 0, and ingress, which deals in order, then holds every later
 beat until the job has taken its 750 bytes, one a cycle. The counts below come
 from a simulation with a probe on the slice and ingress state, which the bench
-itself may not have.
+itself may not have, on the RTL of 8088658 with 16 slots, when the phase gave
+15.38 bytes a cycle; they were not taken again on the 32-slot slice.
 
 .. list-table::
    :header-rows: 1
 
-   * - over the second phase (3,715 cycles)
+   * - over the second phase (3,715 cycles, 16 slots)
      - measured
    * - cycles with ``s_axis_tvalid`` high and ``s_axis_tready`` low
      - 2,820
@@ -181,11 +189,12 @@ itself may not have.
    * - event credits, every slice
      - 0 of 8
 
-The other slices have filled their reporter and collector FIFOs but not their
+The other slices had filled their reporter and collector FIFOs but not their
 slots, and a slot is freed as its last event leaves the slice, so more slots
-alone move the limit. A cycle-level queue model of the phase gives 16.7 bytes a
-cycle with 16 slots, 30.7 with 32 and 47.8 with 52, with the collector
-unchanged. About 52 slots per slice are therefore needed behind a 750-byte job.
+alone move the limit. A cycle-level queue model of the phase gave 16.7 bytes a
+cycle with 16 slots, 30.7 with 32 and 47.8 with 52, with the collector of 8
+places; the bench's 28.43 with 32 slots and 24 places is close to that model.
+About 52 slots per slice would be needed behind a 750-byte job.
 
 Coverage
 --------

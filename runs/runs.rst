@@ -1274,3 +1274,25 @@ placed standard-cell area (design area), macros excluded.
      -
      -
      - Slice throughput at the first credit and at half coverage (run M)
+   * - 2026-12-25
+     - rex_slice
+     - 5dd96e7 (run N)
+     - synthesis: 93,363 cells without buffers and ties, outline 226.800 x 224.640 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - Long packets and order buffering (run N)
+   * - 2026-12-25
+     - rex_slice
+     - 5dd96e7 (run N)
+     - placement (8 threads), after repair; stopped before the tree
+     - -68.2
+     - -179,811
+     -
+     -
+     -
+     - 28,604
+     - Long packets and order buffering (run N)

@@ -1,0 +1,243 @@
+Long packets and order buffering (run N)
+========================================
+
+Two more throughput cases fell short on the RTL of e0f7214 (the slice of run
+M). The RTL was changed after freeze again (5dd96e7), the bench's
+``workload`` and ``repeat`` runs gained checks for both, and the slice was
+laid out again from synthesis (run N). This record holds the measurements
+and the variants that were tried; the layout figures are added as its stages
+finish.
+
+Long packets dealt to the slices in turn
+----------------------------------------
+
+Packets of one length, dealt to slices 0 to 7 in turn, ``tvalid`` high
+throughout, rate at the port over the steady part of the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet length
+     - e0f7214
+     - 5dd96e7
+   * - 4,096 bytes
+     - 40.16
+     - 60.54
+   * - 9,000 bytes
+     - 35.16
+     - 56.83
+   * - 16,383 bytes
+     - 33.71
+     - 52.64
+
+On e0f7214 the top held at most 16 row credits a slice, and the slice gave
+back its other free rows at most every other cycle. A long packet used the 16
+credits and those that came back meanwhile, about 27 beats, and every later
+beat waited for a credit that came every other cycle: 32 bytes a cycle, with
+ingress waiting behind it. 5dd96e7 goes back to the scheme of ae0af2b: the
+top holds all 256 row credits, a row retires at most every other cycle and
+its credit goes back at once. The prefilter keeps the eight-word queue of
+903b9fb (16 cycles of scan), which covers the runs of beats that a returning
+packet credit lets go. The slice's scan at its first credit, one slice, no
+jobs: 8.00 bytes a cycle with packets of 512, 1,024, 2,048 and 4,096 bytes,
+7.98 with 1,500 bytes (8.00, 8.00, 7.98, 8.00 and 8.00 on e0f7214). An idle
+slice takes a whole-window packet on 256 consecutive cycles (481 cycles on
+e0f7214) and scans it behind them: 2,317 edges from its first beat to its
+event.
+
+A trial with lengths drawn at random from 4,096 to 16,383 bytes, dealt in
+turn, gave 41.02 bytes a cycle on 5dd96e7's sizes: when a slice's next packet
+is longer than the rows it has freed since its last one, ingress waits for
+the rest at the slice's scan rate. The specification (Throughput) states it
+as a limit; the bench judges groups of one length each.
+
+Full rate with every job matching over 49% of the payload
+---------------------------------------------------------
+
+Half-coverage matching traffic (``match_sequence`` of ``model.gen_vectors``:
+1,500 packets of 64 to 1,518 bytes with random flow hashes, 16 rules whose
+40-byte jobs all match, a fragment ending 40 to 80 bytes in and then every 70
+to 90 bytes) was run over sequences 0 to 199, rate at the port from packet
+180 to 22 before the end. The figures were taken with a scratch copy of the
+bench's build and are repeated by ``scripts/match_sweep.py``, which was added
+for this; on 5dd96e7's RTL it gives sequence 78 at 45.45, as the scratch run
+did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL (slots, pool, collector places a slice)
+     - lowest of 200
+     - below 44.5
+     - median
+   * - e0f7214 (16, 64, 8)
+     - 42.64 (sequence 38)
+     - 11
+     - 47.14
+   * - 5dd96e7 (32, 96, 24)
+     - 45.45 (sequence 78)
+     - 0
+     - 51.80
+
+A monitor in the scratch bench counted, on e0f7214 over 200 sequences of
+the other numbering, ingress waiting for a packet credit in 8 to 21% of the
+cycles, and a slice's event credits at zero in 32 to 84% of them: a slice's 16 slots filled with finished packets whose events
+waited for an older packet in a busier slice, and ingress, which deals in
+order, then waited with the first beat of that slice's next packet. A
+slice's lead over the busiest one has to be kept somewhere: the packets in
+slots, their matches in the pool, their events in the collector.
+
+Variants, all with the row credits of 5dd96e7 (sequences 0 to 199 unless
+said; cells without buffers and ties from a scratch synthesis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - slots, pool, collector
+     - lowest
+     - median
+     - slice cells
+     - top cells
+   * - 16, 64, 8
+     - 44.35 (40 sequences of another numbering), 2 below 44.5
+     - 47.64
+     -
+     -
+   * - 16, 64, 32
+     - 44.61 (200 of the other numbering)
+     - 49.37
+     -
+     - 
+   * - 32, 64, 8
+     - 44.33, 2 below 44.5
+     - 48.80
+     -
+     -
+   * - 32, 64, 16
+     - 44.51
+     - 49.38
+     -
+     - 35,713
+   * - 32, 64, 24
+     - 44.57
+     - 50.08
+     - about 88,400
+     -
+   * - 32, 64, 32
+     - 44.71
+     - 50.63
+     - 88,409
+     - 53,955
+   * - 32, 64, 64
+     - 45.62
+     - 52.00
+     -
+     -
+   * - 32, 96, 24 (kept)
+     - 45.45
+     - 51.80
+     - 93,363
+     - 43,912
+   * - 32, 128, 8
+     - 45.87
+     - 52.50
+     - about 97,000
+     -
+   * - 32, 128, 32
+     - 46.26
+     - 52.85
+     - 96,884
+     -
+
+With 16 slots, a pool of 128 and a collector of 32, the pool never filled and the engines never
+waited, yet ingress still waited for packet credits, so the slots were the
+first limit. With 32 slots and a pool of 64, engines waited for the pool in
+the worst sequences. On the worst sequence of the kept sizes (78) ingress
+waits for the row credits of the two busiest slices, whose windows hold
+their own backlog: the 16 KB window, not the order buffering, is the limit
+there. The kept sizes put the collector at 24 places, which keeps the top
+under its cell limit (43,912 against 48,000), and the pool at 96, which
+gives a margin of about 1 byte a cycle on the worst sequence.
+
+The bench's ``workload`` second phase is now sequences 38, 165 and 176, 1,000
+packets each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - e0f7214
+     - 5dd96e7
+   * - ``match_sequence1_bytes_per_cycle`` (38)
+     - 41.99
+     - 46.85
+   * - ``match_sequence2_bytes_per_cycle`` (165)
+     - 44.26
+     - 52.16
+   * - ``match_sequence3_bytes_per_cycle`` (176)
+     - 42.78
+     - 47.39
+   * - ``long4096_bytes_per_cycle``
+     - 40.16
+     - 56.79
+   * - ``long16383_bytes_per_cycle``
+     - 33.71
+     - 50.63
+   * - ``payload_bytes_per_cycle`` (first phase)
+     - 50.54
+     - 60.97
+   * - ``scan_window_beat_edges`` (``repeat``)
+     - 481
+     - 255
+
+On e0f7214 the two runs fail on those six checks; on 5dd96e7 all twelve runs
+pass (the scratch build of the bench with the same command as the sweep).
+``hold``'s second phase gives 28.43 bytes a cycle (15.38 with 16 slots), still
+under full rate and still open (design review S3).
+
+Size
+----
+
+Slice synthesis of 5dd96e7: 93,363 cells without buffers and ties (102,198
+in all), against 78,000 at most and 80,929 on f774569; its outline at 56% is
+226.800 x 224.640 um (216.864 x 216.000 on f774569). The 16 more slots cost
+about 7,500 cells, mostly in the reads of the slot table by the prefilter,
+the engines and the reporter; the 32 more pool entries about 5,000. The top
+of 5dd96e7 has 43,912 (25,142 on f774569), 18,770 more, nearly all of them the
+16 more collector places of each slice. The size row in ``signoff/pending``
+states it.
+
+Noticed
+-------
+
+- The packet credit ready flag at ingress read bits 4:1 of a six-bit count;
+  fixed in 5dd96e7 before any run of it (only counts of 32 and 33 were
+  affected, and they only delayed a ready by a cycle).
+- ``scripts/asap7_icg.v``, the clock gate model of the netlist simulations,
+  writes its latch with a non-blocking assignment; in a Verilator build of
+  the RTL bench its gated clocks never pulsed and no event left the block.
+  ``scripts/match_sweep.py`` writes its own blocking latch model. The netlist
+  simulations that use the first model were not run again.
+
+Layout
+------
+
+Run N, files of 5dd96e7, ``make rex_slice-place THREADS=8`` (synthesis 182
+s, floorplan 26 s, power grid 135 s, scan 134 s, placement 1,451 s):
+
+- outline 226.800 x 224.640 um, 53.8% of it in cells and macros before
+  placement; design area 28,604 um2 placed (26,253 in run M)
+- after placement repair: setup -68.2 ps at SS, TNS -180 ns, 4,893 endpoints
+  (run M: +0.9 ps, TNS 0); 7.6% SLVT
+
+The failing endpoints by register, from the placed database with estimated
+wires (4,893 in all): 3,408 pool entries' match registers (-67.3 ps at
+worst), 647 of the pool's next pointers, 224 list first pointers, 188 event
+FIFO entries (-67.1 ps), 59 of the engines' one-hot class registers
+(-68.2 ps, the class map path of run M's tree stage) and under 300 others.
+The worst pool and event paths start at the reporter's head pointer: its
+bits select the head's list, held match and slot fields from 32 slots, and
+the pool entry that a take writes depends on whether the result is the
+head's. The 32-slot reads by head and the 96-entry pool write need a timing
+rework of the reporter before the tree stage; the tree stage was started and
+stopped.

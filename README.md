@@ -12,7 +12,7 @@ leave in packet order on a 64-bit valid/ready stream.
 The design is **not signed off**. RTL freeze is declared at b7313e0: the
 RTL under `rtl/` is frozen as it stands in that commit, and from there on an
 RTL change needs a reason from a report, a review or a failing test, written
-in its commit. Three changes have been made since: the ingress input
+in its commit. Four changes have been made since: the ingress input
 register's lookup select and first flag are reset (4032ecf), as the
 four-state reset check failed on the final netlist; the slice paces its
 row retirement and queues matches in a shared pool (a0bd824 to 8c61c23),
@@ -20,14 +20,20 @@ as the bench's scan-rate and matching full-rate tests failed; and the slice
 keeps all but 16 row credits in a count of its own, fetches into an
 eight-word queue, lets each engine hand its match to a result register and
 queues up to 64 matches (903b9fb, f774569), as scan at the first credit and
-full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rst`).
+full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rst`);
+and the top holds all 256 row credits again, each slice has 32 packet slots
+and a pool of 96 matches, and the collector keeps 24 events a slice
+(5dd96e7), as long packets dealt in turn fell to 33.71 bytes a cycle and
+three of 200 random flow sequences at 49% coverage fell below full rate
+(`runs/2026-12-25-order-buffer-n.rst`).
 
-**No layout matches the RTL on main.** The slice RTL changed again after
-run L (903b9fb, f774569), and its new layout (run M) has reached global
-route: no overflow, setup -13.8 ps, hold -3.9 ps
-(`runs/2026-12-25-slice-throughput-m.rst`). Its detailed route and sign-off
-are next. The slice of f774569 is also over its cell limit (80,929 against 78,000,
-listed in `signoff/pending`). Run L, the clean route of the slice of 8c61c23
+**No layout matches the RTL on main.** The slice RTL changed again
+(5dd96e7). Its layout (run N) was placed at setup -68.2 ps, TNS -180 ns,
+nearly all in the reporter (its 32-slot reads by the head pointer and the
+write of the 96-entry pool), so a timing rework of the reporter comes
+before its tree stage (`runs/2026-12-25-order-buffer-n.rst`). Run M, the
+layout of f774569, reached global route and is not routed further. The slice of 5dd96e7 is over its cell limit (93,363 against 78,000, listed
+in `signoff/pending`; 80,929 on f774569). Run L, the clean route of the slice of 8c61c23
 (`runs/2026-12-25-slice-route-l.rst`, picture
 `runs/images/rex_slice_run_l.png`), is the last routed slice: its full
 sign-off failed only on a pending row that had nothing under it (since
@@ -80,6 +86,8 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed clean in run L) |
 | slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
 | top die on the slice of f774569 | 997.056 x 493.560 um (floorplan of run M's top, on the slice's tree-stage views) |
+| | the top holds all 256 row credits again and the slice retires and returns a row at most every other cycle; each slice has 32 packet slots and a pool of 96 matches, and the collector keeps 24 events a slice with 24 event credits; reason: long packets dealt in turn gave 40.16 (4,096 bytes) to 33.71 (16,383 bytes) bytes a cycle, and 11 of 200 random flow sequences with every job matching over 49% of the payload fell below 44.5, the lowest at 42.64 (5dd96e7; runs/2026-12-25-order-buffer-n.rst) |
+| slice die of 5dd96e7 at 56% | 226.800 x 224.640 um from synthesis (run N) |
 
 ## Targets and results
 
@@ -88,16 +96,17 @@ whose files made it.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 50.54 (46.90 on 8c61c23, 44.84 on 10de348) | bench `workload`, first phase, f774569 |
-| full rate with every job matching, jobs over 48.8% of the payload | at least 44.5 bytes a cycle | 46.98 (39.56 on 8c61c23, which fails); twelve other seeds over 1,500 packets 44.93 to 51.62, run outside the bench | bench `workload`, second phase, f774569 (`runs/2026-12-25-slice-throughput-m.rst`) |
-| scan rate of one slice, beats at the first row credit with the window full | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, 1,500-byte phase, f774569 |
-| scan rate of one slice, 512-byte packets sent at the first credit | 8 bytes a cycle (the run fails below 7.75) | 8.00 (7.42 on 8c61c23, which fails) | bench `repeat`, 512-byte phase, f774569 |
-| scan rate of one slice, a 16,383-byte packet on an idle slice | 8 bytes a cycle (the run fails below 7.75) | 7.87, 2,088 edges to its event (7.09 and 2,317 on 8c61c23, which fails) | bench `repeat`, last packet, f774569 |
-| order held behind a long job | full rate at 5% job coverage | 15.38 bytes a cycle (open, design review S3) | bench `hold`, second phase, b7313e0 |
-| bench runs | 12 runs pass | 12 pass at both levels; the runs take 70 s together at the slice (46 s at the top), over the 40 s that the command advises | `signoff run --only bench`, 11ab530 (both levels) and f774569 (own Verilator build of the same bench) |
+| sustained throughput | at least 44.5 bytes a cycle | 60.97 (50.54 on f774569, 46.90 on 8c61c23, 44.84 on 10de348) | bench `workload`, first phase, 5dd96e7 (own Verilator build of the bench) |
+| full rate with every job matching, jobs over 48.8% of the payload, random flow hashes | at least 44.5 bytes a cycle on every sequence | bench: 46.85, 52.16 and 47.39 on sequences 38, 165 and 176 (41.99, 44.26 and 42.78 on e0f7214, which fail); 200 sequences of 1,500 packets 45.45 to 56.16, median 51.80 (11 of them below 44.5 on e0f7214, the lowest 42.64) | bench `workload`, second phase, 5dd96e7; `scripts/match_sweep.py` (`runs/2026-12-25-order-buffer-n.rst`) |
+| full rate with long packets dealt in turn | at least 44.5 bytes a cycle | bench: 56.79 with 4,096-byte and 50.63 with 16,383-byte packets (40.16 and 33.71 on e0f7214, which fail); outside the bench 60.54, 56.83 and 52.64 with 4,096, 9,000 and 16,383 bytes; 41.02 with lengths drawn from 4,096 to 16,383, a stated limit | bench `workload`, third phase, 5dd96e7 (`runs/2026-12-25-order-buffer-n.rst`) |
+| scan rate of one slice, beats at the first row credit with the window full | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, 1,500-byte phase, 5dd96e7 |
+| scan rate of one slice, 512-byte packets sent at the first credit | 8 bytes a cycle (the run fails below 7.75) | 8.00 (7.42 on 8c61c23, which fails); 8.00 with 1,024, 2,048 and 4,096-byte packets outside the bench | bench `repeat`, 512-byte phase, 5dd96e7 |
+| a 16,383-byte packet into an idle slice | taken at the port on consecutive cycles (255 edges from first to last beat) | 255 (481 on e0f7214, which fails); its event 2,317 edges after its first beat | bench `repeat`, last packet, 5dd96e7 |
+| order held behind a long job | full rate at 5% job coverage | 28.43 bytes a cycle (15.38 with 16 slots; open, design review S3) | bench `hold`, second phase, 5dd96e7 |
+| bench runs | 12 runs pass | 12 pass in the project's Verilator build of 5dd96e7's bench; `workload` now has 3,384 packets. The sign-off command's runs of 11ab530 took 70 s together at the slice (46 s at the top), over the 40 s that it advises | own Verilator build, 5dd96e7; `signoff run --only bench`, 11ab530 |
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
-| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0 | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569 |
+| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N (5dd96e7): **-68.2 ps**, TNS -180 ns, 4,893 endpoints, nearly all in the reporter | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 (`runs/2026-12-25-order-buffer-n.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569 |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): 14,059 after pass 3, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps Run L (8c61c23, 240-minute budget): the same passes repeated exactly, then 390 after pass 4 and **0 after pass 8** (12,069 s at 12 threads); after threshold swaps setup -29.5 ps (`slice_id`), TNS -876 ps, hold -4.0 ps (a scan link at FF) | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`); run L, 00eb0ea (`runs/2026-12-25-slice-route-l.rst`) |
@@ -110,9 +119,9 @@ whose files made it.
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
 | flat timing | closed across both levels: setup and hold met in every mode and corner, the top timed with the slice netlists and their parasitics | open (`flat_timing` in `signoff/pending`). Run I: func SS setup -124.8 ps (the top's own `m_evt_ready`), into the slices -93.9 ps (`east_data` into slices 3 and 7); func SS hold -25.9 ps (slice 1 into the station), FF -10.2; shift SS hold -25.9, FF -18.0. The script exits 1 on any negative figure | `scripts/flat_timing.py` on run I with the slice of its rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); earlier runs C, D and H in their records |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
-| slice cells | 52,000 planned, 78,000 at most without buffers | **80,929** without buffers and ties (88,495 in all, 17,953 flops), over the limit; 75,506 on 8c61c23 | slice synthesis, f774569 (run M) |
-| top cells of its own | 32,000 planned | 26,936 | top synthesis, 4032ecf |
-| block cells | about 224,000 | about 646,700 | 8 slices and the top |
+| slice cells | 52,000 planned, 78,000 at most without buffers | **93,363** without buffers and ties (102,198 in all, 20,950 flops), over the limit; 80,929 on f774569, 75,506 on 8c61c23 | slice synthesis, 5dd96e7 (run N) |
+| top cells of its own | 32,000 planned, 48,000 at most without buffers | 43,912 without buffers and ties (47,161 in all); 25,142 on f774569 | top synthesis, 5dd96e7 (scratch folder) |
+| block cells | about 224,000 | about 790,800 without buffers and ties | 8 slices and the top, 5dd96e7 |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 55.9% placed (die 207.792 x 207.360 um, 42,863 um2 of core) | floorplan check, e48b925 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
@@ -244,35 +253,37 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
-- The slice RTL of f774569 (scan at the first credit, full rate at 49% job
-  coverage) has no routed layout yet: run M reached global route (no
-  overflow, setup -13.8 ps, hold -3.9 ps), and its detailed route, sign-off,
-  views and the top on them are next. The last routed slice is run L (8c61c23); every top layout figure in
-  this file is of the slice RTL of 10de348.
-- The slice of f774569 has 80,929 cells without buffers and ties, over the
-  78,000 of the size check (`signoff/pending`). The eight-word prefilter
-  queue, the engines' result registers and the pool of 64 matches add 2,291
-  flops; no variant that was tried holds both throughput figures under the
-  limit (`runs/2026-12-25-slice-throughput-m.rst`).
-- Full rate with every job matching over 49% of the payload passes on every
-  seed tried, the lowest (of twelve, run outside the bench) by 0.43 bytes a
-  cycle. Event credits stand at zero in 46 to 80% of the cycles, as
-  matches of packets that are not yet the block's oldest wait in the slices,
-  so the figure rests on the sequence of flow hashes as well as the slice.
-- A whole-window packet on an idle slice scans at 7.87 bytes a cycle: the
-  first run of beats (16 credits and those that return during it) holds the
-  banks before the prefilter's queue has filled, and the paced beats after it
-  leave the prefilter exactly one fetch in two cycles, so it does not catch up.
+- The slice RTL of 5dd96e7 has no layout past placement: run N placed it at
+  setup -68.2 ps (TNS -180 ns), the reporter's reads by the head pointer
+  over 32 slots and the write of its 96-entry pool. A timing rework of the
+  reporter, then the tree stage, routing, sign-off, views and the top on
+  them are next. The last routed slice is run L (8c61c23); every top layout
+  figure in this file is of the slice RTL of 10de348.
+- The slice of 5dd96e7 has 93,363 cells without buffers and ties, over the
+  78,000 of the size check (`signoff/pending`). The 32 slots cost about
+  7,500 cells and the pool of 96 about 5,000 over 64; with 64 the lowest of
+  200 flow sequences was 44.57 (`runs/2026-12-25-order-buffer-n.rst`).
+- Full rate with every job matching over 49% of the payload passes on all
+  200 random flow sequences tried, the lowest (sequence 78) by 0.95 bytes a
+  cycle. On that sequence ingress waits for the row credits of the two
+  busiest slices, whose windows are full of their own backlog.
+- Long packets of mixed lengths dealt in turn fall below full rate (41.02
+  bytes a cycle with lengths from 4,096 to 16,383): a slice's next long
+  packet waits for rows that free at its scan rate. The specification
+  (Throughput) states it; the bench judges groups of one length.
+- A whole-window packet into an idle slice is taken on 256 consecutive
+  cycles and scanned behind them (2,317 edges to its event), since a row
+  write holds all four banks.
 - The slice's worst setup after routing (run L, -25.1 ps at sign-off) is
   `slice_id` into the spine capture's lane clock gates, under the slice's
   estimated 400 ps input budget; in the top `slice_id` is tied to a constant
   at each instance. The slice's clock slew (the literal lookup's group
   registers, on leaf nets of up to 124 um) and signal slew after routing
   need a rebuild of the slice, as does any change to its budget SDC.
-- Full rate with random flow hashes depends on the sequence of flows: the
-  first phase of `workload` gives 41.5 to 53.5 bytes a cycle over six other
-  seeds, and one 600-packet seed of the matching phase gave 44.42 on
-  a0bd824 (runs/2026-12-24-slice-throughput.rst).
+- The first phase of `workload` (jobs under half the payload, random flow
+  hashes) gave 41.5 to 53.5 bytes a cycle over six other seeds on a0bd824
+  (runs/2026-12-24-slice-throughput.rst); it was not measured again on the
+  order buffering of 5dd96e7.
 - The bench's runs take 70 s together at the slice (46 s at the top), over
   the 40 s that the sign-off command advises for gate-level simulation and
   mutants.
@@ -366,3 +377,4 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `make flat-timing` | the top timed with the slice netlists and their parasitics, against each level's sign-off, and the slice's port budgets from the same reading (a budget SDC for each mode, from that mode's runs alone, and the same figures as sign-off limits, in `build/flow/flat_timing/`) |
 | `make -k signoff` | both levels to GDS, `signoff run` at each level and every project check (hours, outside CI) |
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
+| `python3 scripts/match_sweep.py --first 0 --count 200 --jobs 8` | outside CI: full rate with every job matching over many random flow sequences, on the bench built from this checkout's RTL with Verilator; exits 1 on any sequence below 44.5 bytes a cycle (about 15 minutes at 8 jobs) |
