@@ -56,21 +56,29 @@ module reporter #(
   logic [2:0]           fifo_count_q;
   logic                 fifo_space;
 
-  assign fifo_space = (fifo_count_q != 3'd4);
+  // An event decided in one cycle is written into the FIFO at the edge
+  // after the next (see EVENT BUILD), so the room counts it from the start.
+  logic                 ev_valid_q;
+
+  assign fifo_space = ({1'b0, fifo_count_q} + 4'(ev_valid_q)) < 4'd4;
 
   // HEAD COMPLETION
   // The activity flags are registered against the head slot, so they are
-  // ignored for one cycle after the head moves on.
-  logic [4:0] head_slot;
-  logic       head_open;
-  logic       settle_q;
-  logic       eng_head_busy_q;
-  logic       complete;
+  // ignored for one cycle after the head moves on. The head slot is also
+  // kept one-hot, and the head's list and held flag are read through it.
+  logic [4:0]  head_slot;
+  logic [31:0] head_hot_q;
+  logic        head_open;
+  logic        head_listed;
+  logic        settle_q;
+  logic        eng_head_busy_q;
+  logic        complete;
 
-  assign head_slot = head_ptr[4:0];
-  assign head_open = (head_ptr != alloc_ptr);
-  assign complete  = head_open && !settle_q && fifo_space && !list_valid_q[head_slot] &&
-                     !pf_head_busy && !sched_head_busy && !eng_head_busy_q;
+  assign head_slot   = head_ptr[4:0];
+  assign head_open   = (head_ptr != alloc_ptr);
+  assign head_listed = |(list_valid_q & head_hot_q);
+  assign complete    = head_open && !settle_q && fifo_space && !head_listed &&
+                       !pf_head_busy && !sched_head_busy && !eng_head_busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -121,9 +129,19 @@ module reporter #(
   logic [PW-1:0] drain_entry;
   logic          drain_ends;
 
-  assign drain       = head_open && list_valid_q[head_slot] && fifo_space;
-  assign drain_entry = list_first_q[head_slot];
-  assign drain_ends  = (drain_entry == list_last_q[head_slot]);
+  logic [PW-1:0] head_last;
+
+  always_comb begin
+    drain_entry = '0;
+    head_last   = '0;
+    for (int i = 0; i < 32; i++) begin
+      drain_entry = drain_entry | (list_first_q[i] & {PW{head_hot_q[i]}});
+      head_last   = head_last | (list_last_q[i] & {PW{head_hot_q[i]}});
+    end
+  end
+
+  assign drain      = head_open && head_listed && fifo_space;
+  assign drain_ends = (drain_entry == head_last);
 
   // RESULT SELECTION
   // A result is taken when its slot holds nothing, or when the held match
@@ -186,12 +204,10 @@ module reporter #(
       pool_valid_q <= '0;
       list_valid_q <= '0;
     end else begin
-      if (drain) begin
-        pool_valid_q[drain_entry] <= 1'b0;
-        if (drain_ends) list_valid_q[head_slot] <= 1'b0;
-      end
+      if (drain) pool_valid_q[drain_entry] <= 1'b0;
       if (take_queues) pool_valid_q[free_entry_q] <= 1'b1;
       for (int i = 0; i < 32; i++) begin
+        if (drain && drain_ends && head_hot_q[i]) list_valid_q[i] <= 1'b0;
         if (take_queues && take_hot[i]) list_valid_q[i] <= 1'b1;
       end
     end
@@ -200,8 +216,8 @@ module reporter #(
   // An append to the head's list in the cycle that drains its last entry
   // starts the list again from the new entry.
   always_ff @(posedge clk) begin
-    if (drain && !drain_ends) list_first_q[head_slot] <= pool_next_q[drain_entry];
     for (int i = 0; i < 32; i++) begin
+      if (drain && !drain_ends && head_hot_q[i]) list_first_q[i] <= pool_next_q[drain_entry];
       if (take_queues && take_hot[i]) begin
         list_last_q[i] <= free_entry_q;
         if (take_restart) list_first_q[i] <= free_entry_q;
@@ -210,22 +226,40 @@ module reporter #(
     if (take_queues && !take_restart) pool_next_q[queue_last] <= free_entry_q;
   end
 
-  // The offered entry is written on every take. An entry that the take does
-  // not claim stays free, so its contents do not matter. With no entry
-  // offered, the pointer may name a queued match, so nothing is written.
+  // The moved match waits a cycle in a register and is written into its
+  // entry at the next edge, so the take's selection never reaches the
+  // entries. The entry is claimed and linked at the take's own edge; an
+  // event that reads it is built a cycle after its drain (see EVENT BUILD),
+  // by which time the entry holds its match.
+  logic          stage_valid_q;
+  logic [PW-1:0] stage_entry_q;
+  logic [35:0]   stage_match_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) stage_valid_q <= 1'b0;
+    else        stage_valid_q <= take_queues;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_queues) begin
+      stage_entry_q <= free_entry_q;
+      stage_match_q <= moved_match;
+    end
+  end
+
   for (genvar i = 0; i < POOL; i++) begin : g_pool
     logic        pool_clk;
     logic [35:0] match_q;
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (take && free_valid_q && (free_entry_q == PW'(i))),
+      .enable    (stage_valid_q && (stage_entry_q == PW'(i))),
       .scan_en   (scan_en),
       .gated_clk (pool_clk)
     );
 
     always_ff @(posedge pool_clk) begin
-      match_q <= moved_match;
+      match_q <= stage_match_q;
     end
 
     assign pool_match[i] = match_q;
@@ -233,27 +267,60 @@ module reporter #(
 
   // EVENT BUILD
   // Only the head slot ever sends: its queued matches in order, then on
-  // completion its held match. The event is built from registers of the
-  // head slot alone.
-  logic        push;
-  logic [63:0] push_data;
-  logic [7:0]  drain_rule;
-  logic [13:0] drain_start;
-  logic [13:0] drain_end;
+  // completion its held match or a no-match record. The choice is made from
+  // the head's flags and registered; the event is built in the next cycle
+  // from registers alone, through the registered one-hot slot and entry, and
+  // written into the FIFO at the edge after. The slot's fields, its held
+  // match and the drained entry stay as they are until then: a slot is
+  // reused only after its last event has been sent, and a drained entry is
+  // offered again two edges after its drain at the earliest.
+  logic          push;
+  logic          ev_drain_q;
+  logic          ev_held_q;
+  logic [31:0]   ev_hot_q;
+  logic [PW-1:0] ev_entry_q;
+  logic [63:0]   push_data;
+  logic [15:0]   ev_seq;
+  logic [13:0]   ev_len;
+  logic [35:0]   ev_held;
 
   assign push = complete || drain;
-  assign {drain_rule, drain_start, drain_end} = pool_match[drain_entry];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) ev_valid_q <= 1'b0;
+    else        ev_valid_q <= push;
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      ev_drain_q <= drain;
+      ev_held_q  <= |(held_valid_q & head_hot_q);
+      ev_hot_q   <= head_hot_q;
+      ev_entry_q <= drain_entry;
+    end
+  end
 
   always_comb begin
-    if (drain) begin
-      push_data = {slot_seq[head_slot], 1'b0, 1'b1, slice_id, drain_rule,
-                   2'b00, drain_start, 2'b00, drain_end, 3'b000};
-    end else if (held_valid_q[head_slot]) begin
-      push_data = {slot_seq[head_slot], complete, 1'b1, slice_id, held_rule[head_slot],
-                   2'b00, held_start[head_slot], 2'b00, held_end[head_slot], 3'b000};
+    ev_seq  = '0;
+    ev_len  = '0;
+    ev_held = '0;
+    for (int i = 0; i < 32; i++) begin
+      ev_seq  = ev_seq | (slot_seq[i] & {16{ev_hot_q[i]}});
+      ev_len  = ev_len | (slot_len[i] & {14{ev_hot_q[i]}});
+      ev_held = ev_held | ({held_rule[i], held_start[i], held_end[i]} & {36{ev_hot_q[i]}});
+    end
+  end
+
+  always_comb begin
+    if (ev_drain_q) begin
+      push_data = {ev_seq, 1'b0, 1'b1, slice_id, pool_match[ev_entry_q][35:28],
+                   2'b00, pool_match[ev_entry_q][27:14], 2'b00, pool_match[ev_entry_q][13:0], 3'b000};
+    end else if (ev_held_q) begin
+      push_data = {ev_seq, 1'b1, 1'b1, slice_id, ev_held[35:28],
+                   2'b00, ev_held[27:14], 2'b00, ev_held[13:0], 3'b000};
     end else begin
-      push_data = {slot_seq[head_slot], 1'b1, 1'b0, slice_id, 8'd0,
-                   2'b00, slot_len[head_slot], 16'd0, 3'b000};
+      push_data = {ev_seq, 1'b1, 1'b0, slice_id, 8'd0,
+                   2'b00, ev_len, 16'd0, 3'b000};
     end
   end
 
@@ -261,14 +328,16 @@ module reporter #(
     if (!rst_n) begin
       held_valid_q <= '0;
       head_ptr     <= '0;
+      head_hot_q   <= 32'd1;
       settle_q     <= 1'b0;
     end else begin
       settle_q <= complete;
       if (complete) begin
-        held_valid_q[head_slot] <= 1'b0;
-        head_ptr                <= head_ptr + 6'd1;
+        head_ptr   <= head_ptr + 6'd1;
+        head_hot_q <= {head_hot_q[30:0], head_hot_q[31]};
       end
       for (int i = 0; i < 32; i++) begin
+        if (complete && head_hot_q[i]) held_valid_q[i] <= 1'b0;
         if (take_hot[i]) held_valid_q[i] <= 1'b1;
       end
     end
@@ -307,7 +376,7 @@ module reporter #(
 
     rex_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && (fifo_wr_q == 2'(i))),
+      .enable    (ev_valid_q && (fifo_wr_q == 2'(i))),
       .scan_en   (scan_en),
       .gated_clk (event_clk)
     );
@@ -329,9 +398,9 @@ module reporter #(
       evt_data      <= '0;
       credit_packet <= 1'b0;
     end else begin
-      if (push) fifo_wr_q <= fifo_wr_q + 2'd1;
-      if (send) fifo_rd_q <= fifo_rd_q + 2'd1;
-      fifo_count_q  <= fifo_count_q + 3'(push) - 3'(send);
+      if (ev_valid_q) fifo_wr_q <= fifo_wr_q + 2'd1;
+      if (send)       fifo_rd_q <= fifo_rd_q + 2'd1;
+      fifo_count_q  <= fifo_count_q + 3'(ev_valid_q) - 3'(send);
       credits_q     <= credits_q + 5'(evt_credit) - 5'(send);
       evt_valid     <= send;
       credit_packet <= send && fifo[fifo_rd_q][47];
