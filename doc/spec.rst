@@ -542,6 +542,15 @@ match a cycle from the result registers:
   match with ``last`` = 1, or a no-match record if nothing was held, frees the
   slot (a packet credit) and moves to the next slot.
 
+The choice of each event (a queued match of the head, its held match or its
+no-match record) is registered with the head's one-hot slot and the entry
+drained; the event is built from those registers in the next cycle and
+written into the FIFO at the edge after, and the FIFO's room counts it from
+the choice. A match that moves from a held place into the pool waits a cycle
+in a register before its entry is written; its entry is claimed and linked
+at the take, and an event that reads it is built no earlier than the cycle
+after that write.
+
 Events leave the slice only with an event credit, in packet order, through a
 FIFO of 4 events into the event output register. A held match is sent with
 ``last`` = 1 only once the packet's scan and all its jobs have finished, so the

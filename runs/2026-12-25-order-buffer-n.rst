@@ -241,3 +241,23 @@ the pool entry that a take writes depends on whether the result is the
 head's. The 32-slot reads by head and the 96-entry pool write need a timing
 rework of the reporter before the tree stage; the tree stage was started and
 stopped.
+
+Reporter timing rework (992bf8c)
+--------------------------------
+
+The head's list and held flags are read through a one-hot head register; a
+push registers its kind, the one-hot slot and the drained entry, and the
+event is built from those registers in the next cycle and written into the
+FIFO at the edge after; a match that moves into the pool waits a cycle in a
+register before its entry is written. All twelve bench runs pass, with
+``match_sequence1`` to ``3`` at 46.90, 52.15 and 47.38, ``hold_short`` at
+28.40 and ``scan_window_edges`` at 2,318 (one edge more).
+
+Synthesis: 95,064 cells without buffers and ties (104,175 in all, 21,068
+flops), outline 227.664 x 224.640 um. Placement (8 threads, 1,125 s): 842
+failing endpoints before repair (5,925 on 5dd96e7), the worst -225.7 ps on an
+engine's one-hot class register; after repair setup +1.5 ps, TNS 0, design
+area 28,687 um2, 6.9% SLVT. The tree stage runs from this placement.
+
+Picture of the placement (992bf8c), scaled from the flow's report:
+``runs/images/rex_slice_run_n_place.png``.

@@ -1296,3 +1296,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 28,604
      - Long packets and order buffering (run N)
+   * - 2026-12-25
+     - rex_slice
+     - 992bf8c (run N)
+     - placement (8 threads), after repair; 95,064 cells without buffers and ties, outline 227.664 x 224.640 um
+     - +1.5
+     - 0
+     -
+     -
+     -
+     - 28,687
+     - Long packets and order buffering (run N)

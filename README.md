@@ -23,17 +23,18 @@ queues up to 64 matches (903b9fb, f774569), as scan at the first credit and
 full rate at 49% job coverage fell short (`runs/2026-12-25-slice-throughput-m.rst`);
 and the top holds all 256 row credits again, each slice has 32 packet slots
 and a pool of 96 matches, and the collector keeps 24 events a slice
-(5dd96e7), as long packets dealt in turn fell to 33.71 bytes a cycle and
+(5dd96e7, timing rework 992bf8c), as long packets dealt in turn fell to 33.71 bytes a cycle and
 three of 200 random flow sequences at 49% coverage fell below full rate
 (`runs/2026-12-25-order-buffer-n.rst`).
 
-**No layout matches the RTL on main.** The slice RTL changed again
-(5dd96e7). Its layout (run N) was placed at setup -68.2 ps, TNS -180 ns,
-nearly all in the reporter (its 32-slot reads by the head pointer and the
-write of the 96-entry pool), so a timing rework of the reporter comes
-before its tree stage (`runs/2026-12-25-order-buffer-n.rst`). Run M, the
-layout of f774569, reached global route and is not routed further. The slice of 5dd96e7 is over its cell limit (93,363 against 78,000, listed
-in `signoff/pending`; 80,929 on f774569). Run L, the clean route of the slice of 8c61c23
+**No layout matches the RTL on main past placement.** The slice RTL changed
+again (5dd96e7, with a timing rework of the reporter in 992bf8c). Its layout
+(run N) was first placed at setup -68.2 ps, TNS -180 ns, nearly all in the
+reporter; after the rework it places at +1.5 ps, TNS 0, and its tree stage,
+routing and sign-off are next (`runs/2026-12-25-order-buffer-n.rst`). Run M,
+the layout of f774569, reached global route and is not routed further. The
+slice of 992bf8c is over its cell limit (95,064 against 78,000, listed in
+`signoff/pending`; 80,929 on f774569). Run L, the clean route of the slice of 8c61c23
 (`runs/2026-12-25-slice-route-l.rst`, picture
 `runs/images/rex_slice_run_l.png`), is the last routed slice: its full
 sign-off failed only on a pending row that had nothing under it (since
@@ -87,7 +88,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
 | top die on the slice of f774569 | 997.056 x 493.560 um (floorplan of run M's top, on the slice's tree-stage views) |
 | | the top holds all 256 row credits again and the slice retires and returns a row at most every other cycle; each slice has 32 packet slots and a pool of 96 matches, and the collector keeps 24 events a slice with 24 event credits; reason: long packets dealt in turn gave 40.16 (4,096 bytes) to 33.71 (16,383 bytes) bytes a cycle, and 11 of 200 random flow sequences with every job matching over 49% of the payload fell below 44.5, the lowest at 42.64 (5dd96e7; runs/2026-12-25-order-buffer-n.rst) |
-| slice die of 5dd96e7 at 56% | 226.800 x 224.640 um from synthesis (run N) |
+| slice die of 992bf8c at 56% | 227.664 x 224.640 um from synthesis (run N; 226.800 x 224.640 on 5dd96e7) |
 
 ## Targets and results
 
@@ -106,7 +107,7 @@ whose files made it.
 | bench runs | 12 runs pass | 12 pass in the project's Verilator build of 5dd96e7's bench; `workload` now has 3,384 packets. The sign-off command's runs of 11ab530 took 70 s together at the slice (46 s at the top), over the 40 s that it advises | own Verilator build, 5dd96e7; `signoff run --only bench`, 11ab530 |
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
-| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N (5dd96e7): **-68.2 ps**, TNS -180 ns, 4,893 endpoints, nearly all in the reporter | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 (`runs/2026-12-25-order-buffer-n.rst`) |
+| placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N: -68.2 ps, TNS -180 ns on 5dd96e7 (nearly all in the reporter); +1.5 ps, TNS 0 after the reporter's timing rework | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 and 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569 |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): 14,059 after pass 3, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps Run L (8c61c23, 240-minute budget): the same passes repeated exactly, then 390 after pass 4 and **0 after pass 8** (12,069 s at 12 threads); after threshold swaps setup -29.5 ps (`slice_id`), TNS -876 ps, hold -4.0 ps (a scan link at FF) | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`); run L, 00eb0ea (`runs/2026-12-25-slice-route-l.rst`) |
@@ -119,9 +120,9 @@ whose files made it.
 | top sign-off timing | setup and hold met in both modes | run C: setup -4.1 ps func at SS (3 endpoints, TNS -5.6 ps, `m_evt_ready` into `m_evt_data`), -159.8 ps shift (`rst_n`); hold -4.5 SS, -22.0 TT, -49.9 FF func (`m_evt_ready`), -88.8 ps shift at SS (`scan_in[34]`). Run H: setup -130.4 ps func at SS (160 endpoints, TNS -7.78 ns, `m_evt_ready`), passes at TT and in shift; hold -1.9 SS, -0.8 TT, -10.3 FF func, -49.8 SS, -37.1 TT, -31.6 FF shift (`scan_in[32]`); port skew passes at every corner. Run I, input budgets from the mean arrival (this commit's SDC): setup -80.5 ps func at SS (71 endpoints, TNS -3.12 ns, `m_evt_ready`); hold -13.4 SS, -1.4 TT in both modes (slice 1 into the station), FF passes; with the reference register (54ec562): setup -150.3 ps, shift hold -59.1 ps at `scan_in[32]` | `signoff run` C, 3e373a7; `signoff run --only slack,clocks,electrical,power,ir` on run H, b3af8b9; `--only slack,sdc` and `--only slack,clocks,electrical` on run I |
 | flat timing | closed across both levels: setup and hold met in every mode and corner, the top timed with the slice netlists and their parasitics | open (`flat_timing` in `signoff/pending`). Run I: func SS setup -124.8 ps (the top's own `m_evt_ready`), into the slices -93.9 ps (`east_data` into slices 3 and 7); func SS hold -25.9 ps (slice 1 into the station), FF -10.2; shift SS hold -25.9, FF -18.0. The script exits 1 on any negative figure | `scripts/flat_timing.py` on run I with the slice of its rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); earlier runs C, D and H in their records |
 | ENGINES | 3 to 6, total nearest 224,000 cells | 4 (3 misses the throughput goal) | ENGINES from the first synthesis |
-| slice cells | 52,000 planned, 78,000 at most without buffers | **93,363** without buffers and ties (102,198 in all, 20,950 flops), over the limit; 80,929 on f774569, 75,506 on 8c61c23 | slice synthesis, 5dd96e7 (run N) |
+| slice cells | 52,000 planned, 78,000 at most without buffers | **95,064** without buffers and ties (104,175 in all, 21,068 flops), over the limit; 93,363 on 5dd96e7, 80,929 on f774569, 75,506 on 8c61c23 | slice synthesis, 992bf8c (run N) |
 | top cells of its own | 32,000 planned, 48,000 at most without buffers | 43,912 without buffers and ties (47,161 in all); 25,142 on f774569 | top synthesis, 5dd96e7 (scratch folder) |
-| block cells | about 224,000 | about 790,800 without buffers and ties | 8 slices and the top, 5dd96e7 |
+| block cells | about 224,000 | about 804,400 without buffers and ties | 8 slices and the top, 992bf8c |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
 | slice utilization | 56% at RTL freeze | 55.9% placed (die 207.792 x 207.360 um, 42,863 um2 of core) | floorplan check, e48b925 |
 | channels between slices | 10 um at most | 8.64 um | top floorplan |
@@ -253,13 +254,11 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
-- The slice RTL of 5dd96e7 has no layout past placement: run N placed it at
-  setup -68.2 ps (TNS -180 ns), the reporter's reads by the head pointer
-  over 32 slots and the write of its 96-entry pool. A timing rework of the
-  reporter, then the tree stage, routing, sign-off, views and the top on
-  them are next. The last routed slice is run L (8c61c23); every top layout
+- The slice RTL of 992bf8c has no layout past placement (run N, +1.5 ps,
+  TNS 0, after the reporter's timing rework; -68.2 ps on 5dd96e7). The tree
+  stage, routing, sign-off, views and the top on them are next. The last routed slice is run L (8c61c23); every top layout
   figure in this file is of the slice RTL of 10de348.
-- The slice of 5dd96e7 has 93,363 cells without buffers and ties, over the
+- The slice of 992bf8c has 95,064 cells without buffers and ties, over the
   78,000 of the size check (`signoff/pending`). The 32 slots cost about
   7,500 cells and the pool of 96 about 5,000 over 64; with 64 the lowest of
   200 flow sequences was 44.57 (`runs/2026-12-25-order-buffer-n.rst`).
