@@ -57,7 +57,10 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - younger packets finishing before older ones in one slice, a packet whose
        first job matches and second does not, several matches a packet, the job
        FIFO filled by a repeated rule fragment, a literal entry with a forward
-       span of 0 whose next byte would complete its rule
+       span of 0 whose next byte would complete its rule; last, in every
+       slice, a head packet whose 1,480-byte job keeps it open while 31
+       younger packets with eight matches each fill the pool to its last
+       entry, so the head's last match takes the entry kept for it
      - R1, S1
    * - ``burst``
      - a burst to each slice in turn with reverse spans that reach back across

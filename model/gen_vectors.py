@@ -192,6 +192,10 @@ class Builder:
 MATCH_FRAGMENTS = [b"Q00Z", b"Q01Z", b"Q02Z", b"Q03Z", b"Q04Z", b"Q05Z", b"Q06Z", b"Q07Z",
                    b"Q08Z", b"Q09Z", b"Q28Z", b"Q29Z", b"Q48Z", b"Q49Z", b"Q68Z", b"Q69Z"]
 MATCH_SPAN = 40                         # bytes that each rule of match.rules confirms
+SLOTS = 32                              # packet slots of a slice
+POOL_LONG = 1600                        # order: the packet whose job holds packet order
+POOL_PACKET = 240                       # order: packets with many matches behind it
+POOL_MATCHES = 8
 MATCH_SEQUENCES = (38, 165, 176)        # half-coverage sequences of the workload's second phase
 MATCH_PACKETS = 1000                    # packets of each sequence
 SCAN_PACKETS = 32
@@ -331,6 +335,18 @@ def build_order():
 
     # a job with a forward span of 0, whose next byte would complete its rule
     builder.add(80, 0, placed=[(stream.between(0, 70), b"SPOTG")], jobs=1)
+
+    # Pools filled to their last entry. Each slice first takes a packet whose
+    # POST body of about 1,480 bytes keeps it the slice's head, with one short
+    # match behind the body, and then a slot's worth of packets with many
+    # short matches each, more than its pool and held places keep. The head's
+    # last result then comes with one pool entry left.
+    for slice_number in range(SLICES):
+        builder.add(POOL_LONG, slice_number, placed=[(10, b"POST /hold HTTP/1.1\r\n"),
+                                                     (POOL_LONG - 110, POST_END), (POOL_LONG - 40, MAGIC)], jobs=2)
+    for _ in range(SLOTS - 1):
+        for slice_number in range(SLICES):
+            builder.add(POOL_PACKET, slice_number, scattered=[MAGIC] * POOL_MATCHES)
     return builder.run
 
 

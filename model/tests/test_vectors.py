@@ -286,12 +286,15 @@ def test_order_run_has_a_zero_forward_span(outcomes):
     assert entries[0].forward_span == 0 and entries[0].forward_start != 255
     jobs = [job for result in outcome.results for job in result.jobs if job.rule == gen_vectors.ZERO_FORWARD_RULE]
     assert jobs and all(job.reverse_bytes == 4 and job.forward_bytes == 0 and not job.matched for job in jobs)
-    assert outcome.results[-1].slice == 0
+    # the packet of that job comes just before the pool phase, on slice 0
+    spot = len(outcome.results) - gen_vectors.SLOTS * 8 - 1
+    assert outcome.results[spot].slice == 0
+    assert [job.rule for job in outcome.results[spot].jobs] == [gen_vectors.ZERO_FORWARD_RULE]
 
     # with the span the compiler gives, the byte after the anchor completes the rule
     run = gen_vectors.BUILDERS["order"]()
     run.zero_forward = ()
-    result = gen_vectors.evaluate(run).results[-1]
+    result = gen_vectors.evaluate(run).results[spot]
     assert [job.matched for job in result.jobs] == [True]
 
 
@@ -352,3 +355,16 @@ def test_self_check_catches_a_short_long_packet():
     run.packets[-1].length -= 64
     with pytest.raises(AssertionError, match="third phase packet"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_order_run_fills_every_pool_behind_a_busy_head(outcomes):
+    outcome = outcomes["order"]
+    heads = len(outcome.results) - gen_vectors.SLOTS * 8
+    for slice_number in range(8):
+        head = outcome.results[heads + slice_number]
+        assert head.slice == slice_number
+        assert sorted(job.work for job in head.jobs)[-1] > 1400 and all(job.matched for job in head.jobs)
+        behind = [result for result in outcome.results[heads + 8:] if result.slice == slice_number]
+        assert len(behind) == gen_vectors.SLOTS - 1
+        # every packet behind keeps one match held and queues the rest
+        assert sum(len(result.jobs) - 1 for result in behind) > 96
