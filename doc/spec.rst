@@ -628,7 +628,8 @@ random flow hash, one slice takes more than its share over thousands of
 cycles, its window of 16 KB holds up to about 2,000 cycles of its own
 confirmation, and the other slices keep what they finish over that lead. With
 every job matching over 49% of the payload, 200 random sequences of 1,500
-packets gave 45.45 to 56.16 bytes a cycle (median 51.80), and
+packets gave 45.45 to 56.24 bytes a cycle (median 51.81; ``scripts/match_sweep.py``
+on the RTL of 992bf8c), and
 the bench judges three of them (Verification). Full rate therefore holds
 while jobs cover half the payload or less. Engines wait for packet order only
 while the pool is full and their result registers are taken.

@@ -261,3 +261,10 @@ area 28,687 um2, 6.9% SLVT. The tree stage runs from this placement.
 
 Picture of the placement (992bf8c), scaled from the flow's report:
 ``runs/images/rex_slice_run_n_place.png``.
+
+``python3 scripts/match_sweep.py --first 0 --count 200 --jobs 3`` on the RTL
+of 992bf8c: 200 of 200 sequences pass, lowest 45.45 (sequence 78), median
+51.81, highest 56.24 bytes a cycle; sequences 89, 151 and 179 each hold one
+job of another rule found in their random bytes, and are run as they are.
+The same script on the RTL of e0f7214, sequence 38 alone: 42.64, bench
+failure, exit 1.

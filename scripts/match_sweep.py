@@ -131,7 +131,7 @@ def main(argv=None):
               f"median {statistics.median(rates):.2f}, highest {max(rates):.2f} bytes a cycle")
     for number, note in notes.items():
         if note:
-            print(f"note: {note}")
+            print(f"note: sequence {number}: {note}")
     for number, rate, result in misses:
         print(f"MISS sequence {number}: {result}, {rate}")
     print(f"table in {out / 'sweep.csv'}")

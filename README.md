@@ -98,7 +98,7 @@ whose files made it.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained throughput | at least 44.5 bytes a cycle | 60.97 (50.54 on f774569, 46.90 on 8c61c23, 44.84 on 10de348) | bench `workload`, first phase, 5dd96e7 (own Verilator build of the bench) |
-| full rate with every job matching, jobs over 48.8% of the payload, random flow hashes | at least 44.5 bytes a cycle on every sequence | bench: 46.85, 52.16 and 47.39 on sequences 38, 165 and 176 (41.99, 44.26 and 42.78 on e0f7214, which fail); 200 sequences of 1,500 packets 45.45 to 56.16, median 51.80 (11 of them below 44.5 on e0f7214, the lowest 42.64) | bench `workload`, second phase, 5dd96e7; `scripts/match_sweep.py` (`runs/2026-12-25-order-buffer-n.rst`) |
+| full rate with every job matching, jobs over 48.8% of the payload, random flow hashes | at least 44.5 bytes a cycle on every sequence | bench: 46.85, 52.16 and 47.39 on sequences 38, 165 and 176 (41.99, 44.26 and 42.78 on e0f7214, which fail); 200 sequences of 1,500 packets 45.45 to 56.24, median 51.81 (11 of them below 44.5 on e0f7214, the lowest 42.64) | bench `workload`, second phase, 5dd96e7; `scripts/match_sweep.py --first 0 --count 200` on 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
 | full rate with long packets dealt in turn | at least 44.5 bytes a cycle | bench: 56.79 with 4,096-byte and 50.63 with 16,383-byte packets (40.16 and 33.71 on e0f7214, which fail); outside the bench 60.54, 56.83 and 52.64 with 4,096, 9,000 and 16,383 bytes; 41.02 with lengths drawn from 4,096 to 16,383, a stated limit | bench `workload`, third phase, 5dd96e7 (`runs/2026-12-25-order-buffer-n.rst`) |
 | scan rate of one slice, beats at the first row credit with the window full | 8 bytes a cycle (the run fails below 7.75) | 7.98 (7.18 on 10de348, which fails) | bench `repeat`, 1,500-byte phase, 5dd96e7 |
 | scan rate of one slice, 512-byte packets sent at the first credit | 8 bytes a cycle (the run fails below 7.75) | 8.00 (7.42 on 8c61c23, which fails); 8.00 with 1,024, 2,048 and 4,096-byte packets outside the bench | bench `repeat`, 512-byte phase, 5dd96e7 |
