@@ -239,8 +239,13 @@ of ``hold`` opens all 16 slots of slice 0. With the count pulse registered in
 ``rex_counter`` (commit 8088658) the draw at the top changed, and it catches 26
 of 30 and 20 of 20. On the RTL of f774569 (the slice's credit count, result
 registers and pool of 64) the draws changed again: the top catches 26 of 30
-and 19 of 20 in control logic, the slice 26 of 30 and 18 of 20. The survivors
-left are:
+and 19 of 20 in control logic, the slice 26 of 30 and 18 of 20. On the RTL of
+992bf8c (32 slots, a pool of 96 written a cycle after the take, events built
+a cycle after their choice, 24 collector places) the slice first caught 25 of
+30: a pool entry never offered survived until the order run gained its
+phase of full pools behind a busy head (15a5d01). With that run the top
+catches 27 of 30 and 19 of 20 in control logic, the slice 26 of 30 and 18 of
+20. The survivors left are:
 
 .. list-table::
    :header-rows: 1
@@ -260,12 +265,6 @@ left are:
      - the upper half steps only after 65,535 counts, which would add about
        65,000 cycles to the runs and break their 40 s budget
    * - top
-     - bit 4 of ``packet_rows`` stuck at 0 in the cut compare used right after
-       a beat (254 rows)
-     - that compare is used only for beats on consecutive cycles, and since the
-       slice returns row credits at most every other cycle a packet's beats are
-       consecutive only within its first run of at most 27, far from row 238
-   * - top
      - the acknowledge stuck at 0 where an engine of slice 6 frees its result
        register
      - a match then waits one more cycle in the engine; speed only
@@ -281,21 +280,23 @@ left are:
        16 of 64 nodes a bitmap
    * - slice
      - engine 0's early free flag never set
-     - the engine idles one cycle between jobs; the bench's matching rate is
-       46.98 against its bound of 44.5, so one cycle a job does not fail it
+     - the engine idles one cycle between jobs; the bench's lowest matching
+       rate is 46.90 against its bound of 44.5, so one cycle a job does not
+       fail it
    * - slice
-     - the clock gate of pool entry 63 opened without a take
-     - the gate still needs the entry offered, and an offered entry is free,
-       so the write changes nothing that is read
+     - the clock gate of pool entry 0 opened without a staged match
+     - the staged entry and match change only with a take, so entry 0 is
+       written again with the match it was given, or while it is free and
+       before its next staged write
    * - slice
      - the prefilter's carry bytes loaded on a packet-end marker
      - the next group is the next packet's first, whose lanes 0 to 2 are not
        valid, so the carry is never read
 
 The survivors that show only as lost speed, or need a hidden fragment that no
-rule set of the runs has, are listed as weaknesses of the bench. Entry 63 of
-the pool and the carry bytes are judged equivalent by the reasoning above,
-which no tool proved.
+rule set of the runs has, are listed as weaknesses of the bench. The gate of
+pool entry 0 and the carry bytes are judged equivalent by the reasoning
+above, which no tool proved.
 
 Netlist checks
 --------------

@@ -104,9 +104,9 @@ whose files made it.
 | scan rate of one slice, 512-byte packets sent at the first credit | 8 bytes a cycle (the run fails below 7.75) | 8.00 (7.42 on 8c61c23, which fails); 8.00 with 1,024, 2,048 and 4,096-byte packets outside the bench | bench `repeat`, 512-byte phase, 5dd96e7 |
 | a 16,383-byte packet into an idle slice | taken at the port on consecutive cycles (255 edges from first to last beat) | 255 (481 on e0f7214, which fails); its event 2,317 edges after its first beat | bench `repeat`, last packet, 5dd96e7 |
 | order held behind a long job | full rate at 5% job coverage | 28.43 bytes a cycle (15.38 with 16 slots; open, design review S3) | bench `hold`, second phase, 5dd96e7 |
-| bench runs | 12 runs pass | 12 pass in the project's Verilator build of 5dd96e7's bench; `workload` now has 3,384 packets. The sign-off command's runs of 11ab530 took 70 s together at the slice (46 s at the top), over the 40 s that it advises | own Verilator build, 5dd96e7; `signoff run --only bench`, 11ab530 |
+| bench runs | 12 runs pass | 12 pass at both levels; the runs take 93 s together at the slice and 87 s at the top, over the 40 s that the command advises (`workload` now has 3,384 packets) | `signoff run --only bench`, CI dry run of 15a5d01 |
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
-| mutants | 85% of 30, 70% of 20 in control | top passes (47 of 50 caught, the same three survivors) | `signoff run --only mutants`, 4032ecf |
+| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (survivors in `doc/verification.rst`) | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI dry run of 15a5d01 |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N: -68.2 ps, TNS -180 ns on 5dd96e7 (nearly all in the reporter); +1.5 ps, TNS 0 after the reporter's timing rework | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 and 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569 |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
@@ -283,9 +283,10 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
   hashes) gave 41.5 to 53.5 bytes a cycle over six other seeds on a0bd824
   (runs/2026-12-24-slice-throughput.rst); it was not measured again on the
   order buffering of 5dd96e7.
-- The bench's runs take 70 s together at the slice (46 s at the top), over
-  the 40 s that the sign-off command advises for gate-level simulation and
-  mutants.
+- The bench's runs take 93 s together at the slice (87 s at the top, CI dry
+  run of 15a5d01), over the 40 s that the sign-off command advises for
+  gate-level simulation and mutants; `workload` grew to 3,384 packets for
+  the half-coverage sequences and the long packets.
 
 - Top setup at SS: -80.5 ps on run I, all `m_evt_ready` into `m_evt_data`,
   through 206 ps of hold cells that the flow sized while it counted input
