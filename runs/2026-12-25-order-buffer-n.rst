@@ -268,3 +268,15 @@ of 992bf8c: 200 of 200 sequences pass, lowest 45.45 (sequence 78), median
 job of another rule found in their random bytes, and are run as they are.
 The same script on the RTL of e0f7214, sequence 38 alone: 42.64, bench
 failure, exit 1.
+
+Clock tree (992bf8c, 8 threads, 2,114 s): setup -112.4 ps at SS, TNS -5.2 ns,
+on ``slice_id[2]`` into the spine capture's lane clock gates under the
+slice's 400 ps input budget (a constant at each instance in the top); hold
++9.5 ps with 11,274 hold buffers; design area 30,500 um2, 7.9% SLVT. A timing
+run on the tree-stage database with estimated wires (4 threads) gives the
+worst register-to-register path -69.6 ps (the prefilter's scan pointer into
+the scheduler's live-row count) and failing endpoints mostly in the engines'
+one-hot class registers (56, -65.7 ps at worst), the scheduler's job FIFO
+entries (85, -58.9 ps) and the literal lookup's group flags (32, -41.8 ps).
+Timing views of the tree stage were written one corner a session (104, 104
+and 103 s).

@@ -1307,3 +1307,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 28,687
      - Long packets and order buffering (run N)
+   * - 2026-12-25
+     - rex_slice
+     - 992bf8c (run N)
+     - clock tree (8 threads), after setup and hold repair (11,274 hold buffers)
+     - -112.4
+     - -5,226
+     - +9.5
+     -
+     -
+     - 30,500
+     - Long packets and order buffering (run N)

@@ -108,7 +108,7 @@ whose files made it.
 | coverage, in CI | 90% of lines and branches | both levels pass | `signoff run --only coverage`, c468336 |
 | mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (survivors in `doc/verification.rst`) | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI dry run of 15a5d01 |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N: -68.2 ps, TNS -180 ns on 5dd96e7 (nearly all in the reporter); +1.5 ps, TNS 0 after the reporter's timing rework | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 and 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
-| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569 |
+| slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps. Run N (992bf8c): setup -112.4 ps (`slice_id` into a spine lane clock gate; -69.6 ps register to register), TNS -5.2 ns, hold +9.5 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569; run N, 992bf8c |
 | slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): 14,059 after pass 3, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps Run L (8c61c23, 240-minute budget): the same passes repeated exactly, then 390 after pass 4 and **0 after pass 8** (12,069 s at 12 threads); after threshold swaps setup -29.5 ps (`slice_id`), TNS -876 ps, hold -4.0 ps (a scan link at FF) | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`); run L, 00eb0ea (`runs/2026-12-25-slice-route-l.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`). Run K (8c61c23, route with 14,059 violations): setup -28.0 ps at SS, 148 endpoints (`slice_id` into a spine lane clock gate); hold -0.6 ps at FF. Run L (8c61c23, clean route): setup -25.1 ps at SS, 153 endpoints, TNS -863 ps (`slice_id` into a spine lane clock gate); hold -3.2 ps at FF, one scan link | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, `--only slack,clocks,electrical`, cf6489c; run L, `--record`, 00eb0ea |
