@@ -280,3 +280,19 @@ one-hot class registers (56, -65.7 ps at worst), the scheduler's job FIFO
 entries (85, -58.9 ps) and the literal lookup's group flags (32, -41.8 ps).
 Timing views of the tree stage were written one corner a session (104, 104
 and 103 s).
+
+Global route (992bf8c, 8 threads, 3,670 s): no overflow (39.4% of the
+resources, M3 the fullest at 55.9%); 1,481 failing endpoints before repair
+(-131.4 ps); after setup and hold repair setup -119.2 ps at SS, TNS -7.9 ns,
+hold -3.4 ps, design area 30,205 um2, 8.9% SLVT. The worst path runs from
+the literal lookup's ``hit_anchor`` register through the window-start
+subtraction into a job FIFO entry of the scheduler, and 121 ps of it is a
+hold buffer (HB4) that the repair put on that path; the slice_id inputs into
+the lane clock gates read -63.9 ps at the end of the repair. Detailed
+routing was not started: with setup this far off, the rule is to fix the
+cause first. Next: the hold buffer on the anchor path (a hold miss there at
+the fast corner against a setup miss at the slow one), the window-start
+subtraction ahead of the job FIFO, and the slice_id budget.
+
+Top on run N's tree-stage views (4 threads): floorplan 1040.256 x 510.840
+um (997.056 x 493.560 on run M's slice).

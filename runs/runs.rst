@@ -1318,3 +1318,14 @@ placed standard-cell area (design area), macros excluded.
      -
      - 30,500
      - Long packets and order buffering (run N)
+   * - 2026-12-25
+     - rex_slice
+     - 992bf8c (run N)
+     - global route (8 threads), after setup and hold repair
+     - -119.2
+     - -7,940
+     - -3.4
+     - 0
+     -
+     - 30,205
+     - Long packets and order buffering (run N)

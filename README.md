@@ -27,11 +27,14 @@ and a pool of 96 matches, and the collector keeps 24 events a slice
 three of 200 random flow sequences at 49% coverage fell below full rate
 (`runs/2026-12-25-order-buffer-n.rst`).
 
-**No layout matches the RTL on main past placement.** The slice RTL changed
-again (5dd96e7, with a timing rework of the reporter in 992bf8c). Its layout
-(run N) was first placed at setup -68.2 ps, TNS -180 ns, nearly all in the
-reporter; after the rework it places at +1.5 ps, TNS 0, and its tree stage,
-routing and sign-off are next (`runs/2026-12-25-order-buffer-n.rst`). Run M,
+**No layout matches the RTL on main past global route.** The slice RTL
+changed again (5dd96e7, with a timing rework of the reporter in 992bf8c). Its
+layout (run N) was first placed at setup -68.2 ps, TNS -180 ns, nearly all in
+the reporter; after the rework it places at +1.5 ps, TNS 0. Its global route
+has no overflow but setup -119.2 ps (a hold buffer on the path from the
+literal lookup's anchor into the job FIFO), TNS -7.9 ns and hold -3.4 ps, so
+detailed routing waits for those paths to be fixed
+(`runs/2026-12-25-order-buffer-n.rst`). Run M,
 the layout of f774569, reached global route and is not routed further. The
 slice of 992bf8c is over its cell limit (95,064 against 78,000, listed in
 `signoff/pending`; 80,929 on f774569). Run L, the clean route of the slice of 8c61c23
@@ -109,7 +112,7 @@ whose files made it.
 | mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20 (survivors in `doc/verification.rst`) | `signoff run --only lock,design,bench,mutants,coverage` at both levels, CI dry run of 15a5d01 |
 | placed slice WNS at SS | -45 ps or better | +9.4 ps, TNS 0. Run M (f774569): +0.9 ps, TNS 0. Run N: -68.2 ps, TNS -180 ns on 5dd96e7 (nearly all in the reporter); +1.5 ps, TNS 0 after the reporter's timing rework | slice placement, e48b925 (`runs/2026-12-22-clean-route.rst`); run M, f774569; run N, 5dd96e7 and 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
 | slice after the clock tree | setup and hold met | setup +5.1 ps, hold +10.8 ps. Run J (8c61c23): setup -75.2 ps (`slice_id` into a spine lane clock gate), TNS -6.6 ns, hold +13.0 ps. Run M (f774569): setup -49.9 ps (class map into an engine's one-hot class), TNS -13.7 ns, hold +13.4 ps. Run N (992bf8c): setup -112.4 ps (`slice_id` into a spine lane clock gate; -69.6 ps register to register), TNS -5.2 ns, hold +9.5 ps | slice clock tree, df1e989 files; run J, 8c61c23; run M, f774569; run N, 992bf8c |
-| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569 |
+| slice global route | no overflow, timing met | no overflow (41.2%); setup -1.6 ps, hold +2.0 ps. Run K (8c61c23): no overflow (37.6%) with M4 to M6 at 0.1 (27 at window bank 1 with 0.2); setup -49.5 ps (`evt_credit`), TNS -774 ps, hold +1.9 ps. Run M (f774569): no overflow (38.5%); setup -13.8 ps (`slice_id`), TNS -86 ps, hold -3.9 ps. Run N (992bf8c): no overflow (39.4%); setup -119.2 ps (the literal lookup's anchor into a job FIFO entry through a 121 ps hold buffer), TNS -7.9 ns, hold -3.4 ps | slice global route, df1e989 files; run K, cf6489c; run M, f774569; run N, 992bf8c |
 | slice detailed route | no violations | 0 after pass 8 of the schedule (passes 1 and 2 left out), 89 minutes at 12 threads. Run K (8c61c23): 14,059 after pass 3, stopped at the 150-minute budget (pass 0 59 minutes, pass 3 95 minutes, 2.7 and 2.5 times run I's); after threshold swaps on those wires setup -32.7 ps (`slice_id` into a spine lane clock gate), TNS -796 ps, hold -3.4 ps Run L (8c61c23, 240-minute budget): the same passes repeated exactly, then 390 after pass 4 and **0 after pass 8** (12,069 s at 12 threads); after threshold swaps setup -29.5 ps (`slice_id`), TNS -876 ps, hold -4.0 ps (a scan link at FF) | slice route, df1e989 (`runs/2026-12-22-clean-route.rst`); run K, cf6489c (`runs/2026-12-24-slice-throughput.rst`); run L, 00eb0ea (`runs/2026-12-25-slice-route-l.rst`) |
 | slice sign-off timing | setup and hold met in both modes | setup -34.7 ps at SS, 43 endpoints, TNS -681 ps, after threshold swaps (-60.6 ps before them); hold -6.0 ps at SS, one endpoint, in both modes; repeated exactly on the rebuild of run I (`--only slack,clocks,electrical`). Run K (8c61c23, route with 14,059 violations): setup -28.0 ps at SS, 148 endpoints (`slice_id` into a spine lane clock gate); hold -0.6 ps at FF. Run L (8c61c23, clean route): setup -25.1 ps at SS, 153 endpoints, TNS -863 ps (`slice_id` into a spine lane clock gate); hold -3.2 ps at FF, one scan link | `signoff run signoff/rex_slice.toml --record` on the frozen RTL, files of f0063c4 (`runs/2026-12-23-top-run-d.rst`); rebuild, 54ec562 (`runs/2026-12-23-rebuild-run-i.rst`); run K, `--only slack,clocks,electrical`, cf6489c; run L, `--record`, 00eb0ea |
 | slice sign-off, other checks | SIGNOFF PASS | see the sign-off table below | the same run |
@@ -254,9 +257,13 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
 
 ## Open items
 
-- The slice RTL of 992bf8c has no layout past placement (run N, +1.5 ps,
-  TNS 0, after the reporter's timing rework; -68.2 ps on 5dd96e7). The tree
-  stage, routing, sign-off, views and the top on them are next. The last routed slice is run L (8c61c23); every top layout
+- The slice RTL of 992bf8c has no layout past global route (run N: placed
+  at +1.5 ps after the reporter's timing rework, tree stage -112.4 ps on
+  `slice_id` and -69.6 ps register to register, global route -119.2 ps with
+  no overflow). The anchor-to-job-FIFO path with its hold buffer, the
+  engines' class map path and the `slice_id` budget come before detailed
+  routing; then sign-off, views and the top on them. The top's floorplan on
+  run N's tree-stage views is 1040.256 x 510.840 um. The last routed slice is run L (8c61c23); every top layout
   figure in this file is of the slice RTL of 10de348.
 - The slice of 992bf8c has 95,064 cells without buffers and ties, over the
   78,000 of the size check (`signoff/pending`). The 32 slots cost about
