@@ -48,9 +48,9 @@ On run M's tree-stage views it reached global route with no overflow, setup
 -45.3 ps and hold -12.6 ps. Since 89f2b6b the top's flow credits input
 budgets with half the clock's early-to-late spread, which took the top's
 global-route setup from -170.4 to -29.7 ps in a copy of the stage. The slice
-of f774569 is 8.6 um taller than run L's, and the top's die grows with it to
-997.056 x 493.560 um; the bump map and IR figures of the smaller die no
-longer apply.
+of 992bf8c is 227.664 x 224.640 um (216.864 x 216.000 on f774569), and the
+top's die grows with it to 1040.256 x 510.840 um (run N's top floorplan);
+the bump map and IR figures of the smaller die no longer apply.
 
 On the frozen RTL (10de348) the slice, at 56% utilization, routed clean, and with threshold swaps after
 routing its sign-off (SIGNOFF OPEN, 24 checks passed) is at
@@ -90,6 +90,7 @@ Figures and the runs that made them are below and in `runs/runs.rst`.
 | slice die of 8c61c23 at 56% | 215.136 x 207.360 um from synthesis (run J; routed clean in run L) |
 | slice die of f774569 at 56% | 216.864 x 216.000 um from synthesis (run M) |
 | top die on the slice of f774569 | 997.056 x 493.560 um (floorplan of run M's top, on the slice's tree-stage views) |
+| top die on the slice of 992bf8c | 1040.256 x 510.840 um (floorplan of run N's top, on the slice's tree-stage views) |
 | | the top holds all 256 row credits again and the slice retires and returns a row at most every other cycle; each slice has 32 packet slots and a pool of 96 matches, and the collector keeps 24 events a slice with 24 event credits; reason: long packets dealt in turn gave 40.16 (4,096 bytes) to 33.71 (16,383 bytes) bytes a cycle, and 11 of 200 random flow sequences with every job matching over 49% of the payload fell below 44.5, the lowest at 42.64 (5dd96e7; runs/2026-12-25-order-buffer-n.rst) |
 | slice die of 992bf8c at 56% | 227.664 x 224.640 um from synthesis (run N; 226.800 x 224.640 on 5dd96e7) |
 
