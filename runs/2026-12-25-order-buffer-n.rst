@@ -296,3 +296,14 @@ subtraction ahead of the job FIFO, and the slice_id budget.
 
 Top on run N's tree-stage views (4 threads): floorplan 1040.256 x 510.840
 um (997.056 x 493.560 on run M's slice).
+
+Top placement on run N's tree-stage views (files of 338abab, 4 threads):
+before repair -860.7 ps at SS over 587 endpoints, the worst in the
+collector's FIFO pointers and counts (``store_write``, ``store_count``);
+after repair -496.8 ps, TNS -152.8 ns, 470 endpoints, and detailed placement
+then failed on one repair buffer (DPL-0036, ``wire52369``), so the stage
+wrote no database. The collector of 24 places a slice holds 8 x 23 x 64
+store registers, about 11,800 more than the 8 places of f774569, and the
+reads of its 23-entry stores and their counts need the kind of timing
+rework that the slice's reporter had, and room in the spine, before the top
+can be placed.

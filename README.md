@@ -264,7 +264,10 @@ Drc, lvs, routing, power, IR and the function checks were not run on it.
   no overflow). The anchor-to-job-FIFO path with its hold buffer, the
   engines' class map path and the `slice_id` budget come before detailed
   routing; then sign-off, views and the top on them. The top's floorplan on
-  run N's tree-stage views is 1040.256 x 510.840 um. The last routed slice is run L (8c61c23); every top layout
+  run N's tree-stage views is 1040.256 x 510.840 um; its placement failed:
+  -496.8 ps after repair in the collector's 24-place FIFOs (pointers and
+  counts), then detailed placement stopped on one repair buffer. The
+  collector needs a timing rework before the top is laid out again. The last routed slice is run L (8c61c23); every top layout
   figure in this file is of the slice RTL of 10de348.
 - The slice of 992bf8c has 95,064 cells without buffers and ties, over the
   78,000 of the size check (`signoff/pending`). The 32 slots cost about
