@@ -204,6 +204,9 @@ BURST_PACKETS = 160
 BURST_LENGTH = 512                      # eight beats, so 32 slots hold the whole window
 LONG_LENGTHS = (4096, 16383)            # workload third phase: one group of each length, dealt in turn
 LONG_PACKETS = 32                       # packets of each group
+MIXED_LENGTHS = (4096, 16383)           # workload fourth phase: lengths drawn uniformly in this range, dealt in turn
+MIXED_PACKETS = 160                     # packets of the fourth phase
+MIXED_WORK = 0.01                       # fourth phase: jobs cover less than this share of its payload
 
 
 def build_workload():
@@ -247,6 +250,11 @@ def build_workload():
     for length in LONG_LENGTHS:
         for index in range(LONG_PACKETS):
             builder.add(length, index % SLICES)
+
+    # Fourth phase: long packets of random bytes whose lengths are drawn
+    # from 4,096 to 16,383, dealt to the slices in turn
+    for index in range(MIXED_PACKETS):
+        builder.add(stream.between(*MIXED_LENGTHS), index % SLICES)
     return builder.run
 
 
@@ -831,18 +839,30 @@ def check_outcome(outcome):
         if any(packet.idle for packet in run.packets):
             raise AssertionError("workload has idle cycles")
         third = second + len(MATCH_SEQUENCES) * MATCH_PACKETS
-        if len(run.packets) != third + len(LONG_LENGTHS) * LONG_PACKETS:
+        fourth = third + len(LONG_LENGTHS) * LONG_PACKETS
+        if len(run.packets) != fourth + MIXED_PACKETS:
             raise AssertionError(f"workload has {len(run.packets) - third} packets after its second phase, "
-                                 f"not {len(LONG_LENGTHS) * LONG_PACKETS}")
+                                 f"not {len(LONG_LENGTHS) * LONG_PACKETS + MIXED_PACKETS}")
         for first in range(second, third, MATCH_PACKETS):
             if {result.slice for result in results[first:first + MATCH_PACKETS]} != set(range(SLICES)):
                 raise AssertionError("workload second phase leaves a slice without packets")
             check_matches(outcome, first, first + MATCH_PACKETS, 0.45, 0.5)
-        for index in range(third, len(run.packets)):
+        for index in range(third, fourth):
             if run.packets[index].length != LONG_LENGTHS[(index - third) // LONG_PACKETS]:
                 raise AssertionError(f"workload third phase packet {index} of {run.packets[index].length} bytes")
             if results[index].slice != (index - third) % SLICES or results[index].jobs:
                 raise AssertionError(f"workload third phase packet {index} is out of turn or has a job")
+        for index in range(fourth, len(run.packets)):
+            if not MIXED_LENGTHS[0] <= run.packets[index].length <= MIXED_LENGTHS[1]:
+                raise AssertionError(f"workload fourth phase packet {index} of {run.packets[index].length} bytes")
+            if results[index].slice != (index - fourth) % SLICES:
+                raise AssertionError(f"workload fourth phase packet {index} is out of turn")
+        mixed = [run.packets[index].length for index in range(fourth, len(run.packets))]
+        if max(mixed) - min(mixed) < (MIXED_LENGTHS[1] - MIXED_LENGTHS[0]) // 2:
+            raise AssertionError(f"workload fourth phase lengths span only {min(mixed)} to {max(mixed)} bytes")
+        mixed_work = sum(job.work for result in results[fourth:] for job in result.jobs)
+        if mixed_work >= MIXED_WORK * sum(mixed):
+            raise AssertionError(f"workload fourth phase jobs cover {mixed_work} of {sum(mixed)} bytes")
     if run.name == "hold":
         second = run.marker()
         if second is None:

@@ -27,6 +27,8 @@ module chemung_rex_tb;
   localparam int  LONG_GROUPS     = 2;      // workload: groups of long packets after the sequences
   localparam int  LONG_PACKETS    = 32;     // workload: packets of each group, all of one length
   localparam int  LONG_SETTLE     = 8;      // packets of a group, one a slice, before its measurement
+  localparam int  MIXED_PACKETS   = 160;    // workload: long packets of mixed lengths after the groups
+  localparam int  MIXED_SETTLE    = 16;     // packets of mixed lengths, two a slice, before their measurement
   localparam int  BURST_SETTLE    = 64;     // packets that refill the 32 slots twice before the burst measurement
   localparam int  WINDOW_BEATS    = 256;    // beats of a packet that fills the window
 
@@ -1302,14 +1304,21 @@ module chemung_rex_tb;
       end
       $display("FIGURE match_bytes_per_cycle %0.2f", lowest);
       // Each group of long packets, dealt in turn, is judged on its own
-      // window; the last packet of the run ends the last window.
+      // window.
       for (int g = 0; g < LONG_GROUPS; g++) begin
         long_first = marker_index + MATCH_SEQUENCES * MATCH_PACKETS + g * LONG_PACKETS;
-        rate = window_rate(long_first + LONG_SETTLE, long_first + LONG_PACKETS - (g == LONG_GROUPS - 1));
+        rate = window_rate(long_first + LONG_SETTLE, long_first + LONG_PACKETS);
         $display("FIGURE long%0d_bytes_per_cycle %0.2f", packet_length(long_first), rate);
         if (rate < FULL_RATE)
           fail($sformatf("long%0d_bytes_per_cycle %0.2f is below %0.1f", packet_length(long_first), rate, FULL_RATE));
       end
+      // Long packets of mixed lengths, dealt in turn; the last packet of the
+      // run ends the window.
+      long_first = marker_index + MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS;
+      rate = window_rate(long_first + MIXED_SETTLE, long_first + MIXED_PACKETS - 1);
+      $display("FIGURE long_mixed_bytes_per_cycle %0.2f", rate);
+      if (rate < FULL_RATE)
+        fail($sformatf("long_mixed_bytes_per_cycle %0.2f is below %0.1f", rate, FULL_RATE));
     end else if (test_name == "sequence") begin
       // One half-coverage sequence of scripts/match_sweep.py, outside the
       // twelve runs of the design's bench
@@ -1439,9 +1448,9 @@ module chemung_rex_tb;
         && marker_index < 1)
       fatal($sformatf("test %s needs a marker packet after the first packet", test_name));
     if (test_name == "workload" &&
-        packet_count - marker_index != MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS)
+        packet_count - marker_index != MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS + MIXED_PACKETS)
       fatal($sformatf("test workload has %0d packets from its marker, expected %0d", packet_count - marker_index,
-                      MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS));
+                      MATCH_SEQUENCES * MATCH_PACKETS + LONG_GROUPS * LONG_PACKETS + MIXED_PACKETS));
     if (test_name == "repeat" && packet_count - marker_index != SCAN_PACKETS + BURST_PACKETS + 1)
       fatal($sformatf("test repeat has %0d packets from its marker, expected %0d", packet_count - marker_index,
                       SCAN_PACKETS + BURST_PACKETS + 1));

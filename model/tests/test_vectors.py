@@ -109,17 +109,23 @@ def test_workload_shape(outcomes):
     second = outcome.run.marker()
     third = second + len(gen_vectors.MATCH_SEQUENCES) * gen_vectors.MATCH_PACKETS
     assert second == 320
-    assert len(packets) - third == len(gen_vectors.LONG_LENGTHS) * gen_vectors.LONG_PACKETS
+    fourth = third + len(gen_vectors.LONG_LENGTHS) * gen_vectors.LONG_PACKETS
+    assert len(packets) - fourth == gen_vectors.MIXED_PACKETS
     assert all(64 <= packet.length <= 1518 for packet in packets[:third])
-    assert [packet.length for packet in packets[third:]] == \
+    assert [packet.length for packet in packets[third:fourth]] == \
         [length for length in gen_vectors.LONG_LENGTHS for _ in range(gen_vectors.LONG_PACKETS)]
+    mixed = [packet.length for packet in packets[fourth:]]
+    assert all(4096 <= length <= LONGEST_PACKET for length in mixed)
+    assert len(set(mixed)) > gen_vectors.MIXED_PACKETS // 2
+    assert min(mixed) < 6000 and max(mixed) > 14000
     assert gen_vectors.LONG_LENGTHS[-1] == LONGEST_PACKET
     assert all(packet.idle == 0 for packet in packets)
     assert {packet.tuser & 7 for packet in packets[:second]} == set(range(8))
     for first in range(second, third, gen_vectors.MATCH_PACKETS):
         assert {packet.tuser & 7 for packet in packets[first:first + gen_vectors.MATCH_PACKETS]} == set(range(8))
-    assert [packet.tuser & 7 for packet in packets[third:]] == \
+    assert [packet.tuser & 7 for packet in packets[third:fourth]] == \
         [index % 8 for _ in gen_vectors.LONG_LENGTHS for index in range(gen_vectors.LONG_PACKETS)]
+    assert [packet.tuser & 7 for packet in packets[fourth:]] == [index % 8 for index in range(gen_vectors.MIXED_PACKETS)]
     work, payload_bytes = gen_vectors.work_summary(outcome, second)
     assert 2 * sum(work) < sum(payload_bytes)
 
@@ -221,7 +227,7 @@ def test_repeat_phases_after_the_marker(outcomes):
 
 def test_bench_phase_counts_follow_the_generator():
     text = (gen_vectors.ROOT / "tb" / "chemung_rex_tb.sv").read_text()
-    for name in ("SCAN_PACKETS", "BURST_PACKETS", "MATCH_PACKETS", "LONG_PACKETS"):
+    for name in ("SCAN_PACKETS", "BURST_PACKETS", "MATCH_PACKETS", "LONG_PACKETS", "MIXED_PACKETS"):
         found = re.search(rf"localparam int\s+{name}\s*=\s*(\d+);", text)
         assert found, name
         assert int(found.group(1)) == getattr(gen_vectors, name), name
@@ -345,15 +351,29 @@ def test_self_check_catches_sparse_matches():
 
 def test_self_check_catches_a_long_packet_out_of_turn():
     run = gen_vectors.BUILDERS["workload"]()
-    run.packets[-1].tuser ^= 1
-    with pytest.raises(AssertionError, match="out of turn"):
+    run.packets[-1 - gen_vectors.MIXED_PACKETS].tuser ^= 1
+    with pytest.raises(AssertionError, match="third phase packet .* out of turn"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 
 def test_self_check_catches_a_short_long_packet():
     run = gen_vectors.BUILDERS["workload"]()
-    run.packets[-1].length -= 64
+    run.packets[-1 - gen_vectors.MIXED_PACKETS].length -= 64
     with pytest.raises(AssertionError, match="third phase packet"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_mixed_packet_out_of_range():
+    run = gen_vectors.BUILDERS["workload"]()
+    run.packets[-1].length = 4000
+    with pytest.raises(AssertionError, match="fourth phase packet"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
+def test_self_check_catches_a_mixed_packet_out_of_turn():
+    run = gen_vectors.BUILDERS["workload"]()
+    run.packets[-1].tuser ^= 1
+    with pytest.raises(AssertionError, match="fourth phase packet .* out of turn"):
         gen_vectors.check_outcome(gen_vectors.evaluate(run))
 
 

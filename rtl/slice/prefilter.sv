@@ -35,10 +35,11 @@ module prefilter (
 
   // WORD QUEUE
   // Eight entries in scan order, 16 cycles of scan. A run of row writes on
-  // consecutive cycles holds every bank, and the top's 16 row credits allow
-  // runs of 16 writes and a few more. An entry is a window word with its
-  // packet position, or a marker that ends a packet whose last byte was
-  // fetched before the packet closed.
+  // consecutive cycles holds every bank; the top holds 256 row credits, one
+  // for each row of the window, so a run lasts up to 256 cycles, and the
+  // queue hides the first 16 of them from the scan. An entry is a window word
+  // with its packet position, or a marker that ends a packet whose last byte
+  // was fetched before the packet closed.
   localparam int QUEUE = 8;
   localparam int QW    = $clog2(QUEUE);
 
@@ -300,6 +301,29 @@ module prefilter (
     end
   end
 
+  // SCAN POSITION
+  // The next word to scan of the packet under scan, and the rows before it
+  // that no group of it can need: those before the word start less the
+  // longest reverse span, clipped to the packet (the hold that groups carry).
+  logic [9:0]  scan_word_q;
+  logic [7:0]  scan_rows_q;
+  logic [13:0] next_first;
+  logic [7:0]  next_rows;
+
+  assign next_first = {scan_word_q + 10'd1, 4'h0};
+  assign next_rows  = (next_first > {2'b00, longest_span}) ?
+                      8'((next_first - {2'b00, longest_span}) >> 6) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scan_word_q <= '0;
+      scan_rows_q <= '0;
+    end else if (q_pop) begin
+      scan_word_q <= front_last ? 10'd0 : scan_word_q + 10'd1;
+      scan_rows_q <= front_last ? 8'd0 : next_rows;
+    end
+  end
+
   // HASH STAGE
   // Fragment f of lane i is span[i] (oldest byte, bits 31:24) to span[i+3].
   logic [7:0][31:0] fragment;
@@ -454,13 +478,21 @@ module prefilter (
   );
 
   // RETIRE AND HEAD CHECKS
-  // The packet under scan holds its rows from its first byte. Groups keep
-  // their own hold row once they leave the scan.
-  logic scan_open;
+  // The packet under scan holds its rows from its first byte while it is
+  // open, since row credits come back only for rows of closed packets. Once
+  // closed, it holds them from its next word to scan less the longest reverse
+  // span. Groups keep their own hold row once they leave the scan. Both
+  // compares are formed beside the slot select, which then picks one.
+  logic       scan_open;
+  logic [7:0] scan_row;
+  logic [7:0] scan_hold_row;
 
-  assign scan_open = (scan_ptr_q != alloc_ptr);
+  assign scan_open     = (scan_ptr_q != alloc_ptr);
+  assign scan_row      = slot_base[scan_ptr_q[4:0]];
+  assign scan_hold_row = retire_row - scan_rows_q;
 
-  assign row_block = (scan_open && (slot_base[scan_ptr_q[4:0]] == retire_row)) ||
+  assign row_block = (scan_open && (slot_closed[scan_ptr_q[4:0]] ? (scan_row == scan_hold_row)
+                                                                 : (scan_row == retire_row))) ||
                      (h_valid_q && (h_hold_q == retire_row)) ||
                      (f_valid_q && (f_hold_q == retire_row)) ||
                      lit_block;
