@@ -40,10 +40,12 @@ are named by their ``+test=`` argument.
        reverse span reaches row 0. The engine reads another packet's bytes.
      - serious
      - The retire point is the lowest of the job window starts, every
-       unresolved flag and the prefilter position less the longest reverse
-       span (clipped to the packet's first byte), and the oldest open or
-       unscanned packet. A job spans at most 8,128 bytes.
-     - ``burst``, model comparison
+       unresolved flag and the prefilter's next word to scan less the longest
+       reverse span (clipped to the packet's first byte), and the first byte
+       of the oldest open packet. A job spans at most 8,128 bytes.
+     - ``burst``, model comparison; ``keep`` (jobs whose first row is the
+       retire bound while the scan stands still); ``workload`` fourth phase
+       (rows of a closed packet retire behind its scan)
    * - R3
      - An ``rst_n`` pulse of the shortest allowed length (four ``clk`` edges)
        restarts the top while far slices enter reset later through the spine

@@ -401,10 +401,15 @@ is the lowest of:
 * the position of every flagged offset not yet resolved by the literal table,
   less the longest reverse span (a configuration value), but never before the
   first byte of that offset's packet;
-* the prefilter position less the longest reverse span, but never before the
-  first byte of the packet being scanned;
+* the prefilter position (the first byte of its next word to scan) less the
+  longest reverse span, but never before the first byte of the packet being
+  scanned;
 * the first byte of the oldest packet that is still open (not closed by its
-  last beat) or not yet scanned to its end.
+  last beat).
+
+So the rows of a closed packet retire behind its scan, while rows of an open
+packet wait until it closes: row credits come back only for rows of closed
+packets.
 
 A row retires once the retire point lies beyond its last byte. A job never
 spans more than 8,128 bytes, so its rows and the next 128 always fit in the
@@ -637,12 +642,12 @@ while the pool is full and their result registers are taken.
 
 Long packets dealt to the slices in turn reach each slice on consecutive
 cycles while its window has room, and an idle slice takes a whole-window packet
-without a wait: the block takes 60.54 bytes a cycle with 4,096-byte packets,
-56.83 with 9,000 and 52.64 with 16,383. Long packets of mixed lengths
-can fall below full rate: when a slice's next packet is longer than the rows
-it has freed since its last one, ingress waits for the rest, which free at
-the slice's scan rate. With lengths drawn at random from 4,096 to 16,383 bytes
-a trial gave 41.0 bytes a cycle.
+without a wait. A closed packet under scan frees its rows behind the scan
+(Window), so a slice's next packet, about eight packets later, finds the rows
+that the scan has passed since, whatever the lengths. The bench's workload
+(Verification) takes 56.79 bytes a cycle with 4,096-byte packets, 56.28 with
+16,383-byte packets, and 47.01 with 160 packets whose lengths are drawn from
+4,096 to 16,383 bytes (RTL of 05c4224).
 
 A payload that is one repeated fragment costs one literal read a cycle group;
 if that fragment is a rule's literal, every offset is a job, jobs cover the

@@ -39,8 +39,15 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
        A third phase of 32 packets of 4,096 bytes, then 32 of 16,383, dealt
        to the slices in turn; prints ``FIGURE long4096_bytes_per_cycle`` and
        ``FIGURE long16383_bytes_per_cycle`` for each group from its ninth
-       packet, and fails below 44.5
-     - throughput, R10
+       packet to the next group's first, and fails below 44.5. A fourth
+       phase of 160 packets of random bytes whose lengths are drawn
+       uniformly from 4,096 to 16,383 bytes, dealt to the slices in turn,
+       with jobs under 1% of its payload (the generator checks it); prints
+       ``FIGURE long_mixed_bytes_per_cycle`` from its seventeenth packet to
+       its last and fails below 44.5. On the RTL before the prefilter let
+       rows of a closed packet retire behind its scan (1a1e8a8) this phase
+       fails at 40.37; on 05c4224 it gives 47.01
+     - throughput, R2, R10
    * - ``reset_clk``
      - the first reset in test mode, where the AXI4-Lite side must be ready
        at the first edge after the pins rise and a STATUS read must complete
@@ -74,8 +81,20 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
    * - ``keep``
      - null last beats, zero-length packets, ``tkeep`` holes, packets over 256
        beats, beats with gaps between them, a forward phase that reaches the
-       written end of its packet before the next beat; KEEP_ERRORS read back
-     - R6
+       written end of its packet before the next beat; KEEP_ERRORS read back.
+       Then, one slice at a time on slices 0 to 3, a closed 8,192-byte packet
+       whose scan the next packet's burst of writes (sent after 300 to 306
+       idle cycles, from the credits that the top holds) stops with the
+       prefilter's queue empty, at words 156 to 159, one of each residue
+       modulo 4. A job of the retire rule (reverse span 2,032 bytes, the
+       run's longest) is anchored in that word with its head in the first
+       byte of its span, so its first row is the retire bound, and the next
+       packet's later beats take the rows that retire behind the scan: a row
+       retired one early loses the head and the match. The stop words were
+       found by a probe of the prefilter's queue on the RTL of 05c4224 and
+       are not checked by the bench, so a change of the fetch or spine
+       timing can move them off these words
+     - R2, R6
    * - ``repeat``
      - a long payload of one byte whose fragment passes the filter and misses
        the literal table; fails below 6 bytes a cycle for that slice. From the

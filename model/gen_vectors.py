@@ -416,8 +416,40 @@ def build_table_write():
     return builder.run
 
 
+RETIRE_SPAN = 2032                      # keep run: reverse span of rule 63, the longest of the run
+RETIRE_FIRST = 8192                     # keep run: the packet whose scan each slice's burst stops
+RETIRE_IDLE = 300                       # keep run: idle cycles before the first slice's first packet
+# Idle cycles between a slice's two packets, and the next word to scan of the
+# first when the second's burst of writes stops its scan, found by simulation
+# of the RTL of 05c4224 (a probe on the prefilter's queue, outside the bench);
+# a change of the fetch or the spine timing can move these words
+RETIRE_CASES = ((300, 156), (302, 157), (304, 158), (306, 159))
+
+
+def retire_cases(builder):
+    """One slice at a time: a closed packet whose scan the next packet's burst stops.
+
+    The first packet takes a slice's rows on consecutive cycles. After the
+    idle cycles the second packet's first beats come on consecutive cycles
+    from the credits that the top holds, so the prefilter's fetch waits, its
+    queue empties, and the scan of the first packet stops at a word. The
+    second packet's later beats then take the rows that retire behind that
+    scan. A MIDL in that word, with HEAD just inside its rule's reverse span,
+    is a job whose first row lies at the retire bound: if that row retired,
+    the second packet's bytes would overwrite HEAD before the job reads it.
+    """
+    for slice_number, (idle, word) in enumerate(RETIRE_CASES):
+        placed = []
+        if word:
+            anchor = 16 * word + 3
+            placed = [(anchor - 3, b"MIDL"), (anchor - RETIRE_SPAN + 1, b"HEAD")]
+        builder.add(RETIRE_FIRST, slice_number, placed=placed, idle=0 if slice_number else RETIRE_IDLE,
+                    jobs=1 if word else 0)
+        builder.add(LONGEST_PACKET, slice_number, idle=idle, jobs=0)
+
+
 def build_keep():
-    builder = Builder("keep", ["main"])
+    builder = Builder("keep", ["main", "retire"])
     stream = builder.stream
     cases = [
         (0, 0, []), (0, 0, []), (1, 0, []), (3, 0, []),
@@ -445,6 +477,8 @@ def build_keep():
                     flags=FLAG_GAPS | FLAG_NULL_LAST, idle=14)
         builder.add(230, slice_number, placed=[(10, b"POST /gap HTTP/1.1\r\n"), (stream.between(130, 220), POST_END)],
                     flags=FLAG_GAPS | FLAG_HOLE, idle=14)
+
+    retire_cases(builder)
 
     # Oversize packets: ingress cuts each at its 256th beat, back to back and
     # with a gap before every beat. Only the first match lies before the cut.
@@ -863,6 +897,23 @@ def check_outcome(outcome):
         mixed_work = sum(job.work for result in results[fourth:] for job in result.jobs)
         if mixed_work >= MIXED_WORK * sum(mixed):
             raise AssertionError(f"workload fourth phase jobs cover {mixed_work} of {sum(mixed)} bytes")
+    if run.name == "keep":
+        if outcome.programs[0].longest_reverse_span != RETIRE_SPAN:
+            raise AssertionError(f"keep run's longest reverse span is {outcome.programs[0].longest_reverse_span}, "
+                                 f"not {RETIRE_SPAN}")
+        pairs = [index for index in range(len(run.packets) - 1)
+                 if run.packets[index].length == RETIRE_FIRST and run.packets[index + 1].length == LONGEST_PACKET
+                 and results[index].slice == results[index + 1].slice]
+        if len(pairs) != len(RETIRE_CASES):
+            raise AssertionError(f"keep run has {len(pairs)} retire cases, not {len(RETIRE_CASES)}")
+        for index, (_, word) in zip(pairs, RETIRE_CASES):
+            jobs = results[index].jobs
+            bound = (16 * word - RETIRE_SPAN) // BEAT_BYTES
+            if len(jobs) != 1 or jobs[0].rule != 63 or not jobs[0].matched or jobs[0].anchor // 16 != word \
+                    or jobs[0].start // BEAT_BYTES != bound or jobs[0].anchor - jobs[0].start != RETIRE_SPAN - 1:
+                raise AssertionError(f"keep retire case {index} does not start its job at row {bound}: {jobs}")
+            if results[index + 1].jobs:
+                raise AssertionError(f"keep retire case {index} has a job in its second packet")
     if run.name == "hold":
         second = run.marker()
         if second is None:

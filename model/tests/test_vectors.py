@@ -304,6 +304,32 @@ def test_order_run_has_a_zero_forward_span(outcomes):
     assert [job.matched for job in result.jobs] == [True]
 
 
+def test_keep_run_has_jobs_at_the_retire_bound(outcomes):
+    outcome = outcomes["keep"]
+    packets = outcome.run.packets
+    firsts = [index for index, packet in enumerate(packets) if packet.length == gen_vectors.RETIRE_FIRST]
+    assert len(firsts) == len(gen_vectors.RETIRE_CASES)
+    for index, (idle, word) in zip(firsts, gen_vectors.RETIRE_CASES):
+        second = packets[index + 1]
+        assert second.length == LONGEST_PACKET and second.idle == idle
+        assert outcome.results[index].slice == outcome.results[index + 1].slice
+        data = payload(packets[index])
+        anchor = 16 * word + 3
+        assert data[anchor - 3:anchor + 1] == b"MIDL"
+        assert data[anchor - gen_vectors.RETIRE_SPAN + 1:anchor - gen_vectors.RETIRE_SPAN + 5] == b"HEAD"
+    # the residues of the words to scan at the stop cover all four
+    assert {word % 4 for _, word in gen_vectors.RETIRE_CASES} == {0, 1, 2, 3}
+
+
+def test_self_check_catches_a_retire_job_off_its_bound():
+    run = gen_vectors.BUILDERS["keep"]()
+    first = next(index for index, packet in enumerate(run.packets) if packet.length == gen_vectors.RETIRE_FIRST)
+    run.packets[first].inserts = [(offset - 64 if value == b"HEAD" else offset, value)
+                                  for offset, value in run.packets[first].inserts]
+    with pytest.raises(AssertionError, match="does not start its job"):
+        gen_vectors.check_outcome(gen_vectors.evaluate(run))
+
+
 def test_keep_run_has_a_forward_phase_ahead_of_the_beats(outcomes):
     packet = outcomes["keep"].run.packets[-1]
     result = outcomes["keep"].results[-1]
