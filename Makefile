@@ -5,7 +5,7 @@
 # 47 GiB at its peak, so a machine of 48 GiB needs swap space beside it.
 rex_slice_THREADS ?= 8
 rex_slice_ROUTE_THREADS ?= 12
-chemung_rex_THREADS ?= 4
+chemung_rex_THREADS ?= 8
 chemung_rex_ROUTE_THREADS ?= 12
 # DETAILED ROUTE SETTINGS, by level
 # LEVEL_ROUTE_END_ITER: the last pass of the detailed router's schedule that

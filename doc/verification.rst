@@ -82,18 +82,21 @@ Each run is one ``+test=NAME`` entry of the design's bench and reads
      - null last beats, zero-length packets, ``tkeep`` holes, packets over 256
        beats, beats with gaps between them, a forward phase that reaches the
        written end of its packet before the next beat; KEEP_ERRORS read back.
-       Then, one slice at a time on slices 0 to 3, a closed 8,192-byte packet
-       whose scan the next packet's burst of writes (sent after 300 to 306
-       idle cycles, from the credits that the top holds) stops with the
-       prefilter's queue empty, at words 156 to 159, one of each residue
-       modulo 4. A job of the retire rule (reverse span 2,032 bytes, the
-       run's longest) is anchored in that word with its head in the first
-       byte of its span, so its first row is the retire bound, and the next
-       packet's later beats take the rows that retire behind the scan: a row
-       retired one early loses the head and the match. The stop words were
-       found by a probe of the prefilter's queue on the RTL of 05c4224 and
-       are not checked by the bench, so a change of the fetch or spine
-       timing can move them off these words
+       Then, one slice at a time on slices 0, 1, 2 and 4, a closed
+       8,192-byte packet whose scan the next packet's burst of writes (sent
+       after 300 to 306 idle cycles, from the credits that the top holds)
+       stops with the prefilter's queue empty, at words 156 to 159, one of
+       each residue modulo 4. A job of the retire rule (reverse span 2,032
+       bytes, the run's longest) is anchored in that word with its head in
+       the first byte of its span, so its first row is the retire bound, and
+       the next packet's later beats take the rows that retire behind the
+       scan, each as its credit returns, up to its 256th, where ingress cuts
+       it: a row retired one early loses the head and the match. The stop
+       words were found by a probe of the prefilter's queue on the RTL of
+       05c4224 and are not checked by the bench, so a change of the fetch or
+       spine timing can move them off these words. Slice 3 takes no such
+       case, so that the first oversize packet finds every credit at the top
+       and its 255th and 256th beats go back to back
      - R2, R6
    * - ``repeat``
      - a long payload of one byte whose fragment passes the filter and misses

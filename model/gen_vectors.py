@@ -418,12 +418,14 @@ def build_table_write():
 
 RETIRE_SPAN = 2032                      # keep run: reverse span of rule 63, the longest of the run
 RETIRE_FIRST = 8192                     # keep run: the packet whose scan each slice's burst stops
+RETIRE_SECOND = 17000                   # keep run: the packet after it, over 256 beats, so ingress cuts it
 RETIRE_IDLE = 300                       # keep run: idle cycles before the first slice's first packet
-# Idle cycles between a slice's two packets, and the next word to scan of the
+# Slice (not 3, whose oversize packet below must find every credit at the top),
+# idle cycles between the slice's two packets, and the next word to scan of the
 # first when the second's burst of writes stops its scan, found by simulation
 # of the RTL of 05c4224 (a probe on the prefilter's queue, outside the bench);
 # a change of the fetch or the spine timing can move these words
-RETIRE_CASES = ((300, 156), (302, 157), (304, 158), (306, 159))
+RETIRE_CASES = ((0, 300, 156), (1, 302, 157), (2, 304, 158), (4, 306, 159))
 
 
 def retire_cases(builder):
@@ -434,18 +436,18 @@ def retire_cases(builder):
     from the credits that the top holds, so the prefilter's fetch waits, its
     queue empties, and the scan of the first packet stops at a word. The
     second packet's later beats then take the rows that retire behind that
-    scan. A MIDL in that word, with HEAD just inside its rule's reverse span,
+    scan, each as its credit returns, up to the 256th, where ingress cuts it. A MIDL in that word, with HEAD just inside its rule's reverse span,
     is a job whose first row lies at the retire bound: if that row retired,
     the second packet's bytes would overwrite HEAD before the job reads it.
     """
-    for slice_number, (idle, word) in enumerate(RETIRE_CASES):
+    for number, (slice_number, idle, word) in enumerate(RETIRE_CASES):
         placed = []
         if word:
             anchor = 16 * word + 3
             placed = [(anchor - 3, b"MIDL"), (anchor - RETIRE_SPAN + 1, b"HEAD")]
-        builder.add(RETIRE_FIRST, slice_number, placed=placed, idle=0 if slice_number else RETIRE_IDLE,
+        builder.add(RETIRE_FIRST, slice_number, placed=placed, idle=0 if number else RETIRE_IDLE,
                     jobs=1 if word else 0)
-        builder.add(LONGEST_PACKET, slice_number, idle=idle, jobs=0)
+        builder.add(RETIRE_SECOND, slice_number, idle=idle, jobs=0)
 
 
 def build_keep():
@@ -902,11 +904,13 @@ def check_outcome(outcome):
             raise AssertionError(f"keep run's longest reverse span is {outcome.programs[0].longest_reverse_span}, "
                                  f"not {RETIRE_SPAN}")
         pairs = [index for index in range(len(run.packets) - 1)
-                 if run.packets[index].length == RETIRE_FIRST and run.packets[index + 1].length == LONGEST_PACKET
+                 if run.packets[index].length == RETIRE_FIRST and run.packets[index + 1].length == RETIRE_SECOND
                  and results[index].slice == results[index + 1].slice]
         if len(pairs) != len(RETIRE_CASES):
             raise AssertionError(f"keep run has {len(pairs)} retire cases, not {len(RETIRE_CASES)}")
-        for index, (_, word) in zip(pairs, RETIRE_CASES):
+        for index, (slice_number, _, word) in zip(pairs, RETIRE_CASES):
+            if results[index].slice != slice_number:
+                raise AssertionError(f"keep retire case {index} is on slice {results[index].slice}")
             jobs = results[index].jobs
             bound = (16 * word - RETIRE_SPAN) // BEAT_BYTES
             if len(jobs) != 1 or jobs[0].rule != 63 or not jobs[0].matched or jobs[0].anchor // 16 != word \

@@ -162,7 +162,7 @@ def test_keep_run_has_gaps_and_cuts(outcomes):
     gapped = [packet for packet in packets if packet.flags & FLAG_GAPS]
     assert {packet.tuser & 7 for packet in gapped if packet.flags & FLAG_NULL_LAST} == set(range(8))
     assert all(packet.idle >= 8 for packet in gapped if packet.length < 1000)
-    oversize = [packet for packet in packets if packet.length > LONGEST_PACKET]
+    oversize = [packet for packet in packets if packet.length > LONGEST_PACKET and packet.inserts]
     assert len(oversize) == 2 and sum(bool(packet.flags & FLAG_GAPS) for packet in oversize) == 1
     for packet in oversize:
         data = payload(packet)
@@ -309,16 +309,18 @@ def test_keep_run_has_jobs_at_the_retire_bound(outcomes):
     packets = outcome.run.packets
     firsts = [index for index, packet in enumerate(packets) if packet.length == gen_vectors.RETIRE_FIRST]
     assert len(firsts) == len(gen_vectors.RETIRE_CASES)
-    for index, (idle, word) in zip(firsts, gen_vectors.RETIRE_CASES):
+    for index, (slice_number, idle, word) in zip(firsts, gen_vectors.RETIRE_CASES):
         second = packets[index + 1]
-        assert second.length == LONGEST_PACKET and second.idle == idle
-        assert outcome.results[index].slice == outcome.results[index + 1].slice
+        assert second.length == gen_vectors.RETIRE_SECOND > LONGEST_PACKET and second.idle == idle
+        assert outcome.results[index].slice == outcome.results[index + 1].slice == slice_number
         data = payload(packets[index])
         anchor = 16 * word + 3
         assert data[anchor - 3:anchor + 1] == b"MIDL"
         assert data[anchor - gen_vectors.RETIRE_SPAN + 1:anchor - gen_vectors.RETIRE_SPAN + 5] == b"HEAD"
     # the residues of the words to scan at the stop cover all four
-    assert {word % 4 for _, word in gen_vectors.RETIRE_CASES} == {0, 1, 2, 3}
+    assert {word % 4 for _, _, word in gen_vectors.RETIRE_CASES} == {0, 1, 2, 3}
+    # the first oversize packet's slice takes no retire case, so its beats go back to back
+    assert 3 not in {slice_number for slice_number, _, _ in gen_vectors.RETIRE_CASES}
 
 
 def test_self_check_catches_a_retire_job_off_its_bound():
