@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Chemung-REX goes to the chip as one hard block, ``chemung_rex``, of 1040.256 x
+Chemung-REX goes to the chip as one hard block, ``chemung_rex``, of 1041.984 x
 510.840 um. It routes signals on M1 to M7 and carries its power grid on M8 and
 M9. Packet input and the AXI4-Lite slave have their pins on the west edge and
 the event output on the east edge. The eight slices inside it are hard blocks

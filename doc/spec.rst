@@ -692,7 +692,7 @@ directions, so every VSS bump lies between four VDD bumps. Each bump lands on
 an M9 strap of its own net and is modelled as a 16 um pad that feeds the strap
 at its centre and at 7 um either side along it. The bumps belong to the
 chip's array, which continues past the block, so every bump whose whole pad
-lies over the die feeds the block. On the 1040.3 x 510.8 um die that gives 288
+lies over the die feeds the block. On the 1042.0 x 510.8 um die that gives 288
 VDD bumps (24 columns, 12 rows) and 253 VSS bumps (23 columns, 11 rows), and
 the chip's bump map must place them there. ``scripts/bumps.py`` writes them
 from the top's power grid for the sign-off IR check.

@@ -227,7 +227,8 @@ Coverage
 
 The sign-off coverage check runs every run of the bench on each level, and CI
 runs it at both levels. The figures are for the RTL of main
-(CI dry run of f2d81b2).
+(``signoff run --only lock,design,bench,mutants,coverage`` at each level on
+8298d0f).
 
 .. list-table::
    :header-rows: 1
@@ -236,11 +237,11 @@ runs it at both levels. The figures are for the RTL of main
      - lines
      - branches
    * - top
-     - 99.83% (1,174 of 1,176)
-     - 99.82% (556 of 557)
+     - 99.83% (1,183 of 1,185)
+     - 99.82% (565 of 566)
    * - slice
-     - 100% (789 of 789)
-     - 100% (365 of 365)
+     - 100% (798 of 798)
+     - 100% (374 of 374)
 
 The test-mode arms of the reset synchronizers and of the stretch are reached
 by the first reset of ``reset_clk``, the forward word request that waits for a
@@ -248,14 +249,19 @@ beat not yet written by ``keep``, and a forward phase that starts beyond its
 span by ``order``. What is left is the upper half of ``rex_counter``, which
 steps only once its lower half has counted 65,535 pulses. A run that reached it
 would add about 65,000 cycles to the bench, whose twelve runs already take
-65 s at each level.
+about 47 s in all at each level (the slice's bench check of 8298d0f, on a
+machine busy with a layout run).
 
 Mutants
 -------
 
 The sign-off command draws its mutants from the RTL. On the RTL of main the
 top catches 27 of 30 mutants over all modules and 19 of 20 in control logic,
-and the slice 26 of 30 and 18 of 20 (CI dry run of f2d81b2). The entry of the pool
+and the slice 26 of 30 and 18 of 20 (``signoff run --only
+lock,design,bench,mutants,coverage`` at each level on 8298d0f). The scan word
+register of the prefilter, whose bit 1 inverted retires a row one early, is
+caught by the keep run's retire cases, and the cut's back-to-back compare by
+its first oversize packet. The entry of the pool
 that is never offered is caught by the order run's phase of full pools
 behind a busy head. The survivors are:
 

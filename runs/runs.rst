@@ -1450,3 +1450,113 @@ placed standard-cell area (design area), macros excluded.
      -
      - 421,933 (with the slices)
      - Run O: the flow from a clean checkout
+   * - 2026-12-27
+     - rex_slice
+     - 05c4224 (run P)
+     - synthesis: 105,217 cells, 95,951 without buffers and ties
+     -
+     -
+     -
+     -
+     -
+     -
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 05c4224 (run P)
+     - placement (8 threads)
+     - -7.1
+     - -7.1
+     -
+     -
+     -
+     - 28,786
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 05c4224 (run P)
+     - clock tree (8 threads), after setup and hold repair (6,335 hold buffers)
+     - -135.0
+     - -2,658
+     - +10.1
+     -
+     -
+     - 30,620
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 05c4224 (run P)
+     - global route (8 threads), after setup and hold repair
+     - -105.6
+     - -10,950
+     - +1.4
+     - 0
+     -
+     - 30,375
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 8298d0f (run P)
+     - detailed route (12 threads, passes 1 and 2 left out): 0 violations after pass 11 (8,937 s); route repair found no net
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 8298d0f (run P)
+     - post-route extraction, threshold swaps and final stage
+     - -99.7
+     - -3,226
+     - -4.9
+     -
+     - 0
+     - 30,375
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - rex_slice
+     - 8298d0f (run P)
+     - sign-off (``--record``): SIGNOFF FAIL on the stale pending hold row (hold passes); setup, clocks, electrical and size open
+     - -85.1
+     - -3,109
+     - +0.6
+     -
+     - 0
+     - 18,193 (cells, sign-off)
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - chemung_rex
+     - 8298d0f (run P)
+     - placement (8 threads) on run P's finished slice
+     - -313.3
+     - -464
+     -
+     -
+     -
+     - 420,750 (with the slices)
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - chemung_rex
+     - 8298d0f (run P)
+     - clock tree (8 threads), after setup and hold repair (9,607 hold buffers)
+     - -476.6
+     - -5,831
+     - +14.7
+     -
+     -
+     - 422,644 (with the slices)
+     - Run P: rows of a closed packet retire behind its scan
+   * - 2026-12-27
+     - chemung_rex
+     - 8298d0f (run P)
+     - global route (8 threads), after setup and hold repair
+     - -80.6
+     - -1,430
+     - -23.0
+     - 0
+     -
+     - 422,715 (with the slices)
+     - Run P: rows of a closed packet retire behind its scan

@@ -7,18 +7,21 @@ eight mirrored slices along an east-west spine, each slice scans 8 bytes a cycle
 with a hashed prefilter and confirms hits with DFA engines, and match events
 leave in packet order on a 64-bit valid/ready stream.
 
-<img src="runs/images/rex_slice_run_o.png" width="300" alt="routed slice, run O">
+<img src="runs/images/rex_slice_run_p.png" width="300" alt="routed slice, run P">
 
-The design is **not signed off**. The slice of the RTL on main has been built
-from synthesis to GDS on a clean build folder (run O, files of 696b1ba, the
-routed slice above) and judged by a whole sign-off run, which ended in
-SIGNOFF FAIL on port skew, with slack, signal slew and size open; with the
-port skew miss listed in `signoff/pending` those checks stand OPEN. The top has
-been placed on that slice, given its clock tree and globally routed with no
-overflow (run O, files of 89c28fe); its detailed route has not been run to
-the end. It has had no
-sign-off run on this RTL, so flat timing and the checks on both final
-netlists have not run either.
+The design is **not signed off**. The slice of the RTL on main, whose
+prefilter lets the rows of a closed packet retire behind its scan, has been
+built from synthesis to GDS (run P, files of 05c4224 and 8298d0f, the routed
+slice above) and judged by a whole sign-off run: SIGNOFF FAIL with 23 checks
+passed, failed on slack only because hold now passes and the pending hold row
+of the earlier slice asked to be removed, with setup, port skew, clock and
+signal slew and size open. With the pending rows written from this run,
+`--only slack,clocks,electrical,size` stands OPEN on all four; the other
+checks passed in the whole run. The top of this RTL has been placed on that
+slice, given its clock tree and globally routed with no overflow (run P,
+files of 8298d0f); it has no detailed route and no sign-off run, so flat
+timing and the checks on both final netlists have not run on this RTL
+either.
 
 Each figure below names the run that made it and the commit of its files;
 `runs/runs.rst` tables every run and `runs/*.rst` record the ones that
@@ -28,56 +31,60 @@ decided something.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sustained throughput | at least 44.5 bytes a cycle | 60.97 | bench `workload`, first phase; `signoff run --only bench`, 89c28fe |
-| full rate with every job matching over 49% of the payload, random flow hashes | at least 44.5 bytes a cycle on every sequence | bench: 46.90, 52.15 and 47.38 on sequences 38, 165 and 176; 200 sequences of 1,500 packets: 45.45 to 56.24, median 51.81 | bench `workload`, second phase, 89c28fe; `scripts/match_sweep.py --first 0 --count 200` on 992bf8c (`runs/2026-12-25-order-buffer-n.rst`) |
-| full rate with long packets dealt to the slices in turn | at least 44.5 bytes a cycle | 56.79 with 4,096-byte and 50.63 with 16,383-byte packets; lengths drawn from 4,096 to 16,383 give 41.02, a limit that the specification states (Throughput) | bench `workload`, third phase, 89c28fe |
-| scan rate of one slice at the first row credit | 8 bytes a cycle (the run fails below 7.75) | 7.98 with 1,500-byte packets, 8.00 with 512-byte packets | bench `repeat`, 89c28fe |
-| a 16,383-byte packet into an idle slice | taken on consecutive cycles (255 edges from first to last beat) | 255; its event 2,318 edges after its first beat | bench `repeat`, 89c28fe |
-| order held behind one long job | full rate at 5% job coverage | **28.40** bytes a cycle (open, design review S3) | bench `hold`, second phase, 89c28fe |
-| bench runs | 12 runs pass | 12 of 12 at both levels, 65 s at each level | CI dry run of f2d81b2 |
-| coverage | 90% of lines and branches | slice 100% of 789 lines and 365 branches; top 99.83% of lines and 99.82% of branches (the upper half of a 32-bit counter is not reached) | CI dry run of f2d81b2 (`make ci`, 11 of 11 passed in 1,350 s) |
-| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20; survivors in `doc/verification.rst` | CI dry run of f2d81b2 |
-| slice cells | 78,000 at most without buffers and ties (52,000 planned) | **95,055** (104,166 in all, 21,068 flops), over the limit | run O's sign-off, size check |
-| top cells of its own | 48,000 at most without buffers and ties | 44,543 by the flow's count (47,851 in all, 16,526 flops); the size check reads the finished slice's views and has not run on them | top synthesis, run O, 89c28fe |
+| sustained throughput | at least 44.5 bytes a cycle | 60.97 | bench `workload`, first phase; `signoff run --only bench`, 8298d0f |
+| full rate with every job matching over 49% of the payload, random flow hashes | at least 44.5 bytes a cycle on every sequence | bench: 46.90, 52.15 and 47.38 on sequences 38, 165 and 176; 200 sequences of 1,500 packets: 45.45 to 56.24, median 51.81 | bench `workload`, second phase, 8298d0f; `scripts/match_sweep.py --first 0 --count 200` on 05c4224 (`runs/2026-12-27-retire-behind-scan-p.rst`) |
+| full rate with long packets dealt to the slices in turn | at least 44.5 bytes a cycle | 56.79 with 4,096-byte and 56.28 with 16,383-byte packets; 47.01 with 160 packets of 4,096 to 16,383 bytes, lengths drawn at random (40.37 on the RTL before rows of a closed packet retired behind its scan) | bench `workload`, third and fourth phases, 8298d0f |
+| scan rate of one slice at the first row credit | 8 bytes a cycle (the run fails below 7.75) | 7.98 with 1,500-byte packets, 8.00 with 512-byte packets | bench `repeat`, 8298d0f |
+| a 16,383-byte packet into an idle slice | taken on consecutive cycles (255 edges from first to last beat) | 255; its event 2,318 edges after its first beat | bench `repeat`, 8298d0f |
+| order held behind one long job | full rate at 5% job coverage | **28.40** bytes a cycle (open, design review S3) | bench `hold`, second phase, 8298d0f |
+| bench runs | 12 runs pass | 12 of 12 at both levels; about 47 s in all at each level, on a machine busy with a layout | `signoff run --only lock,design,bench,mutants,coverage` at each level, 8298d0f |
+| coverage | 90% of lines and branches | slice 100% of 798 lines and 374 branches; top 99.83% of 1,185 lines and 99.82% of 566 branches (the upper half of a 32-bit counter is not reached) | the same runs, 8298d0f; CI dry run of 8298d0f (`.ci/run`, 11 of 11 passed in 1,734 s) |
+| mutants | 85% of 30, 70% of 20 in control | slice 26 of 30 and 18 of 20, top 27 of 30 and 19 of 20; survivors in `doc/verification.rst` | the same runs, 8298d0f |
+| slice cells | 78,000 at most without buffers and ties (52,000 planned) | **95,951** by the flow's count (105,217 in all, 21,086 flops), over the limit | slice synthesis, run P, 05c4224 |
+| top cells of its own | 48,000 at most without buffers and ties | 44,543 by the flow's count (47,851 in all, 16,526 flops); the size check reads the finished slice's views and has not run on them | top synthesis, run P, 05c4224 |
 | SRAMs | 72 at ENGINES = 4 | 72 | slice synthesis |
-| slice outline at 56% | from synthesis | 227.664 x 224.640 um | slice floorplan, run O |
-| slice placement WNS at SS | -45 ps or better | +1.5 ps, TNS 0; 56% utilization | slice placement, run O, 696b1ba |
-| slice after the clock tree | setup and hold met | setup -112.4 ps (`slice_id` into a spine lane clock gate), TNS -5.2 ns; hold +9.5 ps | slice clock tree, run O |
-| slice global route | no overflow, timing met | no overflow (39.4% of the resources); setup -119.2 ps (the literal lookup's anchor into a job FIFO entry), TNS -7.9 ns; hold -3.4 ps | slice global route, run O |
-| slice detailed route | no violations | 0 after pass 9 of the schedule (62,664 after pass 0, 18,383 after pass 3), 8,411 s at 12 threads | slice route, run O |
-| slice after routing | setup and hold met | setup -91.4 ps, -80.2 ps after threshold swaps (TNS -2.07 ns, `slice_id` into the lane clock gates); hold -5.1 ps | the flow's post-route and final stages, run O |
-| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed: port skew 45.2 ps against 44.4 on 18 port registers (not in `signoff/pending` when it ran); open: setup -62.2 ps and hold -7.1 ps, clock slew 90.9 ps on 4 pins, signal slew on 49 pins, cells. IR VDD 0.413%, VSS 0.221% at 123.1 mW; drc clean on 106 of 529 windows; mutants 26 of 30 and 18 of 20. With the pending rows written from this run, `--only slack,clocks,electrical,size` stands OPEN on all four | `signoff run signoff/rex_slice.toml --record`, run O |
-| slice SLVT share | 32% at most | 8.4% of the final netlist's cells, fill included | slice final stage, run O |
-| top placement WNS at SS | -45 ps or better | -352.5 ps, TNS -538 ps: two scan links between the ingress and the collector, which the flow times at the functional clock with `scan_en` free, and `m_evt_valid` into the registers block's drain count (-46.8 ps) | top placement on run O's finished slice, 89c28fe |
-| top after the clock tree | setup and hold met | setup -455.6 ps (the same scan links), TNS -5.06 ns, with the drain count path at -209.6 ps; hold +12.9 ps | top clock tree, run O, 89c28fe |
-| top global route | no overflow, timing met | no overflow (15.2% of the resources); setup -86.2 ps (`m_evt_ready` into `m_evt_data`), TNS -6.11 ns; hold -21.0 ps (the registers block's read data into `s_axil_rdata`) | top global route, run O, 89c28fe |
-| channels between slices | 10 um at most | 8.64 um | top floorplan, run O |
-| top die | | 1040.256 x 510.840 um | top floorplan, run O |
+| slice outline at 56% | from synthesis | 228.096 x 224.640 um | slice floorplan, run P, 05c4224 |
+| slice placement WNS at SS | -45 ps or better | -7.1 ps, TNS -7.1 ps; 56% utilization | slice placement, run P, 05c4224 |
+| slice after the clock tree | setup and hold met | setup -135.0 ps (`slice_id` into a spine lane clock gate), TNS -2.66 ns; hold +10.1 ps | slice clock tree, run P, 05c4224 |
+| slice global route | no overflow, timing met | no overflow (39.5% of the resources); setup -105.6 ps (the literal lookup's hit data into a job FIFO entry), TNS -10.95 ns; hold +1.4 ps | slice global route, run P, 05c4224 |
+| slice detailed route | no violations | 0 after pass 11 of the schedule (63,917 after pass 0, 18,271 after pass 3), 8,937 s at 12 threads | slice route, run P, 8298d0f |
+| slice after routing | setup and hold met | setup -99.7 ps, TNS -9.06 ns, -3.23 ns after 141 threshold swaps (`slice_id` into the lane clock gates); hold -4.9 ps | the flow's post-route and final stages, run P, 8298d0f |
+| slice sign-off | SIGNOFF PASS | SIGNOFF FAIL, 23 checks passed; slack failed on its pending hold row, which hold no longer needs (+0.6 ps); open: setup -85.1 ps, port skew 56.4 ps against 44.4 on 65 port registers, clock slew 87.3 ps on 2 pins, signal slew on 7 pins at SS and 22 at FF, cells. IR VDD 0.372%, VSS 0.450% at 123.7 mW; drc clean on 106 of 529 windows; mutants 26 of 30 and 18 of 20. With the pending rows written from this run, `--only slack,clocks,electrical,size` stands OPEN on all four | `signoff run signoff/rex_slice.toml --record`, run P |
+| slice SLVT share | 32% at most | 8.1% of the final netlist's cells, fill included | slice final stage, run P |
+| top placement WNS at SS | -45 ps or better | -313.3 ps, TNS -464 ps, all on two scan links between the collector and the ingress, which the flow times at the functional clock with `scan_en` free and sign-off times only in the shift mode; 79% utilization | top placement on run P's finished slice, 8298d0f (8 threads) |
+| top after the clock tree | setup and hold met | setup -476.6 ps and -235.9 ps (the same scan links), TNS -5.83 ns, with the collector's `m_evt_valid` into the registers block's drain count at -177.7 ps and the reset stretch into `s_axil_rdata` at -99.8 ps; hold +14.7 ps (9,607 hold buffers) | top clock tree on run P's slice, 8298d0f |
+| top global route | no overflow, timing met | no overflow (15.2% of the resources); setup -80.6 ps (`m_evt_ready` into `m_evt_data`), TNS -1.43 ns; hold -23.0 ps (the registers block's read data into `s_axil_rdata`); 5.7% SLVT | top global route on run P's slice, 8298d0f |
+| channels between slices | 10 um at most | 8.64 um | top floorplan, run P |
+| top die | | 1041.984 x 510.840 um (the slice outline of run P) | top floorplan, run P |
 | ingress and event latency | 6 edges at most | not measured on this RTL (`make latency` needs both final netlists) | |
 | scan shift through every chain | no broken chain | not run on this RTL | |
 | control outputs after reset | none unknown | not run on this RTL | |
 | flat timing across both levels | setup and hold met in every mode and corner | not run on this RTL | |
-| static IR drop | 0.5% slice, 2.5% top | slice VDD 0.413% (2.89 mV), VSS 0.221% at 123.1 mW; top not run on this RTL | run O's slice sign-off |
+| static IR drop | 0.5% slice, 2.5% top | slice VDD 0.372% (2.6 mV), VSS 0.450% (3.15 mV) at 123.7 mW; top not run on this RTL | run P's slice sign-off |
 
 ## Open items
 
-- The slice is over its cell limit: 95,055 cells without buffers and ties
-  against 78,000 (`signoff/pending`). Its 32 packet slots and pool of 96
-  matches hold full rate on every random flow sequence tried; with a pool of
-  64 the lowest of 200 sequences is 44.57 bytes a cycle
+- The slice is over its cell limit: 95,942 cells without buffers and ties
+  at sign-off against 78,000 (`signoff/pending`). Its 32 packet slots and
+  pool of 96 matches hold full rate on every random flow sequence tried;
+  with a pool of 64 the lowest of 200 sequences is 44.57 bytes a cycle
   (`runs/2026-12-25-order-buffer-n.rst`).
-- Slice timing after routing (run O): setup -62.2 ps at sign-off, on
+- Slice timing after routing (run P, sign-off): setup -85.1 ps on
   `slice_id` into the spine capture's lane clock gates under the slice's
   estimated 400 ps input budget (in the top `slice_id` is a constant at each
-  instance); hold -7.1 ps at FF on `spine_data` inputs; port skew 45.2 ps
-  against 44.4 on 18 port registers; clock slew 90.9 ps at TT on four pins
-  of the reporter; signal slew up to 0.384 ns on 49 pins. Each stands in
-  `signoff/pending` with its figure. No ECO has been made on the routed slice.
-- The top of this RTL has no detailed route and no sign-off run yet. At
-  global route (run O) it misses setup by 86.2 ps on `m_evt_ready` into
-  `m_evt_data` and hold by 21.0 ps in the registers block, and after the
-  tree the collector's `m_evt_valid` into the registers block's drain
-  count, one cycle across the die, read -209.6 ps.
+  instance); port skew 56.4 ps against 44.4 on 65 of 664 port registers;
+  clock slew 87.3 ps at TT on two pins; signal slew up to 0.353 ns on 7 pins
+  at SS and 22 at FF. Each stands in `signoff/pending` with its figure. Hold
+  passes at every corner. No ECO beyond the flow's own post-route stages
+  has been made on the routed slice.
+- The top of this RTL has no detailed route and no sign-off run yet.
+  After its tree (run P) the collector's `m_evt_valid` into the registers
+  block's drain count, one cycle across the die, reads -177.7 ps and the
+  reset stretch into `s_axil_rdata` -99.8 ps; the two scan links between the
+  collector and the ingress fail in the flow's functional timing only.
+  At global route (run P) it misses setup by 80.6 ps on `m_evt_ready` into
+  `m_evt_data` and hold by 23.0 ps in the registers block's read data into
+  `s_axil_rdata`.
 - The layout and timing figures of the top in `runs/signoff.csv` are of an
   earlier top (sign-off run C, whose slice RTL was 10de348), so the
   record check of the top stands in `signoff/pending` until a whole run of
@@ -87,22 +94,23 @@ decided something.
   on this RTL.
 - Order held across slices behind one long job (design review S3) gives
   28.40 bytes a cycle against 44.5.
-- Long packets of mixed lengths dealt to the slices in turn fall below full
-  rate (41.02 bytes a cycle with lengths from 4,096 to 16,383), a limit that
-  the specification states; the bench judges groups of one length.
-- The bench's twelve runs take 65 s at each level (CI dry run of f2d81b2), over
-  the 40 s that the sign-off command advises.
-- The slice's detailed route held up to 47.6 GiB at 12 threads (run O), 1.0
-  GiB of it in swap space added for the run, on a machine of 47.2 GiB.
+- The keep run's retire cases stop the scan at words found by a probe of the
+  prefilter's queue on 05c4224; the bench does not check that the scan stops
+  there, so a change of the fetch or spine timing can leave the cases
+  passing without testing the retire bound (`doc/verification.rst`).
+- The bench's twelve runs take about 47 s in all at each level, over the 40 s
+  that the sign-off command advises.
+- The slice's detailed route held up to 47.7 GB at 12 threads (the router's
+  own peak, run P), on a machine of 47.2 GiB with 16 GiB of swap space.
   Without swap space the kernel stops it. Whether a lower
-  `rex_slice_ROUTE_THREADS` lowers the peak has not been measured; the
-  counts after the router's passes 0 and 3 equal those of the failing run
-  on f3203a6, whose Makefile ran every stage at 4 threads unless told
-  otherwise.
+  `rex_slice_ROUTE_THREADS` lowers the peak has not been measured.
 - Mutant survivors at both levels are listed in `doc/verification.rst`.
 - The block is about 3.6 times the planned 224,000 cells; most of each slice
   lies outside the engines, so no ENGINES value comes near the plan
   (`runs/2026-12-20-engines.rst`).
+- No ECO script or metal patch of an earlier layout is kept apart: the
+  post-route repairs of both levels are the flow's own scripted stages
+  (`flow/lib/eco.tcl`, `flow/lib/vt_swap.tcl`), which run on each new layout.
 
 ## Layout of the repository
 
@@ -141,7 +149,7 @@ of OpenROAD-flow-scripts is read in place from `$FLOW_HOME`.
 | `python3 -m model.gen_vectors` | rewrites the bench vectors in `tests/cases/` |
 | `python3 scripts/match_sweep.py --first 0 --count 200 --jobs 8` | outside CI: full rate with every job matching over many random flow sequences; exits 1 on any sequence below 44.5 bytes a cycle (about 15 minutes at 8 jobs) |
 
-Every stage runs at a fixed thread count, `LEVEL_THREADS` (slice 8, top 4),
+Every stage runs at a fixed thread count, `LEVEL_THREADS` (slice 8, top 8),
 and the detailed routes at `LEVEL_ROUTE_THREADS` (12), because results repeat
 exactly only at one count; the recorded runs use these. The detailed route
 runs the router's pass schedule until a pass leaves no violation
